@@ -1,0 +1,166 @@
+=============
+Design review
+=============
+
+The plan was worked through concrete failing cases before design work began,
+which gave findings R1 to R9. The refinements of the specification were then
+reviewed the same way, which gave cases C1 to C6. Every row gives the failing
+case, its severity, the fix or the reason that there is none yet, and the test
+or run that covers it. A bench run marked pending is a planned run of the
+top-level testbench. No run exists yet, so every cover is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A host write to LINE_CTRL[3] is open in the crossing with request and
+       acknowledge both at 1. ``rst_n`` alone clears the CLK_HI half, which
+       then sees a request it has not served and carries out the write again,
+       so line 3 changes profile unasked. ``HRESETn`` alone in mid-write makes
+       a phantom access the same way, and a transfer started before HCLK has
+       seen ``rst_n`` reaches logic in reset.
+     - high
+     - Either reset clears both halves, each synchronized into the other
+       half's clock. CLK_HI-side transfers get ERROR until both resets are
+       released.
+     - Pending. Bench runs reset_each and reset_min apply each reset alone in
+       every cycle of a crossing, with a register readback that shows no
+       replay.
+   * - R2
+     - The host changes the profile while the PHY still sends at 212. The
+       PHY's valids on CLK_HI edges between CLK_LO edges are never captured,
+       and on the way back each 106 valid is taken twice. With the PHY first,
+       a clean valid held across the clock pause is taken two or three times.
+     - high
+     - New port ``line_phy_lo``. The lane switches only when ``cfg_clk_lo``
+       and ``line_phy_lo`` agree, the FIFO and pipelines are empty and every
+       output valid is low. ``line_clk_lo`` changes on the first edge of the
+       new clock and the PHY follows it.
+     - Pending. Bench runs switch_host_first and switch_phy_first switch one
+       line 212 to 106 to 212 while the others run, on RTL and netlist, and
+       count every sample and tone. Run mixed keeps lines in both profiles.
+   * - R3
+     - A lane on CLK_LO is reset. The CLK_HI leg comes on after two CLK_HI
+       edges while the CLK_LO leg goes off only after two CLK_LO edges, so for
+       one CLK_LO period the lane clock is the OR of both clocks, with a low
+       pulse far shorter than half a CLK_HI period.
+     - medium
+     - Reset turns both legs off and forces the select to CLK_HI, which then
+       comes on through the interlock. The minimum ``rst_n`` length covers it.
+     - Pending. Bench runs reset_each and reset_min reset lanes in 106
+       operation and from random start states, with the pulse-width monitor of
+       the switch runs.
+   * - R4
+     - Valids at lane cycles 0, 1 and 2 keep to three in eight cycles, but the
+       head takes one sample every two cycles and the single front register
+       loses the second sample.
+     - medium
+     - Valids must be at least two lane cycles apart. A closer valid is
+       dropped and sets the sticky SAMPLE_DROP bit.
+     - Pending. Bench run burst checks the drop bit and that the other
+       samples are unharmed.
+   * - R5
+     - Four 20.33 um SRAMs and two 20 um store channels make a 121.3 um
+       column. At a 148 um column pitch this leaves 20 um store channels,
+       26.7 um gaps between columns and 14.3 um band ends, all over the 12 um
+       limit.
+     - high
+     - 12 um store channels give 105.3 um columns, set 12 um apart. The spare
+       band width goes into two placement regions (window engine at the
+       centre, host at the west end).
+     - Pending. The floorplan check in CI measures every channel.
+   * - R6
+     - Lane-mux leg enable flops on the raw leg clocks see only the trunk
+       (about 250 ps) while the lane flops see about 490 ps. The 240 ps spread
+       breaks the 100 ps skew limit on real paths, which would also need about
+       200 ps of hold buffering.
+     - high
+     - The leg enable flops are clocked from taps delayed to the lane tree's
+       latency, and the ICGs stay on the raw legs.
+     - Pending. Skew per placement in both modes and hold at FF are checked
+       at the clock-tree stage.
+   * - R7
+     - Liberty gives 75 to 96 ps for the ICG and combining gate, where 40 ps
+       was planned, and the root test mux (about 40 ps) was left out. Only
+       15 ps of the 590 ps insertion limit remained.
+     - medium
+     - Budget of 40 + 230 + 90 + 200 = 560 ps. The first partition clock tree
+       is measured against its 290 ps share before the top floorplan is
+       frozen.
+     - Pending. Insertion is measured on the first partition clock tree, then
+       per placement and mode.
+   * - R8
+     - The phasor step runs through two-stage multipliers, so one chain steps
+       every second cycle and a 212 visit takes 196,608 cycles instead of
+       98,304.
+     - medium
+     - Two tones are interleaved on alternate cycles through the same six
+       multipliers.
+     - Pending. Bench run window measures and prints the cycles per visit.
+   * - R9
+     - The twiddle SRAM has one write enable for all 64 bits, so a 32-bit
+       write of one half overwrites the other half.
+     - medium
+     - A 64-bit staging register. A low-half write loads it and a high-half
+       write stores the whole word.
+     - Pending. Bench run host loads the whole table and reads it back.
+   * - C1
+     - The line ports are timed from the block's own mean clock arrival, but
+       the PHY is balanced to 590 ps. A lane tree that comes out at 560 ps
+       shifts the PHY's data by 30 ps against the port budget, and no timing
+       report shows it.
+     - medium
+     - Open. The flow targets a lane-tree insertion close to 590 ps, and the
+       port budgets stay as the specification's limits state them.
+     - Pending. The offset is measured at the clock-tree stage.
+   * - C2
+     - A lane in the 106 profile is reset and returns to CLK_HI while the PHY
+       still holds ``line_phy_lo`` at 1. The next profile write of 1 matches
+       that stale request, the lane switches with no PHY taking part, and the
+       line hangs.
+     - high
+     - ``phy_aligned`` is cleared by reset and set once ``line_phy_lo`` equals
+       ``line_clk_lo``, and switch requests are ignored until then. After an
+       unrequested change of ``line_clk_lo`` the PHY realigns.
+     - Pending. Bench runs switch_phy_first and reset_each.
+   * - C3
+     - The host preloads coefficients of a line, or changes its profile,
+       while the window engine visits it. Pass B then applies increments
+       computed from the old coefficients or the old profile and corrupts the
+       line's response.
+     - high
+     - The engine stops only at the end of a visit. WINDOW_BUSY shows the
+       visit, a host coefficient write to the visited line gets ERROR, and a
+       profile change is held until the visit ends.
+     - Pending. Bench run window.
+   * - C4
+     - The IR analysis of the top grid has no load for the partitions, so the
+       top's 1.7% share would be checked without the partitions' current.
+     - medium
+     - Open. The top's IR run must carry each partition's power from that
+       partition's own run.
+     - Pending. The first IR run of the top.
+   * - C5
+     - A crossing reset of 2 HCLK plus 2 CLK_HI cycles can end before the far
+       half's synchronizer has passed it on, because an asynchronous reset may
+       just miss an HCLK edge. One half then keeps its old toggle, which is
+       the replay of R1.
+     - high
+     - The crossing needs 4 HCLK plus 2 CLK_HI cycles. ``HRESETn`` must be low
+       for at least 5 HCLK cycles and ``rst_n`` for at least 24 CLK_HI cycles.
+     - Pending. Bench run reset_min.
+   * - C6
+     - The master writes in the first HCLK cycle after ``HRESETn`` rises. A
+       slave held in reset for two more cycles by its synchronizer answers
+       OKAY, and the write is acknowledged and lost.
+     - medium
+     - The HCLK-side AHB logic uses ``HRESETn`` directly as its synchronous
+       reset, since AHB releases it synchronously to HCLK.
+     - Pending. Bench run reset_each makes an access in the first cycle after
+       each reset.

@@ -1,0 +1,814 @@
+===========================
+Lepidolite-EC specification
+===========================
+
+Lepidolite-EC cancels the near-end echo of eight full-duplex G.fast lines on
+ASAP7. Every line has a partition of its own, ``ec_line``. Its time-domain head
+removes the first taps of the echo from the receive samples, and its tone
+engine removes the residual echo from each receive tone. The per-tone
+coefficients of all eight lines are kept in sixteen SRAMs on the top level,
+``lepidolite_ec``. A window engine on the top removes from those coefficients
+the taps that the head already models, so the two cancellers never model the
+same taps. A host programs the block through a 32-bit AHB-Lite slave.
+
+Each line runs in the 212 or the 106 MHz G.fast profile, chosen per line. A
+lane in the 212 profile runs on CLK_HI (1,130.496 MHz, 8/3 of the sample rate)
+and a lane in the 106 profile on CLK_LO, the divide-by-2 output of the same
+PLL. The top always runs on CLK_HI. What you see at the ports and registers is
+given in the interface specification (Lepidolite-EC interface).
+
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Placement
+   * - Line partition
+     - ``ec_line``
+     - ``u_line0`` to ``u_line7``
+     - about 25,000
+     - Hardened once and placed eight times. Lines 0 to 3 form the north row
+       (R0) and lines 4 to 7 the south row (MX), each row from west to east.
+   * - Top
+     - ``lepidolite_ec``
+     - one
+     - about 17,000 of its own
+     - Band of SRAMs between the rows, host and clock roots at the west end.
+
+The sizing parameter is ``HEAD_TAPS`` in the package ``ec_pkg``. It is 12, and
+any value from 8 to 16 is accepted. The head has ``HEAD_TAPS/2`` multipliers
+and the window engine ``HEAD_TAPS`` accumulators, so the one value sizes both
+levels. The design is always built at full size (8 lines, 4096 tones, 16
+coefficient SRAMs).
+
+Memories, clock gates and synchronizers are instantiated only through these
+wrappers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Wrapper
+     - Contains
+   * - ``ec_sram_coef``
+     - fakeram7_2048x39 (2048 words of 39 bits, no write mask)
+   * - ``ec_sram_twiddle``
+     - fakeram_256x64 (256 words of 64 bits, no write mask)
+   * - ``ec_clock_gate``
+     - ICGx1_ASAP7_75t_R
+   * - ``ec_sync``
+     - two-flop synchronizer
+   * - ``ec_clock_mux``
+     - glitch-free lane clock mux built from two ``ec_clock_gate``
+   * - ``ec_test_clock_mux``
+     - root mux that puts SCAN_CLK on a clock tree in ``test_mode``
+
+
+Line partition
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Job and rate
+   * - ``ec_sample_front``
+     - Registers the transmit reference, the receive sample and their valid,
+       feeds the head and drives the cancelled sample.
+   * - ``ec_head``
+     - ``HEAD_TAPS``-tap FIR on the transmit reference with sign-error LMS,
+       taps in flops, one sample every two lane cycles.
+   * - ``ec_tone``
+     - Per-tone estimate, error and coefficient increment, one tone every four
+       lane cycles, behind an eight-entry input FIFO.
+   * - ``ec_link``
+     - Registers every top-link port and runs the toggle protocol.
+   * - ``ec_clock_mux``
+     - Selects CLK_HI or CLK_LO for the lane.
+
+All arithmetic below is two's complement. ``>>>`` is an arithmetic right shift
+(rounding toward minus infinity) and ``sat16(x)`` clamps x to -32768 to 32767.
+The reference model (``model/`` in the repository) implements it bit for bit.
+
+Sample front
+------------
+
+The PHY sends three samples in every eight lane cycles, at the 3, 3, 2 cadence
+that the 8/3 clock ratio gives, and the head can take one every two cycles. A
+valid that breaks the cadence rule (interface specification, section Samples)
+is dropped before the head and flips ``stat_drop_toggle``. The top turns each
+flip into the sticky bit LINE_STATUS.SAMPLE_DROP of that line.
+
+Head
+----
+
+The transmit reference x and the receive sample r are 14-bit. The taps w[0] to
+w[T-1] (T = ``HEAD_TAPS``) are 16-bit Q1.15 and reset to 0. The delay line
+d[i] holds the reference of i samples earlier and is zero after reset.
+For sample n::
+
+    estimate(n) = ( sum over i of w[i] * d_n[i] ) >>> 13
+    e(n)        = sat16( (r(n) << 2) - estimate(n) )
+
+The error e(n) is the cancelled sample, in units of r/4, and leaves on
+``line_rx_clean``.
+
+The sign-error LMS update of sample m is applied to every tap in one cycle, on
+the lane edge that registers sample m+3 and before the products of sample m+3
+are formed::
+
+    w[i] <- sat16( w[i] + sgn(e(m)) * (d_m[i] >>> s) )
+
+Here sgn is -1, 0 or +1, and s is ``cfg_head_shift`` (0 to 15). The taps used
+for sample n therefore contain the updates of every sample up to n-3 and of no
+later one. The shift and ``cfg_freeze`` in force on the applying edge are used.
+When freeze is 1 on that edge, the update is skipped.
+
+.. list-table:: Head pipeline, in lane cycles from the edge that registers the sample
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - 1
+     - Input register
+   * - 2, 3
+     - Multiply, each of the ``HEAD_TAPS/2`` multipliers forming two products
+       over two cycles
+   * - 4, 5
+     - Adder tree
+   * - 6
+     - Error register, which drives the cancelled sample to the pins
+
+Any three consecutive gaps of the 3, 3, 2 cadence add up to eight lane cycles,
+so the update of a sample lands exactly 8 lane cycles after the edge that
+registers it, within the limit of 11. At the closest legal spacing sample m+3
+is registered on edge 7, one edge after e(m) is in its register, so the update
+always finds its error. When the PHY pauses, the updates of the last three
+samples wait for the next samples. The 11-cycle limit is met at the steady
+cadence and is measured there.
+
+Tone engine
+-----------
+
+A tone carries a 12-bit index k, the transmit tone Tx and the receive tone Rx,
+each 2 x 16 bits. It enters the eight-entry FIFO and is processed in order,
+one every four lane cycles, against the line's need of one every 5.75. For
+each tone the engine reads C(k) (Q2.14, 2 x 16 bits) from the store::
+
+    p_re = (c_re*tx_re - c_im*tx_im) >>> 14
+    p_im = (c_re*tx_im + c_im*tx_re) >>> 14
+    E_re = sat16(rx_re - p_re)
+    E_im = sat16(rx_im - p_im)
+    q_re = E_re*tx_re + E_im*tx_im            (exact, 33 bits)
+    q_im = E_im*tx_re - E_re*tx_im
+    inc_re = sat16(q_re >>> (16 + t))
+    inc_im = sat16(q_im >>> (16 + t))
+
+E is the error tone and leaves on ``line_err_re`` and ``line_err_im``. The
+increment is sent to the store with t = ``cfg_tone_shift`` (0 to 15). No
+increment is sent while ``cfg_freeze`` is 1. When the read returns the
+uncorrectable flag, C is taken as 0 for the estimate and no increment is sent
+for that tone.
+
+.. list-table:: Tone pipeline, in lane cycles from the edge that registers the tone
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - 1
+     - Read request register (``coef_rd_*`` at the pins)
+   * - 2
+     - Top input register
+   * - 3
+     - SRAM read
+   * - 4
+     - Decode register on the top
+   * - 5
+     - Top output register
+   * - 6
+     - Partition input register
+   * - 7, 8
+     - Complex multiply
+   * - 9
+     - Subtract and saturate
+   * - 10
+     - Error tone register at the pins
+
+The error tone leaves 10 lane cycles after its tone, within the limit of 15.
+The spare cycles allow one more register stage where placement needs it. In
+FUNC_106 edges 2 to 5 run on CLK_HI, so the round trip takes no more lane
+cycles than in FUNC_212. Error tones leave in tone order.
+
+Top link
+--------
+
+Every top-link signal is a flop output on the sending side and goes to a flop
+on the receiving side, so a boundary path contains only wire and buffers. Each
+channel (read request, increment, response) has a toggle bit. The sender
+inverts it once per new word and holds the data until its next word, and the
+receiver takes a word when its registered toggle differs from the value it
+registered before. The top sends a line at most one response in any two CLK_HI
+cycles, so a lane on CLK_LO sees every response. A lane sends at most one read
+request and one increment every four lane cycles, so the top sees every
+request. These are single-cycle paths in both modes. In FUNC_106 they cross
+from CLK_LO to CLK_HI and back with 884.567 ps for each crossing, and no
+multicycle path is needed.
+
+Lane clock mux
+--------------
+
+``ec_clock_mux`` ORs the outputs of two ICGs, one on CLK_HI and one on
+CLK_LO. The CLK_HI leg enable is ``select_hi AND NOT lo_leg_on`` through an
+``ec_sync`` in CLK_HI, and the CLK_LO leg enable is ``select_lo AND NOT
+hi_leg_on`` through an ``ec_sync`` in CLK_LO. Each leg's enable flop output is
+the other leg's ``leg_on`` input, so one leg is off before the other turns on
+and the output has no pulse shorter than half a CLK_HI period (442 ps). In
+``test_mode`` the CLK_HI ICG test enable is ``test_mode`` and the CLK_LO leg
+enable is forced to 0, so SCAN_CLK passes through the CLK_HI leg.
+
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Module
+     - Job
+   * - ``ec_coef_store``, eight ``ec_line_store``, sixteen ``ec_sram_coef``
+     - Coefficient store with SEC-DED and per-bank arbitration
+   * - ``ec_window``, ``ec_sram_twiddle``
+     - Window engine and its twiddle table
+   * - ``ec_host``
+     - AHB-Lite slave, registers, host crossing, coefficient preload and
+       readback, twiddle load, ECC counters and error injection
+   * - ``ec_test_clock_mux``
+     - Root muxes on CLK_HI, CLK_LO and HCLK
+
+Coefficient store
+-----------------
+
+Line n owns bank 2n for its even tones and bank 2n+1 for its odd tones. The
+SRAM address is the tone index shifted right by one.
+
+.. list-table:: Coefficient word
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 38:32
+     - ``check``
+     - SEC-DED check bits
+   * - 31:16
+     - ``im``
+     - Imaginary part, Q2.14
+   * - 15:0
+     - ``re``
+     - Real part, Q2.14
+
+The code is a (39,32) SEC-DED code with odd-weight columns. Data bit j (word
+bit j, 0 to 31) has the column h_j, the j-th smallest 7-bit value with exactly
+three bits set (0x07, 0x0B, 0x0D, 0x0E, 0x13 and so on). Check bit b is the
+XOR of the data bits whose column has bit b set. Every write is encoded and
+every read is decoded. On a read the syndrome is the stored check XOR the check
+computed from the data:
+
+* A zero syndrome is a clean word.
+* A syndrome equal to some h_j is corrected by inverting data bit j.
+* A syndrome with exactly one bit set is a check bit error, and the data is
+  used as read.
+* Any other syndrome is uncorrectable.
+
+An increment is a read-modify-write that the bank performs as one operation.
+It reads and decodes the word, adds ``{sat16(im + dim), sat16(re + dre)}`` to
+the corrected data, encodes and writes. A corrected word is written back
+corrected. An uncorrectable word is never written by an increment, and the
+increment is dropped.
+
+Each bank arbitrates, highest first, among lane read, lane increment, host
+access and window access. Lane reads have a fixed latency and are never
+delayed. An increment holds the bank for its read and its write, and the bank
+starts no other increment and no host write until that write is done. Reads of
+other requesters may use the cycles in between. A lane increment that must
+wait is queued in a two-entry queue and is never lost. The outcome of every
+pair of requests that can meet on one word is given in the interface
+specification, section Requests that meet.
+
+Window engine
+-------------
+
+The engine visits the lines whose bit is set in WINDOW_CTRL.LINES, in order 0
+to 7, and repeats while WINDOW_CTRL.RUN is 1. A line is visited with the
+profile it had at the start of the visit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Profile
+     - Tones
+     - N
+     - Angle index a
+     - Cycles per visit
+   * - 212
+     - 4096
+     - 8192
+     - k
+     - 98,304 (87.0 us)
+   * - 106
+     - 2048
+     - 4096
+     - 2k
+     - 49,152 (43.5 us)
+
+The engine computes the time-domain window of the line's per-tone response,
+g[m] = (2/N) Re(sum over k of C(k) e^(+j2 pi k m/N)) for m = 0 to
+``HEAD_TAPS``-1, in pass A, and subtracts it from every tone in pass B. The
+twiddle word i holds two factors, each as ``{im[15:0], re[15:0]}`` in Q2.14
+(16384 is 1.0):
+
+* bits 31:0, the coarse factor e^(-j2 pi i/256), for i = 0 to 255
+* bits 63:32, the fine factor e^(-j2 pi i/8192), for i = 0 to 31
+
+Both parts are rounded to the nearest integer, ties away from zero. The high
+half of words 32 to 255 is not used and is loaded as 0. The model's twiddle
+module generates this content for the host to load. Per tone, with the 13-bit
+angle index a::
+
+    (cr, ci) = coarse factor of word a[12:5]
+    (fr, fi) = fine factor of word a[4:0]
+    w_re = sat16((cr*fr - ci*fi) >>> 14)
+    w_im = sat16((cr*fi + ci*fr) >>> 14)
+    p_0 = (16384, 0)
+    p_m+1 = p_m * w, with the same rounding and saturation, for m = 0 to T-2
+
+    pass A, over the line's tones:
+    acc[m] = sum over k of (c_re*p_m_re + c_im*p_m_im)   (exact, 48 bits)
+    g[m]   = sat16(acc[m] >>> (13 + log2 N))             (26 at N = 8192, 25 at N = 4096)
+
+    pass B, for each tone k:
+    S_re = sum over m of g[m]*p_m_re                      (exact)
+    S_im = sum over m of g[m]*p_m_im
+    dre  = sat16((-S_re) >>> 14)
+    dim  = sat16((-S_im) >>> 14)
+
+Pass A uses plain reads and counts a tone whose read is uncorrectable as C = 0.
+Pass B applies (dre, dim) to C(k) with the store's saturating increment. With
+a table built from the formulas above, no value of w or p_m saturates. The sum
+covers only tones 0 to N/2-1 and gives tone 0 its full weight, so g[m] differs
+from the true tap by 2/N times the sum of the taps at an odd distance from m.
+For a response within the Q2.14 range this is a few LSB, and the residual
+that pass B leaves in C(k) is of the same order (at most 46 LSB in the model's
+test at N = 4096).
+
+Each tap step is a complex multiply through two-stage pipelined multipliers,
+so one phasor chain can step only every second cycle. The engine interleaves
+two tones on alternate cycles, which brings the rate to one tap per cycle with
+six 16 x 16 multipliers (four for the phasor step, two for the accumulate). A
+visit takes 2 x tones x ``HEAD_TAPS`` cycles plus a small fixed overhead, plus
+the cycles in which a bank or the twiddle SRAM is not granted to it.
+
+The host and the engine share the twiddle SRAM, and a host access costs the
+engine one cycle (interface specification, section Requests that meet). You
+should load the table while the engine is idle (WINDOW_STATUS.BUSY = 0),
+because a word written during a visit is used from the engine's next read of
+it.
+
+While line n is visited, LINE_STATUS[n].WINDOW_BUSY reads 1. A host coefficient
+write to line n then gets the ERROR response and is not executed, and a change
+of LINE_CTRL[n].PROFILE_LO reaches ``cfg_clk_lo`` only after the visit ends.
+Clearing WINDOW_CTRL.RUN stops the engine at the end of the visit in progress,
+never in the middle of one, because a visit cut between its passes would leave
+the line's coefficients partly corrected.
+
+Host
+----
+
+The AHB-Lite slave runs on HCLK and answers its HCLK-side registers with no
+wait state. An access to a CLK_HI-side register, a coefficient or a twiddle
+crosses with a toggle request and a toggle acknowledge through ``ec_sync``, the
+address and data held stable while the request is open. HREADYOUT stays low
+until the acknowledge returns. Every register that drives a partition is in
+the CLK_HI domain.
+
+Both halves of the crossing are cleared by either reset. ``rst_n`` reaches the
+HCLK half through a synchronizer and ``HRESETn`` reaches the CLK_HI half
+through another, so neither half can see a toggle left by the other half's
+reset. Until both synchronized resets are released, a CLK_HI-side transfer gets
+the ERROR response and is never executed later. HOST_STATUS.CROSSING_READY
+shows when the crossing is open.
+
+The HCLK-side AHB logic uses ``HRESETn`` directly as its synchronous reset
+instead of a synchronized copy. AHB releases ``HRESETn`` synchronously to HCLK,
+so the slave answers correctly from the first HCLK edge after the release and
+accepts no transfer that a synchronizer would still hold in reset.
+
+The twiddle SRAM has no write mask, so a twiddle word is written through a
+64-bit staging register. A write to the low half loads the register and a write
+to the high half writes the whole word.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Reaches
+   * - CLK_HI
+     - 884.567 ps
+     - 25 / 8 ps
+     - Top logic, every SRAM, lane mux leg
+   * - CLK_LO
+     - 1769.134 ps, edges aligned with CLK_HI
+     - 50 / 8 ps
+     - Lane mux leg
+   * - HCLK
+     - 4000 ps, asynchronous
+     - 100 / 8 ps
+     - AHB slave and its half of the crossing
+   * - SCAN_CLK
+     - 10000 ps
+     - 8 ps hold
+     - Every flop in SCAN_SHIFT
+
+CLK_HI and CLK_LO are both declared on their ports with aligned waveforms, so
+every path between them is timed. No path between them is false and they are
+not in separate clock groups. HCLK is asynchronous to both, and the only paths
+to and from it are the synchronized crossing and the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Mode
+     - Case analysis
+     - Lane flops clocked by
+   * - FUNC_212
+     - ``test_mode`` = 0, ``scan_en`` = 0, CLK_LO leg enable of every lane mux
+       held at 0
+     - CLK_HI
+   * - FUNC_106
+     - As FUNC_212, but the CLK_HI leg enable held at 0
+     - CLK_LO
+   * - SCAN_SHIFT
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - SCAN_CLK
+
+Case analysis holds the enable of the unselected leg at 0 and leaves the
+selected leg's enable free, because OpenSTA passes no rising edge through an
+ICG whose enable is held at 1. Lines in mixed profiles add no paths to these
+two modes, since lanes talk only to the top. At the partition level the
+SCAN_SHIFT constraints name the clock on the ``CLK_HI`` and ``CLK_LO`` pins
+SCAN_CLK, because the top's root muxes put SCAN_CLK on both trees. Full scan
+and clock gating are used throughout.
+
+
+Resets
+======
+
+No ASAP7 scan flop has an asynchronous reset, so every flop is reset
+synchronously. Each domain takes its reset through an ``ec_sync`` in its own
+clock, with one exception. The HCLK-side AHB logic uses ``HRESETn`` directly
+(see Host). SRAM contents are kept through every reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - Every lane (sample front, head taps and delay line, pending tap updates,
+       tone FIFO and pipelines, link toggles, ``phy_aligned``), the lane muxes,
+       the store's control and increment queues, the window engine, the
+       CLK_HI half of the host and every CLK_HI register, and through a
+       synchronizer the HCLK half of the crossing
+     - The AHB slave, which goes on answering HCLK-side registers, and the
+       SRAM contents
+   * - ``HRESETn``
+     - The AHB slave, the HCLK registers, and through a synchronizer the
+       CLK_HI half of the crossing
+     - Every CLK_HI register, the lanes, the store, the window engine and the
+       SRAM contents
+
+Reset of a lane mux. ``rst_n``, synchronized in each leg's own clock, turns
+both leg enables off and forces the select to CLK_HI. The CLK_HI leg then comes
+on through the normal interlock, so the two legs are never on together and the
+lane clock runs during the rest of the reset. The lane reset synchronizer is
+clocked by the mux output and releases the lane after the mux runs.
+
+``rst_n`` alone. Every lane returns to CLK_HI with ``line_clk_lo`` = 0 and its
+head taps at zero. Queued increments are discarded together with the lanes that
+sent them. A window visit cut by the reset leaves that line's coefficients
+partly corrected, and you should let the engine visit the line again. A
+CLK_HI-side transfer in progress when the HCLK half sees the reset ends with
+the ERROR response, and its write may or may not have been executed.
+
+``HRESETn`` alone. The lanes, the store and the window engine keep running,
+and every line keeps its profile, shifts and freeze. A CLK_HI-side access that
+was in the crossing is executed at most once and never replayed.
+
+The minimum lengths cover every clock, pipeline and handshake that a reset must
+clear. Times are at the nominal clock periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 32 22
+
+   * - Step
+     - Cycles
+     - Time
+   * - Lane mux, CLK_LO leg off and CLK_HI leg on through the interlock
+     - 3 CLK_LO + 3 CLK_HI
+     - 7.96 ns
+   * - Lane reset synchronizer on the mux output
+     - 2 CLK_LO
+     - 3.54 ns
+   * - Host crossing, the far half through its synchronizer and both halves
+       held clear together
+     - 4 HCLK + 2 CLK_HI
+     - 17.77 ns
+
+The lane steps need 11.5 ns and the crossing 17.8 ns. The crossing needs four
+HCLK cycles because the asynchronous reset is sampled on the first, passes two
+synchronizer stages and clears the HCLK half on the fourth. The two CLK_HI
+cycles flush a toggle that is still in the CLK_HI half's synchronizer.
+
+* ``rst_n`` must be low for at least 24 CLK_HI cycles (21.2 ns). It must cover
+  both the lane steps and the crossing, and 24 cycles leave 3.5 ns of margin
+  over 17.8 ns.
+* ``HRESETn`` must be low for at least 5 HCLK cycles (20 ns), which covers the
+  crossing.
+
+Both resets may be asserted and released in any order. The crossing opens when
+both synchronized resets have been released.
+
+
+Profile switch
+==============
+
+A lane changes its clock only when its PHY has stopped. Two line ports carry
+the handshake. ``line_phy_lo`` is the PHY's own profile request, and
+``line_clk_lo`` reports the clock on which the lane runs. The lane starts a
+switch when all of these hold:
+
+* ``cfg_clk_lo`` equals ``line_phy_lo`` and differs from the present clock
+* ``phy_aligned`` is set
+* the tone FIFO is empty and no coefficient read is outstanding
+* the head and tone pipelines have delivered their last outputs and every
+  output valid is low
+
+The switch then runs in this order:
+
+#. ``line_tone_ready`` goes low.
+#. The mux select changes. The old leg turns off in its own clock, and the new
+   leg turns on in its own clock once it sees the old leg off.
+#. ``line_clk_lo`` and ``stat_clk_lo`` change on the first edge of the new leg.
+#. ``line_tone_ready`` returns high once the new clock runs.
+
+A switch that has started always completes, and the lane then compares its
+inputs again. The order of the host write and the PHY request is free. No
+output valid is high across the switch and no input is sent during it, so no
+sample is lost or repeated. Head taps, pending tap updates and coefficients are
+kept.
+
+``phy_aligned`` is cleared by reset and set once the lane has seen
+``line_phy_lo`` equal to ``line_clk_lo``. Until then switch requests are
+ignored. A lane reset in the 106 profile returns the lane to CLK_HI while the
+PHY still requests CLK_LO. Without this rule the next profile write would
+switch the lane with no PHY taking part and the line would hang.
+
+A change of LINE_CTRL[n].PROFILE_LO during a window visit of line n is held
+until the visit ends, because the visit must keep the profile it started with.
+
+
+Floorplan
+=========
+
+The outline in this section is a first estimate. It is not yet frozen, and it
+is fixed at RTL freeze from the partition size at 58% utilization.
+
+The die is a 2:1 rectangle of about 594 x 297 um. The partitions are wide and
+flat, about 136 x 44 um at 58% utilization, and stand in two rows of four, the
+south row mirrored. Line pins are on each partition's outer long edge, and its
+top-link, clock and scan pins are on its inner long edge, facing a band of
+SRAMs across the middle of the die. A strip about 6 um deep along the north
+and south die edges holds the top's port buffers, directly outside each
+partition's line pins.
+
+Every channel between two hard objects (partitions and SRAMs) is at most 12 um
+wide. This covers the channels within a row, between a row and the band, and
+inside the band.
+
+.. list-table:: Sizes
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Arithmetic
+     - Size
+   * - Row width
+     - 4 x 136 + 3 x 12
+     - 580 um
+   * - Band height
+     - 166.6 + 2 x 12
+     - 190.6 um
+   * - Die height
+     - 2 x 44 + 2 x 6 + 190.6, plus core margins
+     - about 297 um
+   * - SRAM column width
+     - 4 x 20.33 + 2 x 12
+     - 105.3 um
+   * - Two column pairs
+     - 2 x (2 x 105.3 + 12)
+     - 445.2 um
+
+Each fakeram7_2048x39 is 20.33 x 166.6 um and is placed unrotated. Partitions
+n (north) and n+4 (south) share column n, which holds four SRAMs. Two of them
+are flipped so that each line's two banks face one 12 um channel, in which that
+line's ``ec_line_store`` sits. Its link registers are at the end of the channel
+nearest its partition. Columns 0 and 1, and columns 2 and 3, stand 12 um apart,
+as close under their partitions as that allows.
+
+The band width left over, about 149 um less the band ends, is gathered into two
+placement regions rather than wide channels. The window engine and the twiddle
+SRAM (16.72 x 42.0 um) are at the centre of the band between columns 1 and 2.
+The host, the host crossing and the clock roots are at the west end, beside the
+west pins. Buses from these regions to far banks are pipelined with registers.
+
+Block pins of lines 0 to 3 are on the north edge and those of lines 4 to 7 on
+the south edge, each inside its partition's span and in the PHY neighbours'
+order. Clocks and resets are on the west edge at the band's centre line, with
+the AHB-Lite and scan pins beside them. Partitions route signals on M1 to M5
+and the top on M1 to M7. M8 and M9 carry power.
+
+
+Clock tree
+==========
+
+The CLK_HI and CLK_LO trunks are built as twins from the west pins on M6 and M7
+over the band. Each runs east to the die's centre, then through an H to the
+four column centres, and up and down to each partition's clock pins at the
+middle of its inner edge. Every partition pin sees the same trunk delay, so the
+east partitions are no later than the west ones.
+
+The lane mux sits at the partition's clock pins. Its ICGs stay on the raw leg
+clocks, but its leg enable flops are clocked from taps of each leg delayed to
+the lane tree's latency. They are then balanced with the lane flops and need no
+hold buffers. The top's flops and SRAM clock pins hang on the CLK_HI trunk with
+taps delayed to match the partition's internal latency.
+
+.. list-table:: Insertion delay budget at SS, from Liberty
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage
+     - Budget
+   * - Root test mux
+     - 40 ps
+   * - Trunk (LVT or SLVT BUFx16f on wide M7)
+     - at most 230 ps
+   * - Lane mux (ICG and combining gate)
+     - 90 ps
+   * - Partition tree
+     - at most 200 ps
+   * - Total, against the 590 ps limit
+     - 560 ps
+
+The limit of 590 ps applies from the block pin through the mux to every flop
+and SRAM clock pin, in both functional modes, and skew stays within 100 ps per
+domain across the top and all eight partitions. The first clock tree of the
+partition is measured against its 290 ps share (mux and tree) before the top
+floorplan is frozen.
+
+The line ports are timed from the mean clock arrival at the lane registers,
+while the PHY blocks are balanced to 590 ps. Any difference between the two
+shifts the PHY's data against the port budget without showing in the timing
+reports. The flow therefore targets a lane-tree insertion close to 590 ps, and
+the difference is measured at the clock-tree stage. The port budgets stay as
+the specification's limits state them.
+
+
+Power and IR drop
+=================
+
+A partition's grid ends in M5 straps, which are its power pins, and the top
+joins them with via stacks from its M8 and M9 mesh. The SRAMs' M4 supply pins
+are joined by M5 straps in a macro grid. Supply arrives from flip-chip bumps
+at a 50 um pitch per rail, and the IR analysis feeds each rail at those bump
+positions on M9, never over whole straps.
+
+The drops of the two levels add, so the 2.5% static limit per rail is split
+as 0.8% within the partition and 1.7% on the top grid. The top's analysis
+must carry each partition's power, taken from that partition's own run, as a
+load on the top grid. The SRAMs are counted at 3.0 mW per coefficient SRAM and
+1.5 mW for the twiddle SRAM.
+
+
+Timing budget
+=============
+
+Setup is closed at SS, 0.63 V, 100 C with a 5% derate on launch and capture.
+At CLK_HI the logic between two flops is kept to about 600 ps at placement.
+
+.. list-table:: Budget of one CLK_HI cycle
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 884.6
+   * - Setup uncertainty
+     - 25
+   * - Flop clock-to-output plus setup, scan flops
+     - about 110
+   * - Logic at placement, 600 ps with the 5% data derate
+     - 630
+   * - Clock derate after the common point, 5% of up to 290 ps on each side
+     - about 29
+   * - Left for wire growth after routing and for skew between the two flops
+     - about 90
+
+An SRAM read takes 218 ps from the clock in the Liberty model, which is
+typical-only, so it is derated by 10% to 240 ps. The read is therefore followed
+only by the SEC-DED decode and a register in the same cycle, and an SRAM input
+is driven from a register through at most one mux. Every multiplier is
+pipelined over two stages. At most 35% of the cells are SLVT.
+
+The top-link ports are flop to flop with only wire and buffers between, and
+each such path has one CLK_HI period in both modes. Line ports leave the lane
+60% of the lane period (531 ps at CLK_HI, 1061 ps at CLK_LO) after the 40% that
+the PHY side takes.
+
+
+Estimates
+=========
+
+The SRAM views (fakeram7_2048x39 and fakeram_256x64) are abstract, with LEF
+and Liberty but no layout, and their Liberty is typical-only. Every figure that
+rests on them is an estimate. This covers the SRAM read time, the SRAM power,
+the band and column sizes, and any slack or IR drop computed with them. The
+cell counts above are planning figures. Cell counts, slack, insertion delay and
+IR drop will come from the first synthesis, placement and clock-tree runs, and
+this specification quotes none.
+
+
+Changes to the plan
+===================
+
+The architecture plan (Lepidolite-EC architecture) fixed the names. These were
+added or changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Name or rule
+     - Change and reason
+   * - ``stat_drop_toggle``
+     - Added as a partition output. The sticky drop bit lives in the top's
+       CLK_HI registers, and a toggle from a lane flop reaches them without a
+       pulse that CLK_HI could miss in FUNC_106.
+   * - ``stat_clk_lo``
+     - Added as a partition output. It carries the lane's present clock to
+       LINE_STATUS.CLK_LO, so you can read back which clock a line runs on.
+   * - Head update
+     - The LMS update is delayed by exactly three samples and applied to all
+       taps in one cycle, in place of two half updates over two cycles. With
+       half updates, whether the second half landed before the next sample
+       depended on the sample spacing. With the fixed delay the result is
+       deterministic at any legal cadence and the model matches the RTL bit
+       for bit.
+   * - ``phy_aligned``
+     - Added to the lane. Switch requests are ignored after reset until the
+       PHY's request matches the lane's clock.
+   * - Window stop and protection
+     - The engine stops only at the end of a visit, WINDOW_BUSY is added, a
+       host coefficient write to a visited line gets ERROR, and a profile
+       change waits for the visit to end. A preload or a profile change during
+       a visit was otherwise corrupted by pass B.
+   * - Twiddle SRAM access
+     - A host access has priority over the engine's twiddle reads, and the
+       engine stalls for one cycle.
+   * - Register names
+     - The plan named no registers. The register map is new.

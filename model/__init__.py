@@ -1,0 +1,1 @@
+# Lepidolite-EC reference model
