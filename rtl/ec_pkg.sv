@@ -19,12 +19,13 @@ package ec_pkg;
   localparam int TWIDDLE_WORD_WIDTH = 64;
   localparam int TONE_FIFO_DEPTH = 8;
 
-  // SEC-DED column of each data bit, the 32 smallest seven-bit values of weight three
-  localparam logic [6:0] ECC_COLUMN [32] = '{
-    7'h07, 7'h0B, 7'h0D, 7'h0E, 7'h13, 7'h15, 7'h16, 7'h19,
-    7'h1A, 7'h1C, 7'h23, 7'h25, 7'h26, 7'h29, 7'h2A, 7'h2C,
-    7'h31, 7'h32, 7'h34, 7'h38, 7'h43, 7'h45, 7'h46, 7'h49,
-    7'h4A, 7'h4C, 7'h51, 7'h52, 7'h54, 7'h58, 7'h61, 7'h62
+  // SEC-DED data columns, the 32 smallest seven-bit values of weight three
+  // The list runs from data bit 31 down to bit 0, and ECC_COLUMNS[7*j +: 7] is the column of data bit j.
+  localparam logic [223:0] ECC_COLUMNS = {
+    7'h62, 7'h61, 7'h58, 7'h54, 7'h52, 7'h51, 7'h4C, 7'h4A,
+    7'h49, 7'h46, 7'h45, 7'h43, 7'h38, 7'h34, 7'h32, 7'h31,
+    7'h2C, 7'h2A, 7'h29, 7'h26, 7'h25, 7'h23, 7'h1C, 7'h1A,
+    7'h19, 7'h16, 7'h15, 7'h13, 7'h0E, 7'h0D, 7'h0B, 7'h07
   };
 
   // host register map
