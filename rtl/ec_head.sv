@@ -11,7 +11,7 @@ module ec_head
   input  logic [SAMPLE_WIDTH-1:0] tx_ref,
   input  logic [SAMPLE_WIDTH-1:0] rx_sample,
   input  logic freeze,
-  input  logic [3:0] next_head_shift,
+  input  logic [3:0] head_shift,
   output logic error_valid,
   output logic [CLEAN_WIDTH-1:0] error,
   output logic head_idle
@@ -53,8 +53,6 @@ module ec_head
   logic signed [1:0] signs [UPDATE_LAG];
   logic signed [1:0] error_sign;
   logic step_negative;
-  logic signed [SAMPLE_WIDTH-1:0] steps [HEAD_TAPS];
-  logic step_clk;
   logic delay_clk;
   logic tap_clk;
 
@@ -213,32 +211,19 @@ module ec_head
     end
   end
 
-  // Scale the update steps one cycle ahead
-  // Two later samples have entered the delay line since the updated sample, so its window starts at position 2, or
-  // at position 1 while the line shifts on the same edge. The shift comes from the link one edge early, so the step
-  // holds the shift in force on the applying edge.
-  ec_clock_gate u_step_gate (
-    .clk         (clk),
-    .enable      (pending == 2'd3),
-    .test_enable (test_mode),
-    .gated_clk   (step_clk)
-  );
-
-  always_ff @(posedge step_clk) begin
-    for (int i = 0; i < HEAD_TAPS; i++) begin
-      steps[i] <= (sample_valid ? delay_line[i+1] : delay_line[i+2]) >>> next_head_shift;
-    end
-  end
-
   // Form the updated taps
+  // Two later samples have entered the delay line since the updated sample, so its window starts at position 2.
   assign step_negative = signs[0] < 0;
 
   for (genvar i = 0; i < HEAD_TAPS; i++) begin : g_tap
+    logic signed [SAMPLE_WIDTH-1:0] step;
     logic [TAP_WIDTH:0] addend;
     logic [TAP_WIDTH:0] sum;
 
+    assign step = delay_line[i+2] >>> head_shift;
+
     // Subtract as ones' complement plus carry-in, so one adder serves both signs
-    assign addend = (TAP_WIDTH+1)'(steps[i]) ^ {(TAP_WIDTH+1){step_negative}};
+    assign addend = (TAP_WIDTH+1)'(step) ^ {(TAP_WIDTH+1){step_negative}};
     assign sum = (TAP_WIDTH+1)'(taps[i]) + addend + (TAP_WIDTH+1)'(step_negative);
 
     // Clamp on overflow

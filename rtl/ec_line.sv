@@ -53,7 +53,7 @@ module ec_line
   logic lane_idle;
   logic profile_lo;
   logic freeze;
-  logic [3:0] next_head_shift;
+  logic [3:0] head_shift;
   logic [3:0] tone_shift;
   logic sample_arrive;
   logic sample_valid;
@@ -141,7 +141,7 @@ module ec_line
     .tx_ref          (tx_ref),
     .rx_sample       (rx_sample),
     .freeze          (freeze),
-    .next_head_shift (next_head_shift),
+    .head_shift      (head_shift),
     .error_valid     (clean_valid),
     .error           (clean_sample),
     .head_idle       (head_idle)
@@ -197,7 +197,7 @@ module ec_line
     .lo_running       (lo_running),
     .profile_lo       (profile_lo),
     .freeze           (freeze),
-    .next_head_shift  (next_head_shift),
+    .head_shift       (head_shift),
     .tone_shift       (tone_shift),
     .coef_rd_toggle   (coef_rd_toggle),
     .coef_rd_index    (coef_rd_index),

@@ -20,7 +20,7 @@ module ec_link
   input  logic lo_running,
   output logic profile_lo,
   output logic freeze,
-  output logic [3:0] next_head_shift,
+  output logic [3:0] head_shift,
   output logic [3:0] tone_shift,
   output logic coef_rd_toggle,
   output logic [TONE_INDEX_WIDTH-1:0] coef_rd_index,
@@ -41,9 +41,6 @@ module ec_link
 );
 
   logic response_toggle;
-  logic early_profile_lo;
-  logic early_freeze;
-  logic [3:0] early_tone_shift;
   logic response_seen;
   logic increment_clk;
 
@@ -103,17 +100,12 @@ module ec_link
 
   assign response_valid = response_toggle != response_seen;
 
-  // Register the line settings twice
-  // The head reads the first copy of its shift one cycle ahead, so the other settings wait for the second copy and
-  // every setting takes effect on the same edge.
+  // Register the line settings
   always_ff @(posedge clk) begin
-    early_profile_lo <= cfg_clk_lo;
-    early_freeze <= cfg_freeze;
-    next_head_shift <= cfg_head_shift;
-    early_tone_shift <= cfg_tone_shift;
-    profile_lo <= early_profile_lo;
-    freeze <= early_freeze;
-    tone_shift <= early_tone_shift;
+    profile_lo <= cfg_clk_lo;
+    freeze <= cfg_freeze;
+    head_shift <= cfg_head_shift;
+    tone_shift <= cfg_tone_shift;
   end
 
   // Report status
