@@ -42,8 +42,10 @@ Levels and names
      - about 17,000 of its own
      - Band of SRAMs between the rows, host and clock roots at the west end.
 
-The sizing parameter is ``HEAD_TAPS`` in the package ``ec_pkg``. It is 12, and
-any value from 8 to 16 is accepted. The head has ``HEAD_TAPS/2`` multipliers
+The sizing parameter is ``HEAD_TAPS`` in the package ``ec_pkg``. The plan had
+12 and accepted any value from 8 to 16. The first synthesis gave 28,392 cells
+for ``ec_line`` at 12 taps, and 8 taps bring it nearest the planned 25,000
+(runs, section ec_line: head length), so ``HEAD_TAPS`` is 8. The head has ``HEAD_TAPS/2`` multipliers
 and the window engine ``HEAD_TAPS`` accumulators, so the one value sizes both
 levels. The design is always built at full size (8 lines, 4096 tones, 16
 coefficient SRAMs).

@@ -4,7 +4,7 @@ from collections import deque
 
 from .fixed import check_signed, check_unsigned, sat16, sign
 
-HEAD_TAPS = 12
+HEAD_TAPS = 8
 UPDATE_DELAY = 3
 
 

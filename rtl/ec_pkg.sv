@@ -3,7 +3,7 @@
 package ec_pkg;
 
   // head length, accepted range 8 to 16
-  localparam int HEAD_TAPS = 12;
+  localparam int HEAD_TAPS = 8;
 
   localparam int LINES = 8;
   localparam int TONES = 4096;

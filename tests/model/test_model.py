@@ -54,7 +54,7 @@ def test_store_increment_saturates_and_drops():
 
 
 def test_head_converges_on_echo():
-    echo = [12000, -8000, 5000, 3000, -2000, 1500, -1000, 800, -500, 300, -200, 100]
+    echo = [12000, -8000, 5000, 3000, -2000, 1500, -1000, 800][:head.HEAD_TAPS]
     generator = random.Random(7)
     history = [0] * len(echo)
     samples = []
@@ -137,7 +137,7 @@ def response(taps, tones, n):
 @pytest.mark.parametrize("lo", [False, True], ids=["212", "106"])
 def test_window_removes_head_taps(lo):
     tones, n, _, _ = window.profile(lo)
-    inside = {0: 6000, 1: -4000, 2: 2500, 5: 1200, 11: -800}
+    inside = {0: 6000, 1: -4000, 2: 2500, 5: 1200, 7: -800}
     outside = {20: 3000}
     table = twiddle.table()
 
@@ -166,4 +166,4 @@ def test_window_skips_uncorrectable_tone():
     words[10] = ecc.flip(words[10], 0, 1)
     result, _ = window.visit(words, table)
     assert result[10] == words[10]
-    assert window.visit_cycles() == 98304
+    assert window.visit_cycles() == 2 * 4096 * head.HEAD_TAPS

@@ -1,0 +1,43 @@
+# Lepidolite-EC build
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+SIGNOFF ?= signoff
+LEVELS := ec_line lepidolite_ec
+
+.PHONY: all ci lock bench mutants model-test early floorplan-check signoff clean picture
+all: ci
+
+-include flow/ec_line.mk
+-include flow/lepidolite_ec.mk
+-include flow/checks.mk
+
+# CI: specification lock, RTL bench, mutants, partition to global placement, early checks
+ci: lock model-test bench mutants ec_line-gpl early floorplan-check
+
+lock:
+	$(SIGNOFF) lock
+
+model-test:
+	python3 -m pytest -q tests/model
+
+bench:
+	@for level in $(LEVELS); do \
+	  echo "== bench $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	done
+
+mutants:
+	@for level in $(LEVELS); do \
+	  echo "== mutants $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/$$level.mutants || exit 1; \
+	done
+
+clean:
+	rm -rf build/*
+
+# Layout picture of the placed partition for the README (runs/pictures is generated, committed with this rule)
+picture: build/ec_line/results/asap7/ec_line/base/3_place.odb
+	mkdir -p build/pictures
+	echo "read_db $<; write_def build/pictures/ec_line_place.def" | openroad -no_splash -exit >/dev/null
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 build/pictures/ec_line_place.def runs/pictures/ec_line_place.png 700

@@ -1,0 +1,10 @@
+# Line partition flow constraints
+
+# Start from FUNC_212, the tighter functional mode
+source constraints/ec_line/FUNC_212.sdc
+
+# Scan enable
+# Free the scan enable in the flow, so that its net is buffered and the shift paths are repaired like any other
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$link -max [expr {0.3 * $link_period}] [get_ports scan_en]
+set_input_delay {*}$link -min 0 [get_ports scan_en]

@@ -1,0 +1,40 @@
+# Block functional modes
+
+# Lane clocks
+create_clock -name CLK_HI -period 884.567 [get_ports CLK_HI]
+create_clock -name CLK_LO -period 1769.134 -waveform {0 884.567} [get_ports CLK_LO]
+set_clock_uncertainty -setup 25 [get_clocks CLK_HI]
+set_clock_uncertainty -hold 8 [get_clocks CLK_HI]
+set_clock_uncertainty -setup 50 [get_clocks CLK_LO]
+set_clock_uncertainty -hold 8 [get_clocks CLK_LO]
+
+# Host clock
+create_clock -name HCLK -period 4000 [get_ports HCLK]
+set_clock_uncertainty -setup 100 [get_clocks HCLK]
+set_clock_uncertainty -hold 8 [get_clocks HCLK]
+
+# Test controls
+# Scan is off in functional operation
+set_case_analysis 0 [get_ports test_mode]
+# Scan is off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+
+# Reset
+# rst_n is asynchronous: bound its wire to the synchronizers to one CLK_HI period
+set_max_delay -ignore_clock_latency 884.567 -from [get_ports rst_n]
+# rst_n is asynchronous, so hold at its synchronizers has no meaning
+set_false_path -hold -from [get_ports rst_n]
+
+# Host crossing
+# The request is held while its toggle crosses: bound it to one CLK_HI period
+set_max_delay -ignore_clock_latency 884.567 -from [get_cells {u_host.u_ahb.request_*}] -to [get_clocks CLK_HI]
+# The request is held while its toggle crosses, so it has no hold check
+set_false_path -hold -from [get_cells {u_host.u_ahb.request_*}] -to [get_clocks CLK_HI]
+# The acknowledge, response and ready are held while they cross back: bound them to one CLK_HI period
+set_max_delay -ignore_clock_latency 884.567 -from [get_cells {u_host.u_registers/acknowledge_toggle* u_host.u_registers/response_* u_host.u_registers/ready*}] -to [get_clocks HCLK]
+# The acknowledge, response and ready are held while they cross back, so they have no hold check
+set_false_path -hold -from [get_cells {u_host.u_registers/acknowledge_toggle* u_host.u_registers/response_* u_host.u_registers/ready*}] -to [get_clocks HCLK]
+# HRESETn arrives 2.2 ns after HCLK like the bus: bound its path to the CLK_HI synchronizer to one CLK_HI period beyond that
+set_max_delay -ignore_clock_latency [expr {2200 + 884.567}] -from [get_ports HRESETn] -to [get_clocks CLK_HI]
+# HRESETn reaches the CLK_HI half only through its synchronizer, so it has no hold check there
+set_false_path -hold -from [get_ports HRESETn] -to [get_clocks CLK_HI]

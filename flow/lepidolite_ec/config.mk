@@ -1,0 +1,44 @@
+# Lepidolite-EC top flow settings
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(LEVEL_DIR)/../..)
+
+export DESIGN_NAME = lepidolite_ec
+include $(PROJECT_ROOT)/flow/lib/asap7.mk
+export FLOW_LIB_DIR = $(PROJECT_ROOT)/flow/lib
+
+# Partition views from its own flow
+EC_LINE_LEF ?= $(PROJECT_ROOT)/build/ec_line/results/asap7/ec_line/base/ec_line.lef
+EC_LINE_SLOW_LIB ?= $(PROJECT_ROOT)/build/ec_line/views/ec_line_SS.lib
+EC_LINE_FAST_LIB ?= $(PROJECT_ROOT)/build/ec_line/views/ec_line_FF.lib
+
+# Hard macros
+RAM_NAMES = fakeram7_2048x39 fakeram_256x64
+export ADDITIONAL_LEFS = $(EC_LINE_LEF) $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(EC_LINE_SLOW_LIB) $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export SLOW_LIB_FILES += $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES += $(EC_LINE_FAST_LIB) $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# Synthesis
+# The partition is a hard macro here: its Liberty view stands in for its RTL.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_BLACKBOXES = ec_line
+export SYNTH_HIERARCHICAL = 1
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/lepidolite_ec/FUNC_212.sdc
+
+# Floorplan
+export CHANNEL_UM = 12
+export PORT_STRIP_UM = 6
+export CORE_MARGIN_UM = 0.54
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export KEEP_OUT_UM = 2
+export MACRO_ROWS_HALO_X = $(KEEP_OUT_UM)
+export MACRO_ROWS_HALO_Y = $(KEEP_OUT_UM)
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.65
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/adopt.tcl

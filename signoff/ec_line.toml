@@ -1,0 +1,42 @@
+# Line partition sign-off
+
+include = "signoff/ec_line.limits.toml"
+design = "designs/ec_line.json"
+
+[files]
+synth = "build/ec_line/results/asap7/ec_line/base/1_2_yosys.v"
+odb = "build/ec_line/results/asap7/ec_line/base/6_final.odb"
+gds = "build/ec_line/results/asap7/ec_line/base/6_final.gds"
+
+# top-link and scan ports: flop to flop across the partition edge, 30% of the clock each way
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+# line side: the specification's 40% of the lane period
+[[timing.port]]
+name = "line*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[mode]]
+name = "FUNC_212"
+sdc = ["constraints/ec_line/FUNC_212.sdc"]
+
+[[mode]]
+name = "FUNC_106"
+sdc = ["constraints/ec_line/FUNC_106.sdc"]
+
+[[mode]]
+name = "SCAN_SHIFT"
+sdc = ["constraints/ec_line/SCAN_SHIFT.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
