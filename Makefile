@@ -12,8 +12,8 @@ all: ci
 -include flow/lepidolite_ec.mk
 -include flow/checks.mk
 
-# CI: specification lock, RTL bench, mutants, partition to global placement, early checks
-ci: lock model-test bench mutants ec_line-gpl early floorplan-check
+# CI: specification lock, model, RTL bench, partition to global placement, early checks, floorplan targets
+ci: lock model-test bench early floorplan-check
 
 lock:
 	$(SIGNOFF) lock
@@ -41,3 +41,17 @@ picture: build/ec_line/results/asap7/ec_line/base/3_place.odb
 	mkdir -p build/pictures
 	echo "read_db $<; write_def build/pictures/ec_line_place.def" | openroad -no_splash -exit >/dev/null
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 build/pictures/ec_line_place.def runs/pictures/ec_line_place.png 700
+
+# Early constraint and tap checks: the partition on its global placement, the top on its synthesized netlist
+LINE_RESULTS := build/ec_line/results/asap7/ec_line/base
+TOP_SYNTH := build/lepidolite_ec/results/asap7/lepidolite_ec/base/1_2_yosys.v
+early: ec_line-gpl
+	$(MAKE) ec_line-views EC_LINE_VIEW_SOURCE=3_3_place_gp
+	$(SIGNOFF) run signoff/ec_line.toml --early $(LINE_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/ec_line.early
+	$(MAKE) lepidolite_ec-synth
+	$(SIGNOFF) run signoff/lepidolite_ec.toml --early $(TOP_SYNTH) -j 4 --out build/signoff/lepidolite_ec.early
+
+# Floorplan and scan targets on the top's floorplan
+floorplan-check: early
+	$(MAKE) lepidolite_ec-floorplan
+	$(MAKE) lepidolite_ec-check

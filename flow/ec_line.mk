@@ -25,3 +25,13 @@ ec_line-report: ec_line-place
 
 ec_line-clean:
 	rm -rf build/ec_line/results build/ec_line/logs build/ec_line/reports build/ec_line/objects
+
+# Abstract and timing views of the placed partition, one corner a session
+EC_LINE_VIEW_SOURCE ?= 3_place
+ec_line-views:
+	$(call orfs,ec_line,run RUN_SCRIPT=$(CURDIR)/flow/ec_line/views.tcl RUN_LOG_NAME_STEM=4_views_SS VIEW_CORNER=SS \
+		VIEW_SOURCE=$(EC_LINE_VIEW_SOURCE) VIEW_SDC=constraints/ec_line/views.sdc VIEW_LIB_FILES='$$(SLOW_LIB_FILES)')
+	$(call orfs,ec_line,run RUN_SCRIPT=$(CURDIR)/flow/ec_line/views.tcl RUN_LOG_NAME_STEM=4_views_FF VIEW_CORNER=FF \
+		VIEW_SOURCE=$(EC_LINE_VIEW_SOURCE) VIEW_SDC=constraints/ec_line/views.sdc VIEW_LIB_FILES='$$(FAST_LIB_FILES)')
+	$(call orfs,ec_line,run RUN_SCRIPT=$(CURDIR)/flow/ec_line/views.tcl RUN_LOG_NAME_STEM=4_views_TT VIEW_CORNER=TT \
+		VIEW_SOURCE=$(EC_LINE_VIEW_SOURCE) VIEW_SDC=constraints/ec_line/views.sdc VIEW_LIB_FILES='$$(TC_NLDM_LIB_FILES)')

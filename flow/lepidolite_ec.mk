@@ -29,8 +29,7 @@ lepidolite_ec-report: lepidolite_ec-place
 
 # Hold the placed top to the floorplan and scan targets, then show that a top routed up to M8 fails
 TOP_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/base
-TOP_PLACED ?= $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.odb) \
-	$(TOP_RESULTS)/3_place.odb)
+TOP_PLACED ?= $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb) $(TOP_RESULTS)/3_place.odb)
 lepidolite_ec-check:
 	python3 scripts/check_floorplan.py $(TOP_PLACED)
 	@echo "check_floorplan: bad case tests/cases/floorplan_bad"

@@ -21,12 +21,14 @@ except ImportError:
 failures = []
 
 
+# Print one figure and remember a failure
 def report(name, ok, figure):
     print(f"{'ok  ' if ok else 'FAIL'} {name}: {figure}", flush=True)
     if not ok:
         failures.append(name)
 
 
+# Read make's export lines
 def read_settings(path):
     settings = {}
     with open(path) as text:
@@ -37,19 +39,23 @@ def read_settings(path):
     return settings
 
 
+# Give an object's box in database units
 def box(obj):
     rect = obj if isinstance(obj, odb.Rect) else obj.getBBox()
     return [rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()]
 
 
+# Measure how far two spans overlap
 def overlap(low_a, high_a, low_b, high_b):
     return min(high_a, high_b) - max(low_a, low_b)
 
 
+# Drop the escapes from a netlist name
 def plain(name):
     return name.replace("\\", "")
 
 
+# Take the database and the settings files
 parser = argparse.ArgumentParser(description="Check the placed top against the floorplan and scan targets")
 parser.add_argument("database", help="placed top database (.odb)")
 parser.add_argument("--settings", default=os.path.join(ROOT, "flow/lepidolite_ec/config.mk"))
@@ -79,11 +85,11 @@ hard = list(partitions.values()) + rams + twiddles
 report("hard objects", len(partitions) == 8 and len(rams) == 16 and len(twiddles) == 1,
        f"{len(partitions)} partitions, {len(rams)} coefficient SRAMs, {len(twiddles)} twiddle SRAM")
 
-# Outline
+# Check the 2:1 outline
 width, height = um(die[2] - die[0]), um(die[3] - die[1])
 report("outline 2:1", abs(width / height - 2) < 0.01, f"{width:.2f} x {height:.2f} um, ratio {width / height:.3f}")
 
-# Partition utilization, from the partition's own placed database
+# Measure the partition's utilization in its own placed database
 for stage in ("3_place.odb", "3_3_place_gp.odb", "2_floorplan.odb"):
     path = os.path.join(PARTITION_RESULTS, stage)
     if os.path.exists(path):
@@ -103,11 +109,13 @@ if path:
 else:
     report("partition utilization", False, f"no placed partition in {PARTITION_RESULTS}")
 
-# The window and host placement regions take the spare band width: a gap that one of them fills is no channel
+# Exempt the gaps that the window and host regions fill, since they take the spare band width
 regions = {r.getName(): [[b.xMin(), b.yMin(), b.xMax(), b.yMax()] for b in r.getBoundaries()]
            for r in block.getRegions() if r.getName() in ("window", "host")}
 
 
+
+# Name the region that fills a gap, if any
 def region_in(x0, y0, x1, y1):
     for name, boxes in regions.items():
         for b in boxes:
@@ -116,7 +124,7 @@ def region_in(x0, y0, x1, y1):
     return None
 
 
-# Channels between each hard object and its nearest neighbour to the east and to the north
+# Measure the channel from each hard object to its nearest neighbour east and north
 widest = 0.0
 channels = 0
 for a in hard:
@@ -150,7 +158,7 @@ for a in hard:
             report("channel", False, f"{gap:.2f} um, {pair}")
 report("channels", widest <= channel_limit, f"{channels} channels, widest {widest:.2f} um (limit {channel_limit:g} um)")
 
-# Line stores: the cells of each line's store inside the channel between its banks
+# Count each line store's cells inside the channel between its banks
 store_lines = []
 for region in block.getRegions():
     match = re.match(r"store(\d)$", region.getName())
@@ -164,7 +172,7 @@ for region in block.getRegions():
 report("line stores in their channels", len(store_lines) == 8 and all(i == n and n > 0 for _, i, n in store_lines),
        ", ".join(f"line {line} {inside}/{count}" for line, inside, count in sorted(store_lines)) or "no store regions")
 
-# Keep-outs: no standard cell within the keep-out of a hard object
+# Find standard cells within the keep-out of a hard object
 reach = keep_out * dbu - 1
 intruders = 0
 for inst in insts:
@@ -180,7 +188,7 @@ for inst in insts:
             break
 report("keep-outs", intruders == 0, f"{intruders} cells within {keep_out:g} um of a hard object")
 
-# Macro orientations and places: north row R0, south row MX, banks [2n MY | 2n+1 R0 | 2(n+4) MY | 2(n+4)+1 R0]
+# Check orientations and places: north row R0, south row MX, banks [2n MY | 2n+1 R0 | 2(n+4) MY | 2(n+4)+1 R0]
 wrong = []
 for line, inst in sorted(partitions.items()):
     if str(inst.getOrient()) != ("R0" if line < 4 else "MX") or inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
@@ -205,7 +213,7 @@ for column in range(4):
 report("macro orientations", not wrong, "; ".join(wrong) if wrong else
        "north R0, south MX, banks 2n and 2(n+4) MY, 2n+1 and 2(n+4)+1 R0, columns under their partitions")
 
-# Pin sides: line pins beside their own partition, AHB-Lite, clocks, scan and test on the west edge
+# Check pin sides: line pins beside their own partition, AHB-Lite, clocks, scan and test on the west edge
 ram_boxes = [box(r) for r in rams]
 band_centre = (min(b[1] for b in ram_boxes) + max(b[3] for b in ram_boxes)) / 2 if rams else 0
 misplaced = []
@@ -233,7 +241,7 @@ for bterm in block.getBTerms():
             misplaced.append(f"{name} {um(abs(pb[1] - band_centre)):.1f} um from the band's centre line")
         west_pins += 1
 
-# Keep the PHY order: top pins along x in the order of the partition's own pins
+# Check the PHY order: top pins along x in the order of the partition's own pins
 for line, inst in sorted(partitions.items()):
     pairs = []
     for iterm in inst.getITerms():
@@ -247,7 +255,7 @@ for line, inst in sorted(partitions.items()):
 report("pin sides", not misplaced and line_pins == 8 * 159, "; ".join(misplaced[:5]) if misplaced else
        f"{line_pins} line pins north and south inside their partitions, {west_pins} pins on the west edge")
 
-# Routing layers: partition M5, top M7, nothing of the partition's above M5
+# Check routing layers: partition M5, top M7, nothing of the partition's above M5
 layer_number = lambda name: int(name[1:]) if re.match(r"M\d$", name) else 99
 top_layer = settings["MAX_ROUTING_LAYER"]
 partition_layer = partition_settings.get("MAX_ROUTING_LAYER", "unset")
@@ -271,9 +279,10 @@ for bterm in block.getBTerms():
 report("routing layers", top_layer == "M7" and partition_layer == "M5" and not high_pins,
        f"top {top_layer}, partition {partition_layer}, signal pins above them: {sorted(high_pins) or 'none'}")
 
-# Scan: every top flop a scan flop on scan_en, partition chains wired to their block pins
+# Check scan: every top flop a scan flop on scan_en, partition chains wired to their block pins
 
 
+# Follow a net back through buffers to its input port
 def source_port(net, through=("BUF", "HB")):
     seen = 0
     while net is not None and seen < 20:
@@ -289,6 +298,7 @@ def source_port(net, through=("BUF", "HB")):
     return None
 
 
+# Follow a net forward through buffers to its output port
 def sink_port(net, through=("BUF", "HB")):
     seen = 0
     while net is not None and seen < 20:

@@ -478,7 +478,6 @@ module ec_line_phy #(
     line_tone_tx_im = 16'(tone_tx_im_q);
     line_tone_rx_re = 16'(tone_rx_re_q);
     line_tone_rx_im = 16'(tone_rx_im_q);
-    if (!realigning) aligned_shown = 1;
 
     // ask for the other profile once nothing is being sent, the request matching the clock shown for a cycle first
     if (stopping && !switching && !realigning && aligned_shown && rst_n && !sample_valid_q && !tone_valid_q) begin
@@ -486,6 +485,7 @@ module ec_line_phy #(
       switch_target = want_lo;
       line_phy_lo = want_lo;
     end
+    if (!realigning) aligned_shown = 1;
   endtask
 
   // run one lane cycle of the PHY on its own clock

@@ -14,13 +14,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Distance from a point to a box, zero inside it
+# Measure the distance from a point to a box, zero inside it
 proc box_distance {box x y} {
   set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
   set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
   return [expr {hypot($dx, $dy)}]
 }
 
+# Add each free cell to the region it lies in or beside
 set adopted 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue

@@ -8,7 +8,7 @@ include $(PROJECT_ROOT)/flow/lib/asap7.mk
 export FLOW_LIB_DIR = $(PROJECT_ROOT)/flow/lib
 
 # Partition views from its own flow
-EC_LINE_LEF ?= $(PROJECT_ROOT)/build/ec_line/results/asap7/ec_line/base/ec_line.lef
+EC_LINE_LEF ?= $(PROJECT_ROOT)/build/ec_line/views/ec_line.lef
 EC_LINE_SLOW_LIB ?= $(PROJECT_ROOT)/build/ec_line/views/ec_line_SS.lib
 EC_LINE_FAST_LIB ?= $(PROJECT_ROOT)/build/ec_line/views/ec_line_FF.lib
 

@@ -8,6 +8,12 @@ foreach clock [all_clocks] {
 source $::env(FLOW_LIB_DIR)/scan_swap.tcl
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 
+# Free the test controls for the rest of the flow, because port buffering and repair skip a net under case
+# analysis, and unbuffered test_mode and scan_en reached slews of 3 ns that spoiled timing through every gate
+# they feed. The mode constraints still hold them at 0 for sign-off.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Read the core and the channel settings
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
@@ -69,7 +75,7 @@ foreach inst $partitions {
 }
 puts "floorplan: partitions at x $row_x + n x $row_pitch, rows at y $south_y and $north_y"
 
-# Column n holds [bank 2n MY | channel | bank 2n+1 R0 | bank 2(n+4) MY | channel | bank 2(n+4)+1 R0]
+# Lay out column n as [bank 2n MY | channel | bank 2n+1 R0 | bank 2(n+4) MY | channel | bank 2(n+4)+1 R0]
 set column_width [expr {4 * $ram_width + 2 * $channel}]
 set slot_x [list 0 [expr {$ram_width + $channel}] [expr {2 * $ram_width + $channel}] [expr {3 * $ram_width + 2 * $channel}]]
 
@@ -109,7 +115,9 @@ set twiddle_y [snap [expr {$band_y + ($ram_height - [ord::dbu_to_microns [$twidd
 place_macro -macro_name [$twiddle getName] -location [list [snap [expr {$window_x0 + 2 * $halo}] 0.054] $twiddle_y] -orientation MY
 $twiddle setPlacementStatus FIRM
 
-# Gather the cells whose names match a pattern into a region of their own
+# Gather the cells whose names match a pattern into a region of their own. Regions are guides (INCLUSIVE) whose
+# members stay inside, and adopt.tcl lets other cells in before legalization: a fence would push the clock and
+# SRAM hold buffers out of the 8 um of rows in a store channel.
 proc make_region {name box pattern} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -135,13 +143,13 @@ proc make_region {name box pattern} {
     [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]] $members]
 }
 
-# Window engine between columns 1 and 2, host, crossing and clock roots at the band's west end
+# Hold the window engine between columns 1 and 2, and the host, crossing and clock roots at the band's west end
 set band_y1 [expr {$band_y + $ram_height}]
 set window_x1 [lindex $column_x 2]
 make_region window [list [expr {$window_x0 + $halo}] $band_y [expr {$window_x1 - $halo}] $band_y1] {^u_window[./]}
 make_region host [list $core_x0 $band_y [expr {[lindex $column_x 0] - $halo}] $band_y1] {^u_(host|clk_hi_root|clk_lo_root|hclk_root)[./]}
 
-# Each line store in the channel between its two banks, reaching into the strip at its partition's end
+# Keep each line store in the channel between its two banks, reaching into the strip at its partition's end
 foreach inst $coef_rams {
   regexp $bank_pattern [plain_name $inst] -> line odd
   if {$odd} continue

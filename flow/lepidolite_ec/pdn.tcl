@@ -1,12 +1,12 @@
 # Top power grid
 
-# Supplies
+# Connect the supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps up to the M8 and M9 mesh
+# Draw rails and straps up to the M8 and M9 mesh
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,11 +24,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M5 strap pins are joined from the M6 straps above
+# Join the partitions' M5 strap pins from the M6 straps above
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ec_line -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M5 M6}
 
-# SRAMs: M5 straps across their M4 supply pins
+# Cross the SRAMs' M4 supply pins with M5 straps
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeram_256x64} -halo {2 2 2 2}
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid rams -layers {M4 M5}

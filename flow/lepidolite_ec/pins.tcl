@@ -51,7 +51,7 @@ proc port_names {patterns} {
   return $names
 }
 
-# Clocks and resets at the band's centre line, AHB-Lite above them, test below
+# Put the clocks and resets at the band's centre line, AHB-Lite above them and test below
 set pitch 0.576
 set centre [expr {$die_height / 2}]
 set clocks [port_names {HCLK CLK_HI CLK_LO SCAN_CLK rst_n HRESETn}]
