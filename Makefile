@@ -5,15 +5,17 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 LEVELS := ec_line lepidolite_ec
 
-.PHONY: all ci lock bench mutants model-test early floorplan-check signoff clean picture
+.PHONY: all ci lock bench mutants mutants-ec_line mutants-lepidolite_ec model-test early floorplan-check signoff clean picture
 all: ci
 
 -include flow/ec_line.mk
 -include flow/lepidolite_ec.mk
 -include flow/checks.mk
 
-# CI: specification lock, model, RTL bench, partition to global placement, early checks, floorplan targets
-ci: lock model-test bench early floorplan-check
+# CI: specification lock, model, RTL bench, then mutants of both levels beside the flow to global placement,
+# the early checks and the floorplan targets
+ci: lock model-test bench
+	$(MAKE) -j 3 --output-sync=target mutants-ec_line mutants-lepidolite_ec floorplan-check
 
 lock:
 	$(SIGNOFF) lock
@@ -27,11 +29,10 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
-mutants:
-	@for level in $(LEVELS); do \
-	  echo "== mutants $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/$$level.mutants || exit 1; \
-	done
+mutants: mutants-ec_line mutants-lepidolite_ec
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j 4 --out build/signoff/$*.mutants
 
 clean:
 	rm -rf build/*

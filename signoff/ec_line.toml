@@ -35,6 +35,13 @@ sdc = ["constraints/ec_line/FUNC_106.sdc"]
 name = "SCAN_SHIFT"
 sdc = ["constraints/ec_line/SCAN_SHIFT.sdc"]
 
+# the bench stands the partition inside the block, whose SRAMs need their models
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
