@@ -31,8 +31,11 @@ bench:
 
 mutants: mutants-ec_line mutants-lepidolite_ec
 
-mutants-%:
-	$(SIGNOFF) run signoff/$*.toml --only mutants -j 4 --out build/signoff/$*.mutants
+mutants-ec_line:
+	$(SIGNOFF) run signoff/ec_line.toml --only mutants -j 4 --out build/signoff/ec_line.mutants
+
+mutants-lepidolite_ec:
+	$(SIGNOFF) run signoff/lepidolite_ec.toml --only mutants -j 4 --out build/signoff/lepidolite_ec.mutants
 
 clean:
 	rm -rf build/*

@@ -41,4 +41,5 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.65
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/test_nets.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/adopt.tcl

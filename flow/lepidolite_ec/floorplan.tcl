@@ -8,11 +8,6 @@ foreach clock [all_clocks] {
 source $::env(FLOW_LIB_DIR)/scan_swap.tcl
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 
-# Free the test controls for the rest of the flow, because port buffering and repair skip a net under case
-# analysis, and unbuffered test_mode and scan_en reached slews of 3 ns that spoiled timing through every gate
-# they feed. The mode constraints still hold them at 0 for sign-off.
-unset_case_analysis [get_ports {test_mode scan_en}]
-
 # Read the core and the channel settings
 set block [ord::get_db_block]
 set core [$block getCoreArea]
