@@ -15,7 +15,7 @@ all: ci
 # CI: specification lock, model, RTL bench, then mutants of both levels beside the flow to global placement,
 # the early checks and the floorplan targets
 ci: lock model-test bench
-	$(MAKE) -j 3 --output-sync=target mutants-ec_line mutants-lepidolite_ec floorplan-check
+	$(MAKE) -j 3 mutants-ec_line mutants-lepidolite_ec floorplan-check
 
 lock:
 	$(SIGNOFF) lock

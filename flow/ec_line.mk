@@ -12,6 +12,7 @@ ec_line-floorplan:
 
 # Stop after global placement, as CI does
 ec_line-gpl:
+	$(call orfs,ec_line,synth)
 	$(call orfs,ec_line,floorplan)
 	$(call orfs,ec_line,3_3_place_gp)
 

@@ -29,6 +29,15 @@ the next work.
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
+## What is open
+
+- The top's trial placement missed the placement goal by far (worst setup slack about -868 ps at SS in both functional
+  modes), with a stand-in partition view and unbuffered test-control nets. The top is not yet placed within 5% of the
+  period.
+- The top's own logic is about 26,800 cells against the planned 17,000 (the ceiling of 34,000 holds).
+- Scan chains are not stitched, and no clock tree, routing, GDS, IR-drop, power or full sign-off run exists yet.
+- Mutants run in CI from this landing on; the survivors of the first mutant run of the block need better tests.
+
 ## Tools
 
 You need the tools installed on the `chip` machine: OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7
