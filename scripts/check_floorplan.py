@@ -285,7 +285,7 @@ report("routing layers", top_layer == "M7" and partition_layer == "M5" and not h
 # Follow a net back through buffers to its input port
 def source_port(net, through=("BUF", "HB")):
     seen = 0
-    while net is not None and seen < 20:
+    while net is not None and seen < 500:
         for bterm in net.getBTerms():
             if bterm.getIoType() == "INPUT":
                 return bterm.getName()
@@ -301,7 +301,7 @@ def source_port(net, through=("BUF", "HB")):
 # Follow a net forward through buffers to its output port
 def sink_port(net, through=("BUF", "HB")):
     seen = 0
-    while net is not None and seen < 20:
+    while net is not None and seen < 500:
         for bterm in net.getBTerms():
             if bterm.getIoType() == "OUTPUT":
                 return bterm.getName()

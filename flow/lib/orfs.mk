@@ -8,7 +8,8 @@ ORFS_CORES := 8
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Run an ORFS target for one level: $(call orfs,LEVEL,TARGETS)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially: under a parallel make it looks for 2_1_floorplan.sdc before the step that writes it
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(ORFS_CORES) \
