@@ -55,7 +55,12 @@ early: ec_line-gpl
 	$(MAKE) lepidolite_ec-synth
 	$(SIGNOFF) run signoff/lepidolite_ec.toml --early $(TOP_SYNTH) -j 4 --out build/signoff/lepidolite_ec.early
 
-# Floorplan and scan targets on the top's floorplan
+# Floorplan and scan targets on the top's floorplan; the placed top is held to all of them by lepidolite_ec-check
+TOP_FLOORPLAN := build/lepidolite_ec/results/asap7/lepidolite_ec/base/2_floorplan.odb
 floorplan-check: early
 	$(MAKE) lepidolite_ec-floorplan
-	$(MAKE) lepidolite_ec-check
+	python3 scripts/check_floorplan.py $(TOP_FLOORPLAN) --stage floorplan
+	@echo "check_floorplan: bad case tests/cases/floorplan_bad"
+	! python3 scripts/check_floorplan.py $(TOP_FLOORPLAN) --stage floorplan --settings tests/cases/floorplan_bad/config.mk \
+		> build/floorplan_bad.log 2>&1
+	grep "^FAIL routing layers" build/floorplan_bad.log

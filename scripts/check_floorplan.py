@@ -60,6 +60,8 @@ parser = argparse.ArgumentParser(description="Check the placed top against the f
 parser.add_argument("database", help="placed top database (.odb)")
 parser.add_argument("--settings", default=os.path.join(ROOT, "flow/lepidolite_ec/config.mk"))
 parser.add_argument("--partition-settings", default=os.path.join(ROOT, "flow/ec_line/config.mk"))
+parser.add_argument("--stage", choices=["floorplan", "place"], default="place",
+                    help="floorplan: the store regions and halos stand in for the placed cells")
 args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
 
 # Read the flow settings and the database
@@ -169,8 +171,13 @@ for region in block.getRegions():
     inside = sum(1 for i in members if any(b[0] <= box(i)[0] and box(i)[2] <= b[2] and b[1] <= box(i)[1] and box(i)[3] <= b[3]
                                            for b in boxes))
     store_lines.append((int(match.group(1)), inside, len(members)))
-report("line stores in their channels", len(store_lines) == 8 and all(i == n and n > 0 for _, i, n in store_lines),
-       ", ".join(f"line {line} {inside}/{count}" for line, inside, count in sorted(store_lines)) or "no store regions")
+# Before placement only the regions and their members can be judged
+if args.stage == "floorplan":
+    report("line store regions", len(store_lines) == 8 and all(n > 0 for _, _, n in store_lines),
+           ", ".join(f"line {line} {count} cells" for line, _, count in sorted(store_lines)) or "no store regions")
+else:
+    report("line stores in their channels", len(store_lines) == 8 and all(i == n and n > 0 for _, i, n in store_lines),
+           ", ".join(f"line {line} {inside}/{count}" for line, inside, count in sorted(store_lines)) or "no store regions")
 
 # Find standard cells within the keep-out of a hard object
 reach = keep_out * dbu - 1
@@ -186,7 +193,13 @@ for inst in insts:
             if intruders <= 5:
                 print(f"     {plain(inst.getName())} inside the keep-out of {plain(h.getName())}")
             break
-report("keep-outs", intruders == 0, f"{intruders} cells within {keep_out:g} um of a hard object")
+if args.stage == "floorplan":
+    halo_settings = [settings.get(key, "0").replace("$(KEEP_OUT_UM)", settings["KEEP_OUT_UM"])
+                     for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y")]
+    halo = min(float(value) for value in halo_settings)
+    report("keep-out halos", halo >= keep_out, f"row halo {halo:g} um around hard objects (keep-out {keep_out:g} um); cells are not placed yet")
+else:
+    report("keep-outs", intruders == 0, f"{intruders} cells within {keep_out:g} um of a hard object")
 
 # Check orientations and places: north row R0, south row MX, banks [2n MY | 2n+1 R0 | 2(n+4) MY | 2(n+4)+1 R0]
 wrong = []
