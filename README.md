@@ -24,17 +24,20 @@ the next work.
 | `ec_line` placed setup slack, FUNC_106, SS | -44 ps at placement | +359.6 ps | run ec_line-place-2 |
 | `ec_line` utilization | 58% | 58.5% after placement repair | run ec_line-place-2 |
 | SLVT share of `ec_line` cells | 35% | 7.2% | run ec_line-place-2 |
-| Top cells of its own | about 17,000 planned (ceiling 34,000) | 26,766 (estimate from Yosys with a generic adder map) | RTL size check |
+| Top cells of its own | about 17,000 planned (limits file: 34,000) | 38,125 in the flow's synthesis | top trial placement |
 | Insertion delay, skew, IR drop, hold | 590 ps, 100 ps, 2.5%, 0 ps | not measured yet | |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- The top's trial placement missed the placement goal by far (worst setup slack about -868 ps at SS in both functional
-  modes), with a stand-in partition view and unbuffered test-control nets. The top is not yet placed within 5% of the
-  period.
-- The top's own logic is about 26,800 cells against the planned 17,000 (the ceiling of 34,000 holds).
+- The top's trial placement on the partition's own views missed the placement goal by far: worst setup slack -868.6 ps
+  at SS in both functional modes, 1,355 endpoints worse than -44 ps. The worst paths are the window engine's operand
+  select, which fans out across its whole region (about 1.1 ns of repeaters), the host pipeline across the band
+  (-794.7 ps) and the line stores along their 177 um channels (-261 to -508 ps). They need RTL changes: a registered
+  select per multiplier and pipeline registers placed along the band.
+- The top's own logic is 38,125 cells in the flow's synthesis, above the planned 17,000 and the 34,000 of the limits
+  file.
 - Scan chains are not stitched, and no clock tree, routing, GDS, IR-drop, power or full sign-off run exists yet.
 - Mutants run in CI from this landing on; the survivors of the first mutant run of the block need better tests.
 
