@@ -40,12 +40,13 @@ mutants-lepidolite_ec:
 clean:
 	rm -rf build/*
 
-# Whole build and sign-off, which takes hours: both levels to GDS with the partition's views between them, then the
-# command at each level and the project's own checks. Its failures are the next work.
+# Whole build and sign-off, which takes hours: both levels to GDS, the partition's ECO and views between them, then
+# the command at each level and the project's own checks. Its failures are the next work.
 signoff:
 	$(MAKE) ec_line-synth
 	$(MAKE) ec_line-floorplan
 	$(MAKE) ec_line-final
+	$(MAKE) ec_line-eco
 	$(MAKE) ec_line-views
 	$(MAKE) lepidolite_ec-synth
 	$(MAKE) lepidolite_ec-floorplan

@@ -183,4 +183,8 @@ IR analysis or the netlist runs.
        until the count is tightened.
      - Bench run host_wait loads one bank with back-to-back lane increments
        and checks every host access against 16 wait states and its data. It
-       fails on the RTL before the fix and passes on RTL.
+       fails on the RTL before the fix and passes on RTL. The same run then
+       sends back-to-back tones to one word and to two words of one bank on
+       every line, and the host writes and reads those words meanwhile. Each
+       lane and host read is checked against the values that the word may
+       hold, and every word is read back against the reference image.

@@ -2,15 +2,17 @@
 
 .PHONY: checks checks-bad check-reset check-reset-netlist check-reset-bad check-scan check-scan-ec_line check-scan-lepidolite_ec \
 	check-scan-bad check-clocks check-clocks-ec_line check-clocks-lepidolite_ec check-clocks-bad check-targets \
-	check-targets-bad
+	check-targets-bad check-flat check-flat-bad check-scan-bad-lepidolite_ec
 
 CHECKS_DIR ?= build/checks
 CHECK_LINE := build/ec_line/results/asap7/ec_line/base
+# The partition's final netlist and database are the ECO's once it has run
+CHECK_LINE_FINAL := $(EC_LINE_RESULTS)
 CHECK_TOP := build/lepidolite_ec/results/asap7/lepidolite_ec/base
 
-checks: check-reset check-scan check-clocks check-targets
+checks: check-reset check-scan check-clocks check-targets check-flat
 
-checks-bad: check-reset-bad check-scan-bad check-clocks-bad check-targets-bad
+checks-bad: check-reset-bad check-scan-bad check-scan-bad-lepidolite_ec check-clocks-bad check-targets-bad check-flat-bad
 
 # Four-state reset run on the RTL
 check-reset:
@@ -33,22 +35,33 @@ SCAN_STAGE ?= 6_final
 check-scan: check-scan-ec_line check-scan-lepidolite_ec
 
 check-scan-ec_line:
-	python3 scripts/check_scan.py --netlist $(CHECK_LINE)/$(SCAN_STAGE).v --top ec_line \
+	python3 scripts/check_scan.py --netlist $(CHECK_LINE_FINAL)/$(SCAN_STAGE).v --top ec_line \
 		--chains $(CHECK_LINE)/scan_chains.txt --out $(CHECKS_DIR)/scan_ec_line
 
 check-scan-lepidolite_ec:
-	python3 scripts/check_scan.py --netlist $(CHECK_TOP)/$(SCAN_STAGE).v --netlist $(CHECK_LINE)/$(SCAN_STAGE).v \
+	python3 scripts/check_scan.py --netlist $(CHECK_TOP)/$(SCAN_STAGE).v --netlist $(CHECK_LINE_FINAL)/$(SCAN_STAGE).v \
 		--top lepidolite_ec --chains $(CHECK_TOP)/scan_chains.txt --block 'u_line*=$(CHECK_LINE)/scan_chains.txt' \
 		--out $(CHECKS_DIR)/scan_lepidolite_ec
 
 check-scan-bad:
 	@mkdir -p $(CHECKS_DIR)/scan_bad
 	@echo "check_scan: bad case tests/cases/scan_bad, two scan inputs of chain 1 swapped"
-	python3 tests/cases/scan_bad/break_chain.py $(CHECK_LINE)/$(SCAN_STAGE).v $(CHECK_LINE)/scan_chains.txt \
+	python3 tests/cases/scan_bad/break_chain.py $(CHECK_LINE_FINAL)/$(SCAN_STAGE).v $(CHECK_LINE)/scan_chains.txt \
 		$(CHECKS_DIR)/scan_bad/broken.v
 	! python3 scripts/check_scan.py --netlist $(CHECKS_DIR)/scan_bad/broken.v --top ec_line \
 		--chains $(CHECK_LINE)/scan_chains.txt --out $(CHECKS_DIR)/scan_bad > $(CHECKS_DIR)/scan_bad.log 2>&1
 	grep "^FAIL chain 1" $(CHECKS_DIR)/scan_bad.log
+
+check-scan-bad-lepidolite_ec:
+	@mkdir -p $(CHECKS_DIR)/scan_bad_top
+	@echo "check_scan: bad case tests/cases/scan_bad_top, the two scan inputs of u_line3 swapped at the top"
+	python3 tests/cases/scan_bad_top/swap_scan_inputs.py $(CHECK_TOP)/$(SCAN_STAGE).v u_line3 \
+		$(CHECKS_DIR)/scan_bad_top/broken.v
+	! python3 scripts/check_scan.py --netlist $(CHECKS_DIR)/scan_bad_top/broken.v --netlist $(CHECK_LINE_FINAL)/$(SCAN_STAGE).v \
+		--top lepidolite_ec --chains $(CHECK_TOP)/scan_chains.txt --block 'u_line*=$(CHECK_LINE)/scan_chains.txt' \
+		--out $(CHECKS_DIR)/scan_bad_top > $(CHECKS_DIR)/scan_bad_top.log 2>&1
+	grep "^FAIL chain 6 (u_line3 chain 0" $(CHECKS_DIR)/scan_bad_top.log
+	grep "^FAIL chain 7 (u_line3 chain 1" $(CHECKS_DIR)/scan_bad_top.log
 
 # Clock insertion and skew after the clock tree, the partition first because the top adds its tree
 CLOCK_STAGE ?= 4_cts
@@ -84,3 +97,22 @@ check-targets-bad:
 	@echo "check_targets: bad case tests/cases/targets_bad, static drops that add up to more than 2.5%"
 	! python3 scripts/check_targets.py --signoff-dir tests/cases/targets_bad/signoff > $(CHECKS_DIR)/targets_bad.log 2>&1
 	grep "^FAIL static IR drop:" $(CHECKS_DIR)/targets_bad.log
+
+# Flat timing of the top with every partition copy, from each level's own database and extracted parasitics
+FLAT_STAGE ?= 6_final
+FLAT_SLACK ?= 0
+check-flat:
+	tclsh scripts/flat_timing.tcl -top lepidolite_ec -level $(CHECK_TOP)/$(FLAT_STAGE).odb \
+		-block ec_line=$(CHECK_LINE_FINAL)/$(FLAT_STAGE).odb -copies 8 -slack $(FLAT_SLACK) -out $(CHECKS_DIR)/flat
+
+check-flat-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "flat_timing: bad case tests/cases/flat_bad, the partition annotated with the SPEF of another design"
+	! tclsh scripts/flat_timing.tcl -top ec_line -level $(CHECK_LINE_FINAL)/$(FLAT_STAGE).v,tests/cases/flat_bad/other_design.spef \
+		-sdc constraints/ec_line -modes FUNC_212 -corners SS -jobs 1 -out $(CHECKS_DIR)/flat_bad > $(CHECKS_DIR)/flat_bad.log 2>&1
+	grep "^FAIL FUNC_212 SS: .* nets without parasitics" $(CHECKS_DIR)/flat_bad.log
+	@echo "flat_timing: bad case tests/cases/flat_bad/sdc, constraints that name a port the partition lacks"
+	! tclsh scripts/flat_timing.tcl -top ec_line -level $(CHECK_LINE_FINAL)/$(FLAT_STAGE).v,$(CHECK_LINE_FINAL)/$(FLAT_STAGE).spef \
+		-sdc tests/cases/flat_bad/sdc -modes FUNC_212 -corners SS -jobs 1 -out $(CHECKS_DIR)/flat_bad_sdc \
+		> $(CHECKS_DIR)/flat_bad_sdc.log 2>&1
+	grep "^FAIL FUNC_212 SS: the SDC names objects that the flat design lacks" $(CHECKS_DIR)/flat_bad_sdc.log

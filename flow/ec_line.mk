@@ -43,15 +43,20 @@ ec_line-report: ec_line-place
 ec_line-clean:
 	rm -rf build/ec_line/results build/ec_line/logs build/ec_line/reports build/ec_line/objects
 
+# The partition's final database is the ECO's once that has run
+EC_LINE_BASE := build/ec_line/results/asap7/ec_line/base
+EC_LINE_ECO_RESULTS := build/ec_line/results/asap7/ec_line/eco
+EC_LINE_VARIANT ?= $(if $(wildcard $(EC_LINE_ECO_RESULTS)/6_final.odb),eco,base)
+EC_LINE_RESULTS := build/ec_line/results/asap7/ec_line/$(EC_LINE_VARIANT)
+
 # Abstract and timing views, one corner and mode a session, from the routed partition once it exists
-EC_LINE_RESULTS := build/ec_line/results/asap7/ec_line/base
 EC_LINE_VIEW_SOURCE ?= $(if $(wildcard $(EC_LINE_RESULTS)/6_final.odb),6_final,3_place)
 EC_LINE_VIEW_LIBS := SS:SLOW_LIB_FILES FF:FAST_LIB_FILES TT:TC_NLDM_LIB_FILES
 EC_LINE_VIEW_SDC_FUNC_212 := constraints/ec_line/views.sdc
 EC_LINE_VIEW_SDC_FUNC_106 := constraints/ec_line/views_FUNC_106.sdc
 
 define ec_line_view
-	$(call orfs,ec_line,run RUN_SCRIPT=$(CURDIR)/flow/ec_line/views.tcl RUN_LOG_NAME_STEM=7_views_$(1)_$(2) \
+	$(call orfs,ec_line,run FLOW_VARIANT=$(EC_LINE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/ec_line/views.tcl RUN_LOG_NAME_STEM=7_views_$(1)_$(2) \
 		VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_SOURCE=$(EC_LINE_VIEW_SOURCE) VIEW_SDC=$(EC_LINE_VIEW_SDC_$(1)) \
 		VIEW_LIB_FILES='$$($(3))')
 
@@ -64,7 +69,7 @@ ec_line-views:
 EC_LINE_REPORT_SOURCE ?= $(if $(wildcard $(EC_LINE_RESULTS)/6_final.odb),6_final,4_cts)
 
 define ec_line_timing
-	$(call orfs,ec_line,run RUN_SCRIPT=$(CURDIR)/flow/ec_line/timing_report.tcl \
+	$(call orfs,ec_line,run FLOW_VARIANT=$(EC_LINE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/ec_line/timing_report.tcl \
 		RUN_LOG_NAME_STEM=8_timing_$(EC_LINE_REPORT_SOURCE)_$(1)_$(2) REPORT_SOURCE=$(EC_LINE_REPORT_SOURCE) \
 		REPORT_CORNER=$(2) MODE_SDC=constraints/ec_line/$(1).sdc REPORT_LIB_FILES='$$($(3))')
 
@@ -72,12 +77,12 @@ endef
 
 ec_line-timing:
 	$(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach entry,SS:SLOW_LIB_FILES FF:FAST_LIB_FILES,$(call ec_line_timing,$(mode),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))))
-	grep -h "^insertion\|^worst slack\|^tns\|^report: reading" build/ec_line/logs/asap7/ec_line/base/8_timing_$(EC_LINE_REPORT_SOURCE)_*.log
+	grep -h "^insertion\|^worst slack\|^tns\|^report: reading" build/ec_line/logs/asap7/ec_line/$(EC_LINE_VARIANT)/8_timing_$(EC_LINE_REPORT_SOURCE)_*.log
 
 # Trace the scan chains of a saved stage and write their order for the shift simulation
 EC_LINE_TRACE_SOURCE ?= $(if $(wildcard $(EC_LINE_RESULTS)/6_final.odb),6_final,3_place)
 ec_line-scan:
-	$(call orfs,ec_line,run RUN_SCRIPT=$(CURDIR)/flow/ec_line/scan_trace.tcl \
+	$(call orfs,ec_line,run FLOW_VARIANT=$(EC_LINE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/ec_line/scan_trace.tcl \
 		RUN_LOG_NAME_STEM=9_scan_trace_$(EC_LINE_TRACE_SOURCE) TRACE_SOURCE=$(EC_LINE_TRACE_SOURCE))
 
 # Picture of the routed partition for the run records
@@ -86,3 +91,40 @@ ec_line-picture: $(EC_LINE_RESULTS)/6_final.odb
 	echo "read_db $<; write_def build/ec_line/pictures/ec_line_route.def" | openroad -no_splash -exit >/dev/null
 	PICTURE_LAYERS=M4,M5 $(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 build/ec_line/pictures/ec_line_route.def \
 		runs/pictures/ec_line_route.png 700
+
+# ECO on the routed partition
+# Each mode is measured at the typical and fast corners, one session each, on the base variant's final database. The
+# ECO then delays the hold endpoints below 2 ps and splits the nets whose loads see more than 300 ps of slew, routes
+# the touched nets again and writes the eco variant, which the final report and GDS steps finish as usual.
+# The router, keeping the old wires, found no access point on this flop's scan enable (DRT-1231), so its net is
+# routed again with the buffers' nets.
+EC_LINE_ECO_REROUTE_PINS := u_tone.u_fifo.g_entry[4].entry[74]$$$$_DFF_P_/SE
+EC_LINE_ECO_MEASURES := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(mode):TT:TC_NLDM_LIB_FILES $(mode):FF:FAST_LIB_FILES)
+EC_LINE_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=4 ECO_START=$(CURDIR)/$(EC_LINE_BASE)/6_final \
+	ECO_OUT=$(CURDIR)/$(EC_LINE_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_SETUP_KEEP_PS=100 \
+	ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_REROUTE_PINS='$(EC_LINE_ECO_REROUTE_PINS)'
+
+# The kit's clock gates carry a 'when' on their clock arc, so OpenSTA passes no edge through a gate whose test enable is
+# held at 1 and leaves the registers behind it untimed in SCAN_SHIFT. The measurement reads run-time copies of the
+# sequential views without that condition, as sign-off times those registers.
+EC_LINE_ECO_LIBS := build/ec_line/eco_libs
+define ec_line_eco_measure
+	$(call orfs,ec_line,run $(EC_LINE_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/ec_line/eco_measure.tcl \
+		RUN_LOG_NAME_STEM=6_eco_measure_$(1)_$(2) ECO_MODE=$(1) ECO_CORNER=$(2) \
+		ECO_LIB_FILES='$$(foreach lib,$$($(3)),$$(if $$(findstring _SEQ_,$$(lib)),$(CURDIR)/$(EC_LINE_ECO_LIBS)/$$(notdir $$(lib)),$$(lib)))')
+	test -f $(EC_LINE_ECO_RESULTS)/measure/slew_$(1)_$(2).txt
+
+endef
+
+.PHONY: ec_line-eco
+ec_line-eco: $(EC_LINE_BASE)/6_final.odb
+	rm -rf $(EC_LINE_ECO_RESULTS) $(EC_LINE_ECO_LIBS)
+	mkdir -p $(EC_LINE_ECO_RESULTS)/measure $(EC_LINE_ECO_LIBS)
+	for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib; do \
+	  sed 's/when : "(ENA) + (!ENA \* SE)";//' $$lib > $(EC_LINE_ECO_LIBS)/$$(basename $$lib); \
+	done
+	$(foreach entry,$(EC_LINE_ECO_MEASURES),$(call ec_line_eco_measure,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry)))))
+	$(call orfs,ec_line,run $(EC_LINE_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/ec_line/eco.tcl RUN_LOG_NAME_STEM=6_eco)
+	test -f $(EC_LINE_ECO_RESULTS)/6_1_fill.odb
+	$(call orfs,ec_line,FLOW_VARIANT=eco do-6_report do-gds)
+	test -f $(EC_LINE_ECO_RESULTS)/6_final.gds

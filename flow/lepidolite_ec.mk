@@ -6,8 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))lib/orfs.mk
 	lepidolite_ec-cts lepidolite_ec-grt lepidolite_ec-route lepidolite_ec-final \
 	lepidolite_ec-report lepidolite_ec-check lepidolite_ec-clean lepidolite_ec-picture
 
-# Run the top on four cores
-top_orfs = $(call orfs,lepidolite_ec,NUM_CORES=4 $(1))
+top_orfs = $(call orfs,lepidolite_ec,$(1))
 
 lepidolite_ec-synth:
 	$(call top_orfs,synth)

@@ -33,7 +33,7 @@ parser.add_argument("--chains", action="append", default=[], help="chain descrip
 parser.add_argument("--block", action="append", default=[],
                     help="INSTANCES=FILE: chains of hardened blocks, chain k of instance n is the top's chain n*K+k")
 parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "scan"))
-parser.add_argument("--timeout", type=float, default=1800.0)
+parser.add_argument("--timeout", type=float, help="seconds; default 1800, or more for a large shift cone")
 parser.add_argument("--full", action="store_true", help="simulate every cell, not only the shift cone")
 args = parser.parse_args()
 
@@ -143,6 +143,7 @@ def reduce(name, modules, library, used_inputs):
                                                                  and pin in ("SI", "SE", "CLK")):
                 entry["sinks"] |= nets(expression)
         entry["block"] = cell in modules
+        entry["cell"] = cell
 
         # Follow a flop or a block only through the pins that matter in shift
         if entry["block"] or "SI" in cell_pins:
@@ -172,6 +173,14 @@ def reduce(name, modules, library, used_inputs):
     used_inputs[name] = {port for port, direction in pins.items() if direction == "input" and port in wanted}
     module["reduced"] = kept_text + [instances[index]["text"] for index in sorted(kept)]
     module["cells"] = (len(kept), len(instances))
+    module["blocks"] = [instances[index]["cell"] for index in kept if instances[index]["block"]]
+
+
+# Count the cells of a module's shift cone, each block once for every copy
+def cone_cells(name, modules):
+    module = modules[name]
+    own = module["cells"][0] - len(module["blocks"])
+    return own + sum(cone_cells(block, modules) for block in module["blocks"])
 
 
 # Read the top module's ports
@@ -313,6 +322,7 @@ if not args.full:
             print(f"check_scan: {name} keeps {module['cells'][0]} of {module['cells'][1]} cells in the shift cone",
                   flush=True)
     sources = [reduced]
+    print(f"check_scan: {cone_cells(args.top, modules)} cells in the whole shift cone", flush=True)
 image = os.path.join(args.out, "scan_flush_tb.vvp")
 print(f"check_scan: compiling {', '.join(os.path.relpath(path, ROOT) for path in sources)}", flush=True)
 result = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "scan_flush_tb", bench] + sources + models,
@@ -323,14 +333,24 @@ for line in errors[:20]:
 if result.returncode != 0:
     fail("Icarus could not build the bench")
 
+# Scale the watchdog with the work
+# A shift takes 5 to 7 us of Icarus time a cell, so the top with its eight partition copies needs well over
+# the half hour that the partition alone is allowed. The default allows 20 us a cell and shift.
+timeout = args.timeout
+if timeout is None:
+    timeout = 1800.0
+    if not args.full:
+        timeout = max(timeout, 20e-6 * cone_cells(args.top, modules) * cycles)
+
 # Shift
-print(f"check_scan: shifting {cycles} cycles at {SHIFT_PERIOD_NS:.0f} ns on {', '.join(shift_clocks)}", flush=True)
+print(f"check_scan: shifting {cycles} cycles at {SHIFT_PERIOD_NS:.0f} ns on {', '.join(shift_clocks)}, "
+      f"watchdog {timeout:.0f} s", flush=True)
 log_path = os.path.join(args.out, "scan_flush.log")
 start = time.time()
 seen = []
 with open(log_path, "w") as log:
     process = subprocess.Popen(["vvp", "-n", image], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    watchdog = threading.Timer(args.timeout, process.kill)
+    watchdog = threading.Timer(timeout, process.kill)
     watchdog.start()
     done = False
     for line in process.stdout:
@@ -343,8 +363,8 @@ with open(log_path, "w") as log:
             done = True
     process.wait()
     watchdog.cancel()
-if time.time() - start >= args.timeout:
-    fail(f"shift timed out after {args.timeout:.0f} s")
+if time.time() - start >= timeout:
+    fail(f"shift timed out after {timeout:.0f} s")
 if process.returncode != 0 or not done or len(seen) != cycles:
     fail(f"the simulation did not finish (exit {process.returncode}, {len(seen)} of {cycles} shifts), see {log_path}")
 print(f"check_scan: shifted in {time.time() - start:.0f} s", flush=True)

@@ -8,8 +8,14 @@ related_clocks = [["CLK_HI", "CLK_LO"]]
 
 [files]
 synth = "build/ec_line/results/asap7/ec_line/base/1_2_yosys.v"
-odb = "build/ec_line/results/asap7/ec_line/base/6_final.odb"
-gds = "build/ec_line/results/asap7/ec_line/base/6_final.gds"
+odb = "build/ec_line/results/asap7/ec_line/eco/6_final.odb"
+gds = "build/ec_line/results/asap7/ec_line/eco/6_final.gds"
+
+# The ECO adds and moves only buffers on the routed partition
+[frozen]
+start = "build/ec_line/results/asap7/ec_line/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "timing ECO on the routed partition: hold and slew buffers only"
 
 # top-link and scan ports: flop to flop across the partition edge, 30% of the clock each way
 [[timing.port]]

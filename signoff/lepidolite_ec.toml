@@ -54,7 +54,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "ec_line"
 lef = "build/ec_line/views/ec_line.lef"
-gds = "build/ec_line/results/asap7/ec_line/base/6_final.gds"
+gds = "build/ec_line/results/asap7/ec_line/eco/6_final.gds"
 lib = { slow = "build/ec_line/views/ec_line_SS.lib", fast = "build/ec_line/views/ec_line_FF.lib", typical = "build/ec_line/views/ec_line_TT.lib" }
 
 [[inserted]]

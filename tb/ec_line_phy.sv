@@ -67,6 +67,7 @@ module ec_line_phy #(
   localparam int SHAPE = 3;
   localparam int LEARN = 4;
   localparam int SPREAD = 5;
+  localparam int CHAIN = 6;
   localparam int RECENT_NS = 30;
   localparam int CLEAN_LATENCY = 6;
 
@@ -84,6 +85,9 @@ module ec_line_phy #(
     logic [15:0] rx_im;
     logic [11:0] index;
     logic [2:0] pace;
+    logic [3:0] shift;
+    logic frozen;
+    longint accept_ps;
     int cycle;
   } tone_entry_t;
 
@@ -221,6 +225,8 @@ module ec_line_phy #(
         tone = tone_expected.pop_front();
         if (tone.pace == SHAPE || tone.pace == LEARN) begin
           learn(tone);
+        end else if (tone.pace == CHAIN) begin
+          follow_chain(tone);
         end else if (line_err_re !== tone.error_re || line_err_im !== tone.error_im) begin
           fail($sformatf("error tone of index %0d is (%0d, %0d), expected (%0d, %0d)", tone.index, signed16(line_err_re),
                          signed16(line_err_im), signed16(tone.error_re), signed16(tone.error_im)));
@@ -261,6 +267,49 @@ module ec_line_phy #(
     end
   endtask
 
+  // Check a chain tone against the values its word may have held, Tx being 1.0 so that the error tone shows the word
+  // read. The increment depends on the error tone alone, so it is known even when the read missed one still owed.
+  task automatic follow_chain(tone_entry_t tone);
+    int error_re;
+    int error_im;
+    int rx_re;
+    int rx_im;
+    int check_re;
+    int check_im;
+    int delta_re;
+    int delta_im;
+    bit send;
+    logic [31:0] seen;
+    logic [38:0] word;
+    error_re = signed16(line_err_re);
+    error_im = signed16(line_err_im);
+    rx_re = signed16(tone.rx_re);
+    rx_im = signed16(tone.rx_im);
+    if (error_re == 32767 || error_re == -32768 || error_im == 32767 || error_im == -32768) begin
+      fail($sformatf("chain tone of index %0d has a saturated error tone (%0d, %0d)", tone.index, error_re, error_im));
+      return;
+    end
+    seen = pack(rx_re - error_re, rx_im - error_im);
+    if (!chain_allows(LINE, tone.index, seen, tone.accept_ps)) begin
+      fail($sformatf("chain tone of index %0d read 0x%08h, a value the word did not hold, now 0x%08h", tone.index, seen,
+                     data_of(coef_word[LINE][tone.index])));
+    end
+    tone_step(encode(seen), ONE, 0, rx_re, rx_im, tone.shift, tone.frozen, check_re, check_im, send, delta_re, delta_im);
+    if (check_re != error_re || check_im != error_im) fail($sformatf("chain tone of index %0d does not invert", tone.index));
+    if (!send) return;
+    word = increment(coef_word[LINE][tone.index], delta_re, delta_im);
+    if (word != coef_word[LINE][tone.index]) begin
+      coef_word[LINE][tone.index] = word;
+      chain_note(LINE, tone.index, word[31:0], now_ps());
+    end
+  endtask
+
+  function automatic logic [31:0] data_of(logic [38:0] word);
+    logic [31:0] data;
+    void'(decode(word, data));
+    return data;
+  endfunction
+
   // register a sample, unless it came too soon after the last one
   task automatic register_sample();
     clean_entry_t entry;
@@ -300,9 +349,12 @@ module ec_line_phy #(
     bit send;
 
     word = coef_word[LINE][tone_index_q];
+    if (tone_pace_q == CHAIN) chain_follow(LINE, tone_index_q);
     tone_step(word, tone_tx_re_q, tone_tx_im_q, tone_rx_re_q, tone_rx_im_q, tone_shift, freeze, error_re, error_im, send,
               delta_re, delta_im);
-    if (send && tone_pace_q != SHAPE && tone_pace_q != LEARN) coef_word[LINE][tone_index_q] = increment(word, delta_re, delta_im);
+    if (send && tone_pace_q != SHAPE && tone_pace_q != LEARN && tone_pace_q != CHAIN) begin
+      coef_word[LINE][tone_index_q] = increment(word, delta_re, delta_im);
+    end
     note.index = tone_index_q;
     note.prior = word;
     note.output_ps = -1;
@@ -318,6 +370,9 @@ module ec_line_phy #(
     entry.rx_im = 16'(tone_rx_im_q);
     entry.index = tone_index_q;
     entry.pace = tone_pace_q;
+    entry.shift = tone_shift;
+    entry.frozen = freeze;
+    entry.accept_ps = now_ps();
     entry.cycle = lane_cycle;
     tone_expected.push_back(entry);
     tones_accepted++;
@@ -477,6 +532,12 @@ module ec_line_phy #(
           tone_tx_im_q = 0;
           tone_rx_re_q = tone_pace == SHAPE ? shape_re[tone_index_q] : -1;
           tone_rx_im_q = tone_pace == SHAPE ? shape_im[tone_index_q] : -1;
+        end else if (tone_pace == CHAIN) begin
+          tone_index_q = 12'(tone_set[LINE][tones_offered % tone_set_size[LINE]]);
+          tone_tx_re_q = ONE;
+          tone_tx_im_q = 0;
+          tone_rx_re_q = chain_rx_low[LINE] + int'($urandom_range(chain_rx_high[LINE] - chain_rx_low[LINE]));
+          tone_rx_im_q = chain_rx_low[LINE] + int'($urandom_range(chain_rx_high[LINE] - chain_rx_low[LINE]));
         end else begin
           tone_index_q = 12'(tone_set[LINE][tones_offered % tone_set_size[LINE]]);
           tone_tx_re_q = random_value(24000);

@@ -29,6 +29,23 @@ package ec_reference;
   int shape_re [TONES];
   int shape_im [TONES];
 
+  // Values that chain traffic leaves in its words, each readable until a time. A read can miss an increment that is
+  // still owed, so it may return any value that was replaced no earlier than OWED_PS before the read started.
+  localparam int CHAIN_WORDS = 8;
+  localparam int CHAIN_DEPTH = 32;
+  localparam longint OWED_PS = 40000;
+  localparam longint FOREVER_PS = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  int chain_tone [LINES][CHAIN_WORDS];
+  int chain_words [LINES];
+  logic [31:0] chain_value [LINES][CHAIN_WORDS][CHAIN_DEPTH];
+  longint chain_until_ps [LINES][CHAIN_WORDS][CHAIN_DEPTH];
+  int chain_count [LINES][CHAIN_WORDS];
+
+  // receive tones of the chain traffic, drawn from this range
+  int chain_rx_low [LINES];
+  int chain_rx_high [LINES];
+
   // twiddle image as loaded by the host
   logic [63:0] twiddle_word [256];
 
@@ -147,6 +164,67 @@ package ec_reference;
     re = sat16(longint'(signed16(data[15:0])) + delta_re);
     im = sat16(longint'(signed16(data[31:16])) + delta_im);
     return encode_pair(re, im);
+  endfunction
+
+  function automatic int chain_slot(int line, int tone);
+    for (int i = 0; i < chain_words[line]; i++) begin
+      if (chain_tone[line][i] == tone) return i;
+    end
+    return -1;
+  endfunction
+
+  // follow a word from the value in the image
+  function automatic void chain_follow(int line, int tone);
+    int slot;
+    logic [31:0] data;
+    if (chain_slot(line, tone) >= 0) return;
+    if (chain_words[line] == CHAIN_WORDS) begin
+      $error("line %0d follows more than %0d chain words", line, CHAIN_WORDS);
+      return;
+    end
+    slot = chain_words[line];
+    chain_words[line]++;
+    chain_tone[line][slot] = tone;
+    void'(decode(coef_word[line][tone], data));
+    chain_value[line][slot][0] = data;
+    chain_until_ps[line][slot][0] = FOREVER_PS;
+    chain_count[line][slot] = 1;
+  endfunction
+
+  // note a new value of a followed word, the old one staying readable until the given time
+  function automatic void chain_note(int line, int tone, logic [31:0] data, longint old_until_ps);
+    int slot;
+    int last;
+    int next;
+    slot = chain_slot(line, tone);
+    if (slot < 0) return;
+    last = (chain_count[line][slot] - 1) % CHAIN_DEPTH;
+    next = chain_count[line][slot] % CHAIN_DEPTH;
+    chain_until_ps[line][slot][last] = old_until_ps;
+    chain_value[line][slot][next] = data;
+    chain_until_ps[line][slot][next] = FOREVER_PS;
+    chain_count[line][slot]++;
+  endfunction
+
+  // tell whether a read that started at the given time may have returned this data
+  function automatic bit chain_allows(int line, int tone, logic [31:0] data, longint started_ps);
+    int slot;
+    int entry;
+    slot = chain_slot(line, tone);
+    if (slot < 0) return 0;
+    for (int i = 0; i < chain_count[line][slot] && i < CHAIN_DEPTH; i++) begin
+      entry = (chain_count[line][slot] - 1 - i) % CHAIN_DEPTH;
+      if (chain_value[line][slot][entry] == data && chain_until_ps[line][slot][entry] >= started_ps - OWED_PS) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void chain_clear();
+    for (int line = 0; line < LINES; line++) begin
+      chain_words[line] = 0;
+      chain_rx_low[line] = -8000;
+      chain_rx_high[line] = 8000;
+    end
   endfunction
 
   // complex product in Q2.14, rounded down
@@ -333,6 +411,7 @@ package ec_reference;
     end
     for (int i = 0; i < 256; i++) twiddle_word[i] = 64'd0;
     for (int m = 0; m < TAPS; m++) window_taps[m] = 0;
+    chain_clear();
   endfunction
 
 endpackage

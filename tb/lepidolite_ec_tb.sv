@@ -31,6 +31,7 @@ module lepidolite_ec_tb;
   localparam int SHAPE = 3;
   localparam int LEARN = 4;
   localparam int SPREAD = 5;
+  localparam int CHAIN = 6;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
@@ -1763,6 +1764,157 @@ module lepidolite_ec_tb;
     end
   endtask
 
+  // read a chain word beside its traffic, which may return a value whose replacement is still owed
+  task automatic chain_read(int line, int tone, inout int answered, inout int worst);
+    logic [31:0] data;
+    int response;
+    int waits;
+    longint started;
+    started = ec_reference::time_ps();
+    host.transfer(0, coef_address(line, tone), 32'h0, 3'd2, response, data, waits);
+    if (response != OKAY) begin
+      fail($sformatf("read of COEF[%0d][%0d] beside chain traffic got %0d", line, tone, response));
+      return;
+    end
+    answered++;
+    if (waits > worst) worst = waits;
+    if (waits > HOST_WAIT_LIMIT) fail($sformatf("read of COEF[%0d][%0d] took %0d wait states", line, tone, waits));
+    if (!chain_allows(line, tone, data, started)) begin
+      fail($sformatf("COEF[%0d][%0d] reads 0x%08h beside chain traffic, a value the word did not hold, now 0x%08h", line,
+                     tone, data, data_of(coef_word[line][tone])));
+    end
+  endtask
+
+  // Write a chain word beside its traffic. The old value stays readable until the longest host wait has passed.
+  task automatic chain_write(int line, int tone, logic [31:0] value, inout int answered, inout int worst);
+    chain_note(line, tone, value, ec_reference::time_ps() + longint'((HOST_WAIT_LIMIT + 2) * HCLK_PERIOD * 1000.0));
+    coef_word[line][tone] = encode(value);
+    timed_access(1, line, tone, value, answered, worst);
+  endtask
+
+  // give every line two chain words on one bank and one on the other, preloaded from the given range
+  int chain_a [8];
+  int chain_b [8];
+  int chain_c [8];
+
+  task automatic preload_chain(int low, int high);
+    logic [31:0] value;
+    int failed;
+    int k;
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < 3; i++) begin
+        k = i == 0 ? chain_a[n] : i == 1 ? chain_b[n] : chain_c[n];
+        value = pack(low + int'($urandom_range(high - low)), low + int'($urandom_range(high - low)));
+        host.add(1, coef_address(n, k), value);
+        coef_word[n][k] = encode(value);
+        chain_follow(n, k);
+        chain_note(n, k, value, ec_reference::time_ps());
+      end
+    end
+    host.run_writes(failed);
+    if (failed > 0) fail($sformatf("%0d chain preload writes refused", failed));
+  endtask
+
+  task automatic check_chain_words();
+    int count;
+    int k;
+    for (int n = 0; n < 8; n++) begin
+      host.add(0, coef_address(n, chain_a[n]), 32'h0);
+      host.add(0, coef_address(n, chain_b[n]), 32'h0);
+      host.add(0, coef_address(n, chain_c[n]), 32'h0);
+    end
+    host.run();
+    count = 0;
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < 3; i++) begin
+        k = i == 0 ? chain_a[n] : i == 1 ? chain_b[n] : chain_c[n];
+        if (host.result_response[count] != OKAY || host.result_data[count] != data_of(coef_word[n][k])) begin
+          fail($sformatf("COEF[%0d][%0d] reads 0x%08h after the chain traffic, expected 0x%08h", n, k,
+                         host.result_data[count], data_of(coef_word[n][k])));
+        end
+        count++;
+      end
+    end
+  endtask
+
+  // Send back-to-back tones to one word and to two words of one bank on every line, first with increments that the
+  // error tones give, then with increments of zero while the host rewrites those words.
+  task automatic test_chains();
+    int a;
+    int b;
+    int c;
+    int worst;
+    int answered;
+    int count;
+    int pattern [16];
+
+    for (int n = 0; n < 8; n++) begin
+      chain_a[n] = 2 * (600 + 8 * n) + n % 2;
+      chain_b[n] = chain_a[n] + 2 * 37;
+      chain_c[n] = chain_a[n] ^ 1;
+      a = chain_a[n];
+      b = chain_b[n];
+      c = chain_c[n];
+      pattern = '{a, a, a, a, a, a, b, a, b, a, b, a, c, c, a, c};
+      for (int i = 0; i < 16; i++) tone_set[n][i] = pattern[i];
+      tone_set_size[n] = 16;
+      set_line(n, 0, 0, 7, 2);
+      chain_rx_low[n] = -8000;
+      chain_rx_high[n] = 8000;
+    end
+    preload_chain(-12000, 12000);
+    worst = 0;
+    answered = 0;
+    count = 0;
+
+    $display("%0.1f ns: back-to-back increments of one word and of two words of one bank on every line", $realtime);
+    start_traffic(8'hFF, 400, 1000000, CHAIN);
+    wait_hi(80);
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 8; n++) begin
+        chain_read(n, chain_a[n], answered, worst);
+        chain_read(n, chain_b[n], answered, worst);
+        count += 2;
+      end
+    end
+    stop_traffic(8'hFF);
+    wait_traffic(8'hFF, 8000);
+    check_chain_words();
+
+    // Make every increment zero, the receive tones above any word, so that the host data alone must remain.
+    for (int n = 0; n < 8; n++) begin
+      set_line(n, 0, 0, 7, 15);
+      chain_rx_low[n] = 30000;
+      chain_rx_high[n] = 32767;
+      a = chain_a[n];
+      b = chain_b[n];
+      c = chain_c[n];
+      pattern = '{a, a, a, a, a, a, a, b, a, a, a, a, a, a, a, c};
+      for (int i = 0; i < 16; i++) tone_set[n][i] = pattern[i];
+    end
+    preload_chain(0, 16000);
+    $display("%0.1f ns: host writes and reads beside back-to-back increments of the same words", $realtime);
+    start_traffic(8'hFF, 400, 1000000, CHAIN);
+    wait_hi(80);
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < 5; i++) begin
+        chain_write(n, chain_a[n], pack($urandom_range(16000), $urandom_range(16000)), answered, worst);
+        timed_access(0, n, chain_a[n], 32'h0, answered, worst);
+      end
+      chain_write(n, chain_b[n], pack($urandom_range(16000), $urandom_range(16000)), answered, worst);
+      chain_read(n, chain_a[n], answered, worst);
+      timed_access(0, n, chain_b[n], 32'h0, answered, worst);
+      chain_write(n, chain_c[n], pack($urandom_range(16000), $urandom_range(16000)), answered, worst);
+      timed_access(0, n, chain_c[n], 32'h0, answered, worst);
+      count += 15;
+    end
+    stop_traffic(8'hFF);
+    wait_traffic(8'hFF, 8000);
+    check_chain_words();
+    $display("%0.1f ns: %0d of %0d host accesses beside chain traffic answered, at most %0d wait states", $realtime,
+             answered, count, worst);
+  endtask
+
   // Load the even bank of line 3 with back-to-back lane increments and access that bank, its odd bank and another line's
   // bank from the host meanwhile.
   task automatic test_host_wait();
@@ -1839,6 +1991,7 @@ module lepidolite_ec_tb;
     host.expect_read(coef_address(3, 2001), data_of(coef_word[3][2001]));
     host.expect_read(coef_address(5, 2000), data_of(coef_word[5][2000]));
     for (int n = 0; n < 8; n++) host.expect_read(line_status(n), 32'h0, 32'h7);
+    test_chains();
   endtask
 
   // drain the lines and gather every checker's verdict
