@@ -59,6 +59,9 @@ module ec_window
 
   logic                    rst_sync_n;
 
+  logic                    run_stage;
+  logic [7:0]              lines_stage;
+
   state_t                  state;
   logic                    pass_b;
   logic                    pass_b_next;
@@ -154,10 +157,14 @@ module ec_window
   logic                    stage3_tone;
   logic [STEP_WIDTH-1:0]   stage3_step;
   logic                    stage4_valid;
+  logic                    stage4_tone;
+  logic [STEP_WIDTH-1:0]   stage4_step;
+  logic                    stage5_valid;
 
   logic                    stage1_first;
   logic                    stage2_first;
   logic                    stage3_first;
+  logic                    stage4_first;
 
   logic signed [47:0]      ring [TAPS];
   logic signed [47:0]      ring_head;
@@ -194,7 +201,9 @@ module ec_window
   logic [1:0]              bank_ready;
   logic [1:0]              slot_free;
   logic [1:0]              move;
+  logic [1:0]              direct;
   logic [1:0]              send_read;
+  logic [31:0]             result_delta;
 
   ec_reset_sync u_reset (
     .clk        (clk),
@@ -202,6 +211,19 @@ module ec_window
     .test_mode  (test_mode),
     .rst_sync_n (rst_sync_n)
   );
+
+  // Register the window controls at the engine
+  // The host registers sit at the west end of the band, so the line search starts from local flops. A control
+  // write then takes effect one cycle later, which the host cannot see through the crossing.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      run_stage <= 1'b0;
+      lines_stage <= 8'd0;
+    end else begin
+      run_stage <= run;
+      lines_stage <= lines;
+    end
+  end
 
   // Find the next line
   always_comb begin
@@ -211,13 +233,13 @@ module ec_window
     next_line = base;
     for (int i = 8; i >= 1; i--) begin
       candidate = base + 3'(i);
-      if (lines[candidate]) begin
+      if (lines_stage[candidate]) begin
         next_line = candidate;
       end
     end
   end
 
-  assign visit_start = state == STATE_IDLE && run && (|lines);
+  assign visit_start = state == STATE_IDLE && run_stage && (|lines_stage);
 
   // Step through a visit
   always_comb begin
@@ -324,7 +346,7 @@ module ec_window
   assign inputs_ready = coarse_valid && (&fine_valid) && (pass_b ? credits_ready : (&c_next_valid));
   assign start_round = state == STATE_PASS && rounds_left && (!round_running || last_cycle) && inputs_ready;
   assign pass_done = state == STATE_PASS && !rounds_left && !round_running && !stage1_valid && !stage2_valid
-                  && !stage3_valid && !stage4_valid && outstanding == 2'b00 && queued == 2'b00
+                  && !stage3_valid && !stage4_valid && !stage5_valid && outstanding == 2'b00 && queued == 2'b00
                   && pipeline_count == '0;
 
   // Keep the round count and the last cycle in flops
@@ -672,7 +694,8 @@ module ec_window
   end
 
   // Multiply for the accumulate
-  // These multipliers register their operands first, so their products arrive a cycle after the phasor's.
+  // These multipliers register their operands and then their compressed rows, so their products arrive two cycles
+  // after the phasor's.
   assign p_re = step_first ? ONE : phasor_re;
   assign p_im = step_first ? 16'sd0 : phasor_im;
   assign left_re = pass_b_operand[0] ? tap : tone_copy[0] ? c_current[1][15:0] : c_current[0][15:0];
@@ -682,8 +705,9 @@ module ec_window
     .clk            (clk),
     .test_mode      (test_mode),
     .operand_enable (round_running),
-    .partial_enable (stage1_valid),
-    .product_enable (stage2_valid),
+    .row_enable     (stage1_valid),
+    .partial_enable (stage2_valid),
+    .product_enable (stage3_valid),
     .a              (left_re),
     .b              (p_re),
     .product        (product_re)
@@ -693,8 +717,9 @@ module ec_window
     .clk            (clk),
     .test_mode      (test_mode),
     .operand_enable (round_running),
-    .partial_enable (stage1_valid),
-    .product_enable (stage2_valid),
+    .row_enable     (stage1_valid),
+    .partial_enable (stage2_valid),
+    .product_enable (stage3_valid),
     .a              (left_im),
     .b              (p_im),
     .product        (product_im)
@@ -707,11 +732,13 @@ module ec_window
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
     end else begin
       stage1_valid <= round_running;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       stage4_valid <= stage3_valid;
+      stage5_valid <= stage4_valid;
     end
   end
 
@@ -725,6 +752,9 @@ module ec_window
     stage3_tone <= stage2_tone;
     stage3_step <= stage2_step;
     stage3_first <= stage2_first;
+    stage4_tone <= stage3_tone;
+    stage4_step <= stage3_step;
+    stage4_first <= stage3_first;
   end
 
   // Accumulate the window
@@ -734,7 +764,7 @@ module ec_window
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       addend <= 33'sd0;
-    end else if (stage3_valid && !pass_b_stage) begin
+    end else if (stage4_valid && !pass_b_stage) begin
       addend <= 33'(product_re) + 33'(product_im);
     end else begin
       addend <= 33'sd0;
@@ -743,10 +773,10 @@ module ec_window
 
   // Decode the ring controls a cycle ahead
   // A pass B round turns the ring on its odd cycles, the cycles after the even ones of a running round.
-  assign accumulate_next = stage3_valid && !pass_b_stage;
-  assign ring_turn_next = (accumulate_next && stage3_tone) || (pass_b_stage && round_running && !cycle[0]);
-  assign ring_load_next = ring_turn_next || (accumulate_next && !stage3_tone);
-  assign ring_clear_next = accumulate_next && stage3_first && !stage3_tone;
+  assign accumulate_next = stage4_valid && !pass_b_stage;
+  assign ring_turn_next = (accumulate_next && stage4_tone) || (pass_b_stage && round_running && !cycle[0]);
+  assign ring_load_next = ring_turn_next || (accumulate_next && !stage4_tone);
+  assign ring_clear_next = accumulate_next && stage4_first && !stage4_tone;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -835,12 +865,12 @@ module ec_window
   // Accumulate the correction
   // Subtracting each product gives -S directly. The tones alternate, so the value two stages back is always the
   // same tone's running sum.
-  assign negated_sum_re = (stage3_step == '0 ? 36'sd0 : negated_tail_re) - 36'(product_re);
-  assign negated_sum_im = (stage3_step == '0 ? 36'sd0 : negated_tail_im) - 36'(product_im);
+  assign negated_sum_re = (stage4_step == '0 ? 36'sd0 : negated_tail_re) - 36'(product_re);
+  assign negated_sum_im = (stage4_step == '0 ? 36'sd0 : negated_tail_im) - 36'(product_im);
 
   ec_clock_gate u_negated_gate (
     .clk         (clk),
-    .enable      (stage3_valid && pass_b_stage),
+    .enable      (stage4_valid && pass_b_stage),
     .test_enable (test_mode),
     .gated_clk   (negated_clk)
   );
@@ -864,7 +894,10 @@ module ec_window
 
   // Send bank requests
   // Pass B starts a round only while each bank has room for every result still owed to it, so the queue register
-  // is always free when a result arrives.
+  // is always free when a result arrives. A result that finds the bank free goes out at once and skips the queue,
+  // which keeps the increment round trip within the two rounds that pass B allows it.
+  assign result_delta = {scale(negated_head_im[35:14]), scale(negated_head_re[35:14])};
+
   for (genvar b = 0; b < 2; b++) begin : g_request
     logic        queue_clk;
     logic        move_clk;
@@ -872,7 +905,7 @@ module ec_window
     logic [10:0] address;
     logic [31:0] sent_delta;
 
-    assign result_last[b] = stage3_valid && pass_b_request[b] && stage3_tone == 1'(b) && stage3_step == LAST_STEP;
+    assign result_last[b] = stage4_valid && pass_b_request[b] && stage4_tone == 1'(b) && stage4_step == LAST_STEP;
 
     // Take the sum a cycle late, off the subtractor's path
     always_ff @(posedge clk) begin
@@ -886,6 +919,7 @@ module ec_window
                         || (pipeline_count[b] == 2'd1 && !outstanding[b] && !queued[b]);
     assign slot_free[b] = !outstanding[b] || read_done[b] || increment_done[b];
     assign move[b] = slot_free[b] && queued[b];
+    assign direct[b] = slot_free[b] && !queued[b] && result_ready[b];
     assign send_read[b] = slot_free[b] && !queued[b] && state == STATE_PASS && !pass_b_request[b] && rounds_left
                        && !c_next_valid[b] && !read_done[b] && !start_round;
 
@@ -896,9 +930,10 @@ module ec_window
         queued[b] <= 1'b0;
         pipeline_count[b] <= 2'd0;
       end else begin
-        request_valid[b] <= move[b] || send_read[b];
-        outstanding[b] <= (outstanding[b] && !read_done[b] && !increment_done[b]) || move[b] || send_read[b];
-        queued[b] <= (queued[b] && !move[b]) || result_ready[b];
+        request_valid[b] <= move[b] || direct[b] || send_read[b];
+        outstanding[b] <= (outstanding[b] && !read_done[b] && !increment_done[b]) || move[b] || direct[b]
+                       || send_read[b];
+        queued[b] <= (queued[b] && !move[b]) || (result_ready[b] && !direct[b]);
         pipeline_count[b] <= pipeline_count[b] + 2'(start_round && pass_b_request[b]) - 2'(result_ready[b]);
       end
     end
@@ -912,25 +947,31 @@ module ec_window
     );
 
     always_ff @(posedge queue_clk) begin
-      delta <= {scale(negated_head_im[35:14]), scale(negated_head_re[35:14])};
+      delta <= result_delta;
       address <= result_round;
     end
 
     ec_clock_gate u_move_gate (
       .clk         (clk),
-      .enable      (move[b]),
+      .enable      (move[b] || direct[b]),
       .test_enable (test_mode),
       .gated_clk   (move_clk)
     );
 
     always_ff @(posedge move_clk) begin
-      sent_delta <= delta;
+      sent_delta <= queued[b] ? delta : result_delta;
     end
 
     always_ff @(posedge clk) begin
-      if (move[b] || send_read[b]) begin
-        request_increment[b] <= move[b];
-        request_address[b] <= move[b] ? address : round_next[10:0];
+      if (move[b] || direct[b] || send_read[b]) begin
+        request_increment[b] <= move[b] || direct[b];
+        if (move[b]) begin
+          request_address[b] <= address;
+        end else if (direct[b]) begin
+          request_address[b] <= result_round;
+        end else begin
+          request_address[b] <= round_next[10:0];
+        end
       end
     end
 

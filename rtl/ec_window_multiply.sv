@@ -4,6 +4,7 @@ module ec_window_multiply (
   input  logic               clk,
   input  logic               test_mode,
   input  logic               operand_enable,
+  input  logic               row_enable,
   input  logic               partial_enable,
   input  logic               product_enable,
   input  logic signed [15:0] a,
@@ -19,11 +20,14 @@ module ec_window_multiply (
   logic [7:0]         digit_two;
   logic [7:0]         digit_negated;
   logic [8:0][31:0]   rows;
+  logic [5:0][31:0]   compressed;
+  logic [5:0][31:0]   compressed_rows;
   logic [31:0]        reduced_sum;
   logic [31:0]        reduced_carry;
   logic [31:0]        partial_sum;
   logic [31:0]        partial_carry;
   logic               operand_clk;
+  logic               row_clk;
   logic               partial_clk;
   logic               product_clk;
 
@@ -51,7 +55,9 @@ module ec_window_multiply (
     digit_negated <= (b_one | b_two) & b_sign;
   end
 
-  // Form the product in carry-save form
+  // Form the Booth rows and compress them to six
+  // The rows and the first compressor level take a cycle of their own, because the digit flops, the row select and
+  // all four levels of the tree do not fit into one cycle.
   ec_booth_select #(
     .WIDTH (32)
   ) u_rows (
@@ -62,11 +68,34 @@ module ec_window_multiply (
     .rows    (rows)
   );
 
+  for (genvar group = 0; group < 3; group++) begin : g_compress
+    ec_carry_save #(
+      .WIDTH (32),
+      .ROWS  (3)
+    ) u_level (
+      .rows  (rows[3 * group +: 3]),
+      .sum   (compressed[2 * group]),
+      .carry (compressed[2 * group + 1])
+    );
+  end
+
+  ec_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_enable),
+    .test_enable (test_mode),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    compressed_rows <= compressed;
+  end
+
+  // Reduce the six rows to sum and carry
   ec_carry_save #(
     .WIDTH (32),
-    .ROWS  (9)
+    .ROWS  (6)
   ) u_reduce (
-    .rows  (rows),
+    .rows  (compressed_rows),
     .sum   (reduced_sum),
     .carry (reduced_carry)
   );
