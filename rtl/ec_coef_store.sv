@@ -79,6 +79,7 @@ module ec_coef_store (
   logic [1:0][1:0]       window_increment_half;
   logic [1:0][1:0][10:0] window_address_half;
   logic [1:0][1:0][31:0] window_delta_half;
+  logic [3:0][1:0][31:0] window_delta_column;
   logic [3:0][1:0]       window_read_done_column;
   logic [3:0][1:0]       window_increment_done_column;
   logic [3:0][31:0]      window_data_column;
@@ -203,6 +204,15 @@ module ec_coef_store (
     end
   end
 
+  // Stage the window deltas once more in each column
+  // A line takes the delta only when the increment issues, two cycles or more after its request arrives, and the
+  // engine holds the delta until the increment is done. The delta can therefore trail its request by a cycle.
+  for (genvar column = 0; column < 4; column++) begin : g_window_column
+    always_ff @(posedge clk) begin
+      window_delta_column[column] <= window_delta_half[column / 2];
+    end
+  end
+
   // Gather window answers
   // Data and done flags take the same two stages, so they stay aligned.
   always_ff @(posedge clk) begin
@@ -310,7 +320,7 @@ module ec_coef_store (
       .window_valid          (window_valid_line[n]),
       .window_increment      (window_increment_half[(n % 4) / 2]),
       .window_address        (window_address_half[(n % 4) / 2]),
-      .window_delta          (window_delta_half[(n % 4) / 2]),
+      .window_delta          (window_delta_column[n % 4]),
       .window_read_done      (line_window_read_done[n]),
       .window_increment_done (line_window_increment_done[n]),
       .window_data           (line_window_data[n]),

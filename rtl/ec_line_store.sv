@@ -111,7 +111,9 @@ module ec_line_store
   logic [1:0]       sram_ce;
   logic [1:0]       sram_we;
   logic [1:0][10:0] sram_address;
-  logic [38:0]      sram_write_data;
+  logic [1:0][38:0] sram_write_data;
+  logic [1:0][2:0]  write_host;
+  logic [1:0][2:0]  write_slot;
   logic [1:0][38:0] sram_read_data;
 
   logic [1:0]       slot_active;
@@ -165,14 +167,18 @@ module ec_line_store
   logic             result_window;
   logic             result_bank;
   logic             result_slot;
-  logic             result_forward;
   logic [31:0]      result_data;
   logic             result_corrected;
   logic             result_uncorrectable;
   logic             result_read;
   logic             response_clk;
 
+  logic             forward_next;
   logic             forward_used;
+  logic [1:0]       use_word;
+  logic [1:0]       use_sum_zero;
+  logic [1:0]       use_sum_one;
+  logic [1:0]       delta_slot;
   logic             sum_drop;
   logic             sum_keep;
   logic [31:0]      old_data;
@@ -181,6 +187,7 @@ module ec_line_store
   logic [15:0]      sum_im;
   logic             encode_valid;
   logic             encode_slot;
+  logic [1:0]       encode_select;
   logic [31:0]      encode_data;
   logic [6:0]       new_check;
 
@@ -190,6 +197,12 @@ module ec_line_store
   logic             granted_host;
   logic [1:0]       granted_window;
   logic [1:0]       write_candidate;
+  logic             write_chosen;
+  logic             lane_chosen;
+  logic             host_chosen;
+  logic             window_chosen;
+  logic             window_bank;
+  logic             read_chosen;
   logic             lane_waiting;
   logic             host_candidate;
   logic [1:0]       window_candidate;
@@ -312,11 +325,15 @@ module ec_line_store
   end
 
   // Drive the SRAM pins
-  // A host write takes its word from the column register, which holds still while the host waits.
-  assign sram_write_data = request_kind == KIND_HOST_WRITE ? host_word : slot_word[request_slot];
-
+  // A host write takes its word from the column register, which holds still while the host waits. Each bank has
+  // its own write data mux, with its own select flops for each 13 bits.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic selected;
+
+    for (genvar j = 0; j < 39; j++) begin : g_write_bit
+      assign sram_write_data[b][j] = write_host[b][j / 13] ? host_word[j]
+                                   : write_slot[b][j / 13] ? slot_word[1][j] : slot_word[0][j];
+    end
 
     assign selected = issue && request_bank == 1'(b);
     assign window_started[b] = selected
@@ -331,7 +348,7 @@ module ec_line_store
       .ce_in   (sram_ce[b]),
       .we_in   (sram_we[b]),
       .addr_in (sram_address[b]),
-      .wd_in   (sram_write_data),
+      .wd_in   (sram_write_data[b]),
       .rd_out  (sram_read_data[b])
     );
   end
@@ -443,7 +460,6 @@ module ec_line_store
     end
     result_bank <= decode_bank;
     result_slot <= decode_slot;
-    result_forward <= decode_forward;
     result_data <= decode_raw ^ decode_flip;
     result_corrected <= decode_corrected;
     result_uncorrectable <= decode_uncorrectable;
@@ -509,11 +525,33 @@ module ec_line_store
     return sum[15:0];
   endfunction
 
-  assign forward_used = result_forward && slot_sum_valid[!result_slot];
+  // Choose the add's operands a cycle ahead
+  // The other slot's sum is valid at the add if it is valid now and not replaced by the add of this cycle. The
+  // selects are kept in a flop per half of the word, because a single select flop would drive every operand bit.
+  assign forward_next = decode_forward && (result_increment && result_slot == !decode_slot ? !sum_drop
+                                                                                            : slot_sum_valid[!decode_slot]);
+
+  always_ff @(posedge clk) begin
+    forward_used <= forward_next;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_add_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      use_word[half] <= !forward_next;
+      use_sum_zero[half] <= forward_next && decode_slot;
+      use_sum_one[half] <= forward_next && !decode_slot;
+      delta_slot[half] <= decode_slot;
+    end
+
+    assign old_data[16*half +: 16] = ({16{use_word[half]}} & result_data[16*half +: 16])
+                                   | ({16{use_sum_zero[half]}} & slot_sum[0][16*half +: 16])
+                                   | ({16{use_sum_one[half]}} & slot_sum[1][16*half +: 16]);
+    assign delta[16*half +: 16] = delta_slot[half] ? slot_delta[1][16*half +: 16] : slot_delta[0][16*half +: 16];
+  end
+
   assign sum_drop = result_increment && result_uncorrectable && !forward_used;
   assign sum_keep = result_increment && !sum_drop;
-  assign old_data = !forward_used ? result_data : result_slot ? slot_sum[0] : slot_sum[1];
-  assign delta = slot_delta[result_slot];
   assign sum_re = saturating_add(old_data[15:0], delta[15:0]);
   assign sum_im = saturating_add(old_data[31:16], delta[31:16]);
 
@@ -527,7 +565,15 @@ module ec_line_store
     encode_slot <= result_slot;
   end
 
-  assign encode_data = encode_slot ? slot_sum[1] : slot_sum[0];
+  // Keep one encode select for each half of the sum
+  for (genvar half = 0; half < 2; half++) begin : g_encode_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      encode_select[half] <= result_slot;
+    end
+
+    assign encode_data[16*half +: 16] = encode_select[half] ? slot_sum[1][16*half +: 16] : slot_sum[0][16*half +: 16];
+  end
 
   ec_ecc_encode u_encode (
     .data  (encode_data),
@@ -651,24 +697,15 @@ module ec_line_store
 
   // Choose the next request
   // The choice takes the request in the register as granted, so it needs no lane read and no issue, and it is
-  // loaded only when that request leaves. Every source keeps its request until it reaches the SRAM.
-  assign granted_lane = request_valid && request_kind == KIND_LANE_INCREMENT;
-  assign granted_host = request_valid && (request_kind == KIND_HOST_READ || request_kind == KIND_HOST_WRITE);
-
+  // loaded only when that request leaves. Every source keeps its request until it reaches the SRAM. The grant of
+  // each source is kept in flops of its own beside the request register, so the choice starts from flops and not
+  // from a decode of the request's kind and slot.
   for (genvar s = 0; s < 2; s++) begin : g_granted_slot
-    assign granted_read[s] = request_valid && request_slot == 1'(s)
-                          && (request_kind == KIND_LANE_INCREMENT || request_kind == KIND_WINDOW_INCREMENT);
-    assign granted_write[s] = request_valid && request_slot == 1'(s) && request_kind == KIND_INCREMENT_WRITE;
     assign slot_available[s] = !granted_read[s] && (!slot_active[s] || granted_write[s]);
 
     // Write a sum once its check bits are in, and after the earlier write of the same word
     assign write_candidate[s] = (slot_ready[s] || (encode_valid && encode_slot == 1'(s))) && !granted_write[s]
                              && !slot_wait[s] && !slot_cancel[s];
-  end
-
-  for (genvar b = 0; b < 2; b++) begin : g_granted_bank
-    assign granted_window[b] = request_valid && request_bank == 1'(b)
-                            && (request_kind == KIND_WINDOW_READ || request_kind == KIND_WINDOW_INCREMENT);
   end
 
   // Keep the register for lane increments while one waits
@@ -682,16 +719,45 @@ module ec_line_store
   assign entry_choice = entry_candidate[1] && (!entry_candidate[0] || entry_older);
   assign lane_waiting = |entry_waiting;
   assign host_candidate = host_pending && !granted_host;
-  assign host_write_chosen = request_leaves && !(|write_candidate) && !(|entry_candidate)
-                          && host_candidate && host_write;
   assign window_candidate = window_pending & ~granted_window & {2{!lane_waiting}}
                           & ~(window_increment & {2{!(|slot_available)}});
+
+  assign write_chosen = |write_candidate;
+  assign lane_chosen = !write_chosen && (|entry_candidate);
+  assign host_chosen = !write_chosen && !(|entry_candidate) && host_candidate;
+  assign window_chosen = !write_chosen && !(|entry_candidate) && !host_candidate && (|window_candidate);
+  assign window_bank = !window_candidate[0];
+  assign read_chosen = lane_chosen || (window_chosen && window_increment[window_bank]);
+  assign host_write_chosen = request_leaves && host_chosen && host_write;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       request_valid <= 1'b0;
+      granted_write <= 2'b00;
+      granted_read <= 2'b00;
+      granted_lane <= 1'b0;
+      granted_host <= 1'b0;
+      granted_window <= 2'b00;
     end else if (request_leaves) begin
-      request_valid <= (|write_candidate) || (|entry_candidate) || host_candidate || (|window_candidate);
+      request_valid <= write_chosen || lane_chosen || host_chosen || window_chosen;
+      granted_write <= {write_candidate[1] && !write_candidate[0], write_candidate[0]};
+      granted_read <= {read_chosen && free_slot, read_chosen && !free_slot};
+      granted_lane <= lane_chosen;
+      granted_host <= host_chosen;
+      granted_window <= {window_chosen && window_bank, window_chosen && !window_bank};
+    end
+  end
+
+  // Copy the write data selects for each bank and each 13 bits
+  for (genvar b = 0; b < 2; b++) begin : g_write_select
+    for (genvar part = 0; part < 3; part++) begin : g_part
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (request_leaves) begin
+          write_host[b][part] <= host_chosen && host_write;
+          write_slot[b][part] <= !write_candidate[0];
+        end
+      end
     end
   end
 
@@ -721,13 +787,13 @@ module ec_line_store
         request_bank <= host_index[0];
         request_address <= host_index[11:1];
       end else begin
-        if (window_increment[!window_candidate[0]]) begin
+        if (window_increment[window_bank]) begin
           request_kind <= KIND_WINDOW_INCREMENT;
         end else begin
           request_kind <= KIND_WINDOW_READ;
         end
-        request_bank <= !window_candidate[0];
-        request_address <= window_address[!window_candidate[0]];
+        request_bank <= window_bank;
+        request_address <= window_address[window_bank];
       end
     end
   end

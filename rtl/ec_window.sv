@@ -180,7 +180,9 @@ module ec_window
   logic                    head_clk;
   logic                    ring_clk;
   logic signed [47:0]      ring_base;
+  logic signed [32:0]      addend_next;
   logic signed [32:0]      addend;
+  logic [1:0]              addend_extension;
   logic signed [47:0]      ring_sum;
   logic signed [47:25]     tap_source;
   logic signed [15:0]      tap;
@@ -761,13 +763,26 @@ module ec_window
   // The taps form a ring that turns one place per step, so the tap of the step is always at the head. Tone A adds
   // to the head and tone B adds and moves the head to the tail. The first round starts from zero instead of a clear.
   // The two products are summed a stage ahead, and the sum is zero outside pass A, so pass B turns the ring as is.
+  assign addend_next = stage4_valid && !pass_b_stage ? 33'(product_re) + 33'(product_im) : 33'sd0;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       addend <= 33'sd0;
-    end else if (stage4_valid && !pass_b_stage) begin
-      addend <= 33'(product_re) + 33'(product_im);
     end else begin
-      addend <= 33'sd0;
+      addend <= addend_next;
+    end
+  end
+
+  // Copy the addend's sign for its extension
+  // The 48-bit head add takes the sign in 16 places, so each copy drives about eight of them.
+  for (genvar part = 0; part < 2; part++) begin : g_addend_sign
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        addend_extension[part] <= 1'b0;
+      end else begin
+        addend_extension[part] <= addend_next[32];
+      end
     end
   end
 
@@ -806,7 +821,7 @@ module ec_window
     assign ring_base[16*part +: 16] = clear_select[part] ? 16'd0 : ring[0][16*part +: 16];
   end
 
-  assign ring_sum = ring_base + 48'(addend);
+  assign ring_sum = ring_base + {{8{addend_extension[1]}}, {7{addend_extension[0]}}, addend};
 
   ec_clock_gate u_head_gate (
     .clk         (clk),
