@@ -5,8 +5,8 @@ module ec_complex_multiply (
   input  logic               test_mode,
   input  logic               partial_enable,
   input  logic               product_enable,
-  input  logic               start_next,
-  input  logic               square_next,
+  input  logic [1:0]         start_next,
+  input  logic [5:0]         square_next,
   input  logic signed [15:0] start_re,
   input  logic signed [15:0] start_im,
   input  logic [23:0]        factor_next_re,
@@ -34,6 +34,8 @@ module ec_complex_multiply (
   logic [7:0]                 result_im_one;
   logic [7:0]                 result_im_two;
   logic [7:0]                 result_im_sign;
+  logic [23:0]                b_square_re;
+  logic [23:0]                b_square_im;
   logic [23:0]                b_next_re;
   logic [23:0]                b_next_im;
   logic [3:0][WIDTH-1:0]      reduced_re;
@@ -170,6 +172,9 @@ module ec_complex_multiply (
   // The product enters the loop again here, in the adder's cycle, so the Booth rows of the next cycle start from
   // flops that hold the operand and the recoded digits. The first operand is the start value in step 0 and the
   // product after it, and the second is the product in step 1 (the square) and the given factor otherwise.
+  assign b_square_re = {result_re_sign, result_re_two, result_re_one};
+  assign b_square_im = {result_im_sign, result_im_two, result_im_one};
+
   ec_booth_recode u_recode_re (
     .b    (result_re),
     .one  (result_re_one),
@@ -184,11 +189,14 @@ module ec_complex_multiply (
     .sign (result_im_sign)
   );
 
-  assign b_next_re = square_next ? {result_re_sign, result_re_two, result_re_one} : factor_next_re;
-  assign b_next_im = square_next ? {result_im_sign, result_im_two, result_im_one} : factor_next_im;
+  // Take a select copy for each 8 bits of the second operand and for each part of the first
+  for (genvar group = 0; group < 3; group++) begin : g_square
+    assign b_next_re[8*group +: 8] = square_next[group] ? b_square_re[8*group +: 8] : factor_next_re[8*group +: 8];
+    assign b_next_im[8*group +: 8] = square_next[3 + group] ? b_square_im[8*group +: 8] : factor_next_im[8*group +: 8];
+  end
 
-  assign a_next[0] = start_next ? start_re : result_re;
-  assign a_next[1] = start_next ? start_im : result_im;
+  assign a_next[0] = start_next[0] ? start_re : result_re;
+  assign a_next[1] = start_next[1] ? start_im : result_im;
   assign a_next[2] = a_next[0];
   assign a_next[3] = a_next[1];
   assign b_next[0] = b_next_re;

@@ -94,8 +94,10 @@ module ec_window
   logic [STEP_WIDTH-1:0]   step;
   logic                    step_first;
   logic                    step_second;
-  logic                    start_next;
-  logic                    square_next;
+  logic [1:0]              start_next;
+  logic [5:0]              start_select;
+  logic [5:0]              square_next;
+  logic [5:0]              tone_select;
 
   logic                    host_valid_stage;
   logic                    host_write_stage;
@@ -409,8 +411,36 @@ module ec_window
   // An idle next cycle is free, since no multiplier takes operands then, so none of these waits for the round
   // start. A round always starts on tone A in step 0.
   assign tone_next = round_running && !cycle[0];
-  assign start_next = !round_running || last_cycle || cycle == '0;
-  assign square_next = round_running && !last_cycle && (cycle == CYCLE_WIDTH'(1) || cycle == CYCLE_WIDTH'(2));
+
+  // Decode the phasor operand selects a cycle earlier still
+  // Together they drive more than 200 mux inputs, so each is kept in a flop for every 8 bits of the operand. Each flop
+  // holds the value that the decode above would give in the following cycle. Only the tone depends on whether a
+  // round starts, because an idle cycle selects tone A for the start and the first cycle of a round selects tone B.
+  for (genvar group = 0; group < 6; group++) begin : g_phasor_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        start_select[group] <= 1'b1;
+        square_next[group] <= 1'b0;
+        tone_select[group] <= 1'b0;
+      end else begin
+        start_select[group] <= !round_running || last_cycle || cycle == LAST_CYCLE - 1'b1;
+        square_next[group] <= round_running && !last_cycle && (cycle == '0 || cycle == CYCLE_WIDTH'(1));
+        tone_select[group] <= round_running && !last_cycle ? cycle[0] : start_round;
+      end
+    end
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_phasor_start
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        start_next[part] <= 1'b1;
+      end else begin
+        start_next[part] <= !round_running || last_cycle || cycle == LAST_CYCLE - 1'b1;
+      end
+    end
+  end
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_tone
     (* keep *)
@@ -645,8 +675,12 @@ module ec_window
   // Choose the phasor operands
   // Step 0 forms w from the two factors, step 1 squares it, and later steps multiply by the tone's own copy of w.
   // The factor of the next cycle is chosen here, and the multiplier keeps it in a register of its own.
-  assign start_factor = tone_next ? fine[1] : fine[0];
-  assign step_factor_next = start_next ? start_factor : tone_next ? step_factor[1] : step_factor[0];
+  for (genvar group = 0; group < 6; group++) begin : g_factor
+    assign start_factor[8*group +: 8] = tone_select[group] ? fine[1][8*group +: 8] : fine[0][8*group +: 8];
+    assign step_factor_next[8*group +: 8] = start_select[group] ? start_factor[8*group +: 8]
+                                          : tone_select[group] ? step_factor[1][8*group +: 8]
+                                                               : step_factor[0][8*group +: 8];
+  end
 
   ec_complex_multiply u_phasor (
     .clk            (clk),
