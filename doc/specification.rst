@@ -314,7 +314,10 @@ The line chooses its next request while the present one goes to the SRAM, and
 takes the present one as granted. A request that a lane read holds back keeps
 its grant and goes in the next cycle, and a higher request that arrives
 meanwhile waits for it. The choice then never waits for the lane read of the
-same cycle.
+same cycle. The grant of each source and slot is kept in a flop of its own
+beside the request register, and each bank has its own write data mux with its
+own select flops, so the choice and the SRAM pins start from flops near their
+loads.
 
 Every read passes the same stages, one read per line and cycle. The lane
 response and every answer that leaves the line for the columns come from a
@@ -338,7 +341,8 @@ column register in one cycle.
    * - 3
      - Lane response, host and window answers and ECC events are registered.
        An increment adds its delta to the corrected word, or to an earlier
-       sum of the same word, into its slot
+       sum of the same word, into its slot. The operand selects of the add
+       are decoded in cycle 2 into a flop for each half of the word
    * - 4
      - The check bits of the sum are encoded into the slot, and the write
        can be chosen
@@ -397,7 +401,10 @@ The immediate assertion on the queue (``lane increment queue overflow``) checks
 this in simulation.
 
 Host and window accesses cross the band through registers, so that no
-single-cycle path spans more than about 250 um. Lines n and n+4 share SRAM
+single-cycle path spans more than about 250 um. The window delta trails its
+request by one cycle at the line. A line takes the delta only when the
+increment issues, two cycles or more after the request arrives, and the engine
+holds it until the increment is done. Lines n and n+4 share SRAM
 column n, and each column stage serves both. Only the line that an access
 addresses answers, and every other line holds its answer outputs at zero, so
 the column stage and the stage across the columns are plain ORs. Data and done
@@ -414,7 +421,8 @@ flags take the same stages and stay aligned.
    * - Host answer
      - One in each column, mid band, beside the host
    * - Window request
-     - One copy for the two columns on each side of the engine
+     - One copy for the two columns on each side of the engine, and one more
+       for the delta in each column
    * - Window answer
      - One in each column, beside the engine
    * - Line status and ECC events
@@ -488,12 +496,12 @@ profile it had at the start of the visit.
      - 4096
      - 8192
      - k
-     - 98,304 (87.0 us)
+     - 65,536 (58.0 us)
    * - 106
      - 2048
      - 4096
      - 2k
-     - 49,152 (43.5 us)
+     - 32,768 (29.0 us)
 
 The engine computes the time-domain window of the line's per-tone response,
 g[m] = (2/N) Re(sum over k of C(k) e^(+j2 pi k m/N)) for m = 0 to
@@ -540,7 +548,10 @@ so one phasor chain can step only every second cycle. The engine interleaves
 two tones on alternate cycles, which brings the rate to one tap per cycle with
 six 16 x 16 multipliers (four for the phasor step, two for the accumulate). A
 visit takes 2 x tones x ``HEAD_TAPS`` cycles plus a small fixed overhead, plus
-the cycles in which a bank or the twiddle SRAM is not granted to it.
+the cycles in which a bank or the twiddle SRAM is not granted to it, or in
+which pass B waits for room at a bank. The table gives the cycles at 8 taps.
+The testbench measures 67,658 cycles for a visit in the 212 profile, against
+its bound of the table's figure plus 5% (68,812 cycles).
 
 Every multiplier of the engine starts its Booth rows from flops that hold the
 first operand and the radix-4 digits of the second (for each digit the one,
@@ -550,8 +561,19 @@ adder's cycle of its two-cycle loop: the first operand is the coarse factor in
 step 0 and the new product after it, and the second is the new product in step
 1 (the square) and otherwise the fine factor or the tone's copy of w. The fine
 factors and the copies of w are kept as digits, recoded as they are loaded.
-The two accumulate multipliers register their operands at their inputs, and the
-two products are summed in a stage of their own before they reach the ring.
+The two accumulate multipliers register their operands at their inputs, then
+the six rows that the first compressor level leaves, then sum and carry, so a
+product arrives four cycles after its operands are chosen. The two products
+are summed in a stage of their own before they reach the ring. The selects of
+the phasor operands are decoded a cycle ahead into a flop for every 8 bits of
+the operand.
+
+Pass B starts a round only while each bank has room for every increment still
+owed to it, a queue register and the request in flight. A result that finds
+its bank free is sent in the cycle after it is formed and skips the queue, so
+the increment's round trip through the store stays within the two rounds that
+this rule allows, and pass B keeps one tap per cycle while the store answers
+without delay.
 
 The host and the engine share the twiddle SRAM, and a host access costs the
 engine one cycle (interface specification, section Requests that meet). You
@@ -565,6 +587,9 @@ of LINE_CTRL[n].PROFILE_LO reaches ``cfg_clk_lo`` only after the visit ends.
 Clearing WINDOW_CTRL.RUN stops the engine at the end of the visit in progress,
 never in the middle of one, because a visit cut between its passes would leave
 the line's coefficients partly corrected.
+
+The engine registers WINDOW_CTRL.LINES and RUN at its inputs, so a write to
+WINDOW_CTRL takes effect one CLK_HI cycle after it reaches the register.
 
 A visit starts with at least two settle cycles, and the engine leaves them only
 when no host coefficient write is in progress. The host registers the busy
