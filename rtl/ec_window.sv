@@ -59,6 +59,9 @@ module ec_window
 
   logic                    rst_sync_n;
 
+  logic                    run_stage;
+  logic [7:0]              lines_stage;
+
   state_t                  state;
   logic                    pass_b;
   logic                    pass_b_next;
@@ -91,8 +94,10 @@ module ec_window
   logic [STEP_WIDTH-1:0]   step;
   logic                    step_first;
   logic                    step_second;
-  logic                    start_next;
-  logic                    square_next;
+  logic [1:0]              start_next;
+  logic [5:0]              start_select;
+  logic [5:0]              square_next;
+  logic [5:0]              tone_select;
 
   logic                    host_valid_stage;
   logic                    host_write_stage;
@@ -154,10 +159,14 @@ module ec_window
   logic                    stage3_tone;
   logic [STEP_WIDTH-1:0]   stage3_step;
   logic                    stage4_valid;
+  logic                    stage4_tone;
+  logic [STEP_WIDTH-1:0]   stage4_step;
+  logic                    stage5_valid;
 
   logic                    stage1_first;
   logic                    stage2_first;
   logic                    stage3_first;
+  logic                    stage4_first;
 
   logic signed [47:0]      ring [TAPS];
   logic signed [47:0]      ring_head;
@@ -173,7 +182,9 @@ module ec_window
   logic                    head_clk;
   logic                    ring_clk;
   logic signed [47:0]      ring_base;
+  logic signed [32:0]      addend_next;
   logic signed [32:0]      addend;
+  logic [1:0]              addend_extension;
   logic signed [47:0]      ring_sum;
   logic signed [47:25]     tap_source;
   logic signed [15:0]      tap;
@@ -194,7 +205,9 @@ module ec_window
   logic [1:0]              bank_ready;
   logic [1:0]              slot_free;
   logic [1:0]              move;
+  logic [1:0]              direct;
   logic [1:0]              send_read;
+  logic [31:0]             result_delta;
 
   ec_reset_sync u_reset (
     .clk        (clk),
@@ -202,6 +215,19 @@ module ec_window
     .test_mode  (test_mode),
     .rst_sync_n (rst_sync_n)
   );
+
+  // Register the window controls at the engine
+  // The host registers sit at the west end of the band, so the line search starts from local flops. A control
+  // write then takes effect one cycle later, which the host cannot see through the crossing.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      run_stage <= 1'b0;
+      lines_stage <= 8'd0;
+    end else begin
+      run_stage <= run;
+      lines_stage <= lines;
+    end
+  end
 
   // Find the next line
   always_comb begin
@@ -211,13 +237,13 @@ module ec_window
     next_line = base;
     for (int i = 8; i >= 1; i--) begin
       candidate = base + 3'(i);
-      if (lines[candidate]) begin
+      if (lines_stage[candidate]) begin
         next_line = candidate;
       end
     end
   end
 
-  assign visit_start = state == STATE_IDLE && run && (|lines);
+  assign visit_start = state == STATE_IDLE && run_stage && (|lines_stage);
 
   // Step through a visit
   always_comb begin
@@ -324,7 +350,7 @@ module ec_window
   assign inputs_ready = coarse_valid && (&fine_valid) && (pass_b ? credits_ready : (&c_next_valid));
   assign start_round = state == STATE_PASS && rounds_left && (!round_running || last_cycle) && inputs_ready;
   assign pass_done = state == STATE_PASS && !rounds_left && !round_running && !stage1_valid && !stage2_valid
-                  && !stage3_valid && !stage4_valid && outstanding == 2'b00 && queued == 2'b00
+                  && !stage3_valid && !stage4_valid && !stage5_valid && outstanding == 2'b00 && queued == 2'b00
                   && pipeline_count == '0;
 
   // Keep the round count and the last cycle in flops
@@ -385,8 +411,36 @@ module ec_window
   // An idle next cycle is free, since no multiplier takes operands then, so none of these waits for the round
   // start. A round always starts on tone A in step 0.
   assign tone_next = round_running && !cycle[0];
-  assign start_next = !round_running || last_cycle || cycle == '0;
-  assign square_next = round_running && !last_cycle && (cycle == CYCLE_WIDTH'(1) || cycle == CYCLE_WIDTH'(2));
+
+  // Decode the phasor operand selects a cycle earlier still
+  // Together they drive more than 200 mux inputs, so each is kept in a flop for every 8 bits of the operand. Each flop
+  // holds the value that the decode above would give in the following cycle. Only the tone depends on whether a
+  // round starts, because an idle cycle selects tone A for the start and the first cycle of a round selects tone B.
+  for (genvar group = 0; group < 6; group++) begin : g_phasor_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        start_select[group] <= 1'b1;
+        square_next[group] <= 1'b0;
+        tone_select[group] <= 1'b0;
+      end else begin
+        start_select[group] <= !round_running || last_cycle || cycle == LAST_CYCLE - 1'b1;
+        square_next[group] <= round_running && !last_cycle && (cycle == '0 || cycle == CYCLE_WIDTH'(1));
+        tone_select[group] <= round_running && !last_cycle ? cycle[0] : start_round;
+      end
+    end
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_phasor_start
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        start_next[part] <= 1'b1;
+      end else begin
+        start_next[part] <= !round_running || last_cycle || cycle == LAST_CYCLE - 1'b1;
+      end
+    end
+  end
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_tone
     (* keep *)
@@ -621,8 +675,12 @@ module ec_window
   // Choose the phasor operands
   // Step 0 forms w from the two factors, step 1 squares it, and later steps multiply by the tone's own copy of w.
   // The factor of the next cycle is chosen here, and the multiplier keeps it in a register of its own.
-  assign start_factor = tone_next ? fine[1] : fine[0];
-  assign step_factor_next = start_next ? start_factor : tone_next ? step_factor[1] : step_factor[0];
+  for (genvar group = 0; group < 6; group++) begin : g_factor
+    assign start_factor[8*group +: 8] = tone_select[group] ? fine[1][8*group +: 8] : fine[0][8*group +: 8];
+    assign step_factor_next[8*group +: 8] = start_select[group] ? start_factor[8*group +: 8]
+                                          : tone_select[group] ? step_factor[1][8*group +: 8]
+                                                               : step_factor[0][8*group +: 8];
+  end
 
   ec_complex_multiply u_phasor (
     .clk            (clk),
@@ -672,7 +730,8 @@ module ec_window
   end
 
   // Multiply for the accumulate
-  // These multipliers register their operands first, so their products arrive a cycle after the phasor's.
+  // These multipliers register their operands and then their compressed rows, so their products arrive two cycles
+  // after the phasor's.
   assign p_re = step_first ? ONE : phasor_re;
   assign p_im = step_first ? 16'sd0 : phasor_im;
   assign left_re = pass_b_operand[0] ? tap : tone_copy[0] ? c_current[1][15:0] : c_current[0][15:0];
@@ -682,8 +741,9 @@ module ec_window
     .clk            (clk),
     .test_mode      (test_mode),
     .operand_enable (round_running),
-    .partial_enable (stage1_valid),
-    .product_enable (stage2_valid),
+    .row_enable     (stage1_valid),
+    .partial_enable (stage2_valid),
+    .product_enable (stage3_valid),
     .a              (left_re),
     .b              (p_re),
     .product        (product_re)
@@ -693,8 +753,9 @@ module ec_window
     .clk            (clk),
     .test_mode      (test_mode),
     .operand_enable (round_running),
-    .partial_enable (stage1_valid),
-    .product_enable (stage2_valid),
+    .row_enable     (stage1_valid),
+    .partial_enable (stage2_valid),
+    .product_enable (stage3_valid),
     .a              (left_im),
     .b              (p_im),
     .product        (product_im)
@@ -707,11 +768,13 @@ module ec_window
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
     end else begin
       stage1_valid <= round_running;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       stage4_valid <= stage3_valid;
+      stage5_valid <= stage4_valid;
     end
   end
 
@@ -725,28 +788,44 @@ module ec_window
     stage3_tone <= stage2_tone;
     stage3_step <= stage2_step;
     stage3_first <= stage2_first;
+    stage4_tone <= stage3_tone;
+    stage4_step <= stage3_step;
+    stage4_first <= stage3_first;
   end
 
   // Accumulate the window
   // The taps form a ring that turns one place per step, so the tap of the step is always at the head. Tone A adds
   // to the head and tone B adds and moves the head to the tail. The first round starts from zero instead of a clear.
   // The two products are summed a stage ahead, and the sum is zero outside pass A, so pass B turns the ring as is.
+  assign addend_next = stage4_valid && !pass_b_stage ? 33'(product_re) + 33'(product_im) : 33'sd0;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       addend <= 33'sd0;
-    end else if (stage3_valid && !pass_b_stage) begin
-      addend <= 33'(product_re) + 33'(product_im);
     end else begin
-      addend <= 33'sd0;
+      addend <= addend_next;
+    end
+  end
+
+  // Copy the addend's sign for its extension
+  // The 48-bit head add takes the sign in 16 places, so each copy drives about eight of them.
+  for (genvar part = 0; part < 2; part++) begin : g_addend_sign
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        addend_extension[part] <= 1'b0;
+      end else begin
+        addend_extension[part] <= addend_next[32];
+      end
     end
   end
 
   // Decode the ring controls a cycle ahead
   // A pass B round turns the ring on its odd cycles, the cycles after the even ones of a running round.
-  assign accumulate_next = stage3_valid && !pass_b_stage;
-  assign ring_turn_next = (accumulate_next && stage3_tone) || (pass_b_stage && round_running && !cycle[0]);
-  assign ring_load_next = ring_turn_next || (accumulate_next && !stage3_tone);
-  assign ring_clear_next = accumulate_next && stage3_first && !stage3_tone;
+  assign accumulate_next = stage4_valid && !pass_b_stage;
+  assign ring_turn_next = (accumulate_next && stage4_tone) || (pass_b_stage && round_running && !cycle[0]);
+  assign ring_load_next = ring_turn_next || (accumulate_next && !stage4_tone);
+  assign ring_clear_next = accumulate_next && stage4_first && !stage4_tone;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -776,7 +855,7 @@ module ec_window
     assign ring_base[16*part +: 16] = clear_select[part] ? 16'd0 : ring[0][16*part +: 16];
   end
 
-  assign ring_sum = ring_base + 48'(addend);
+  assign ring_sum = ring_base + {{8{addend_extension[1]}}, {7{addend_extension[0]}}, addend};
 
   ec_clock_gate u_head_gate (
     .clk         (clk),
@@ -835,12 +914,12 @@ module ec_window
   // Accumulate the correction
   // Subtracting each product gives -S directly. The tones alternate, so the value two stages back is always the
   // same tone's running sum.
-  assign negated_sum_re = (stage3_step == '0 ? 36'sd0 : negated_tail_re) - 36'(product_re);
-  assign negated_sum_im = (stage3_step == '0 ? 36'sd0 : negated_tail_im) - 36'(product_im);
+  assign negated_sum_re = (stage4_step == '0 ? 36'sd0 : negated_tail_re) - 36'(product_re);
+  assign negated_sum_im = (stage4_step == '0 ? 36'sd0 : negated_tail_im) - 36'(product_im);
 
   ec_clock_gate u_negated_gate (
     .clk         (clk),
-    .enable      (stage3_valid && pass_b_stage),
+    .enable      (stage4_valid && pass_b_stage),
     .test_enable (test_mode),
     .gated_clk   (negated_clk)
   );
@@ -864,7 +943,10 @@ module ec_window
 
   // Send bank requests
   // Pass B starts a round only while each bank has room for every result still owed to it, so the queue register
-  // is always free when a result arrives.
+  // is always free when a result arrives. A result that finds the bank free goes out at once and skips the queue,
+  // which keeps the increment round trip within the two rounds that pass B allows it.
+  assign result_delta = {scale(negated_head_im[35:14]), scale(negated_head_re[35:14])};
+
   for (genvar b = 0; b < 2; b++) begin : g_request
     logic        queue_clk;
     logic        move_clk;
@@ -872,7 +954,7 @@ module ec_window
     logic [10:0] address;
     logic [31:0] sent_delta;
 
-    assign result_last[b] = stage3_valid && pass_b_request[b] && stage3_tone == 1'(b) && stage3_step == LAST_STEP;
+    assign result_last[b] = stage4_valid && pass_b_request[b] && stage4_tone == 1'(b) && stage4_step == LAST_STEP;
 
     // Take the sum a cycle late, off the subtractor's path
     always_ff @(posedge clk) begin
@@ -886,6 +968,7 @@ module ec_window
                         || (pipeline_count[b] == 2'd1 && !outstanding[b] && !queued[b]);
     assign slot_free[b] = !outstanding[b] || read_done[b] || increment_done[b];
     assign move[b] = slot_free[b] && queued[b];
+    assign direct[b] = slot_free[b] && !queued[b] && result_ready[b];
     assign send_read[b] = slot_free[b] && !queued[b] && state == STATE_PASS && !pass_b_request[b] && rounds_left
                        && !c_next_valid[b] && !read_done[b] && !start_round;
 
@@ -896,9 +979,10 @@ module ec_window
         queued[b] <= 1'b0;
         pipeline_count[b] <= 2'd0;
       end else begin
-        request_valid[b] <= move[b] || send_read[b];
-        outstanding[b] <= (outstanding[b] && !read_done[b] && !increment_done[b]) || move[b] || send_read[b];
-        queued[b] <= (queued[b] && !move[b]) || result_ready[b];
+        request_valid[b] <= move[b] || direct[b] || send_read[b];
+        outstanding[b] <= (outstanding[b] && !read_done[b] && !increment_done[b]) || move[b] || direct[b]
+                       || send_read[b];
+        queued[b] <= (queued[b] && !move[b]) || (result_ready[b] && !direct[b]);
         pipeline_count[b] <= pipeline_count[b] + 2'(start_round && pass_b_request[b]) - 2'(result_ready[b]);
       end
     end
@@ -912,25 +996,31 @@ module ec_window
     );
 
     always_ff @(posedge queue_clk) begin
-      delta <= {scale(negated_head_im[35:14]), scale(negated_head_re[35:14])};
+      delta <= result_delta;
       address <= result_round;
     end
 
     ec_clock_gate u_move_gate (
       .clk         (clk),
-      .enable      (move[b]),
+      .enable      (move[b] || direct[b]),
       .test_enable (test_mode),
       .gated_clk   (move_clk)
     );
 
     always_ff @(posedge move_clk) begin
-      sent_delta <= delta;
+      sent_delta <= queued[b] ? delta : result_delta;
     end
 
     always_ff @(posedge clk) begin
-      if (move[b] || send_read[b]) begin
-        request_increment[b] <= move[b];
-        request_address[b] <= move[b] ? address : round_next[10:0];
+      if (move[b] || direct[b] || send_read[b]) begin
+        request_increment[b] <= move[b] || direct[b];
+        if (move[b]) begin
+          request_address[b] <= address;
+        end else if (direct[b]) begin
+          request_address[b] <= result_round;
+        end else begin
+          request_address[b] <= round_next[10:0];
+        end
       end
     end
 
