@@ -97,6 +97,17 @@ overflow and DRC are left blank until the stage that produces them has run.
      -
      - 109236.6
      - :doc:`lepidolite_ec-place`
+   * - lepidolite_ec-place-4
+     - lepidolite_ec
+     - detailed placement (third RTL round)
+     - -3.4
+     - -3.4
+     - not read
+     -
+     -
+     -
+     - not read
+     - :doc:`lepidolite_ec-place`
    * - ec_line-route-1
      - ec_line
      - GDS, views and a whole sign-off run

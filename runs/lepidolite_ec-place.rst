@@ -137,3 +137,46 @@ SLVT 16.8%). The total negative slack fell by a factor of eight, and 382 endpoin
 
 The top is not yet within the placement goal of -44 ps. The run went on to the clock tree, to measure the trunks
 and the balance of the top's taps against the partitions (run lepidolite_ec-cts-1).
+
+Run lepidolite_ec-place-4
+=========================
+
+The third round (commits 2c6aff8 to b838167) cut the three groups above in the RTL:
+
+- The window multipliers register the Booth rows after the first compressor level (9 rows to 6) and finish the tree
+  in the next cycle. The engine takes the extra stage, and a pass B result that finds its bank free goes out without
+  the queue register, so the visit stays at 67,658 cycles.
+- The line store's grants, its add operand selects and each bank's write data selects come from flops of their own
+  instead of a decode of the request's kind and slot. The window delta takes one more register in each column.
+- The phasor operand selects are decoded a cycle earlier, one flop for every 8 bits, and the ring head's add takes
+  its sign from two flop copies.
+
+The top was synthesized and placed from these commits in a work folder of its own, with the flow files of this
+repository and the partition views of run ec_line-route-1. Slack is read with placement parasitics, the scan ports
+left out as the functional constraints do.
+
+.. list-table:: FUNC_212 at SS, the top's own logic
+   :header-rows: 1
+
+   * - Figure
+     - Previous RTL, placed again
+     - Run lepidolite_ec-place-4
+   * - Worst setup slack
+     - -161.6 ps
+     - -3.4 ps
+   * - Endpoints below -44 ps
+     - 469
+     - 0
+   * - TNS
+     - -45,172 ps (738 endpoints)
+     - -3.4 ps (1 endpoint)
+   * - Synthesized cells of the top's own logic
+     - 44,432
+     - 45,310
+
+The one endpoint left is the store's reset synchronizer output into ``window_read_done_column[2]``, which is reset
+fanout. The top's own logic is placed within the goal of -44 ps in FUNC_212. FUNC_106 was read with the partition's
+FUNC_212 view in this probe, so its line-port figures (-251.2 ps on both RTL versions) are not a result; the mode's
+report with the FUNC_106 view was not run. The placement left 115 slew violations, 95 of them on the duplicated
+digit flops' buffers in ``u_window``, for the later stages to repair. The clock tree, routing, hold and SCAN_SHIFT of
+this RTL were not run yet.

@@ -28,8 +28,8 @@ on the partition's views; its setup still misses the placement goal, and it has 
 | `ec_line` lane tree, pin to flops | 290 ps share | 268.7 ps mean, 290.8 ps latest (FUNC_212) | run ec_line-route-1 |
 | `ec_line` static IR drop | 0.8% | 0.51% | run ec_line-route-1 |
 | SLVT share of cells | 35% | 7.2% partition, 16.8% top placed | runs ec_line-place-2, lepidolite_ec-place-3 |
-| Top cells of its own | about 17,000 planned (limits file: 34,000) | 43,829 in synthesis, 50,067 placed | run lepidolite_ec-place-3 |
-| Top setup slack at placement, FUNC_212, SS | -44 ps | -325.6 ps (-174.4 ps without the scan ports) | run lepidolite_ec-place-3 |
+| Top cells of its own | about 17,000 planned (limits file: 34,000) | 45,310 in synthesis | run lepidolite_ec-place-4 |
+| Top setup slack at placement, FUNC_212, SS | -44 ps | -3.4 ps, one endpoint (scan ports left out as in the functional modes) | run lepidolite_ec-place-4 |
 | Top setup and hold after global route and repair, FUNC_212, SS | 0 ps | -66.6 ps (72 endpoints), hold -26.6 ps | run lepidolite_ec-grt-1 |
 | Insertion delay, pin to every flop | 590 ps | about 634 ps with the flow's clock wire estimate, about 790 ps with the platform's (`make check-clocks`) | run lepidolite_ec-cts-1 |
 | Skew across top and partitions | 100 ps | 459 ps at the top's tree, platform estimate (`make check-clocks`) | run lepidolite_ec-cts-1 |
@@ -39,22 +39,25 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
 
 ## What is open
 
-- The top's placed setup slack is -325.6 ps at SS (run lepidolite_ec-place-3), 382 endpoints below -44 ps, after two
-  rounds of re-pipelining that took it from -868.6 ps. The partitions' scan outputs, timed on CLK_HI, made the worst
-  paths and are now left out of the functional modes. The rest are the window engine's multipliers (-174.4 ps, Booth
-  digit flops fanning out over the region) and the line stores (-142.5 ps).
+- A third round of re-pipelining (window multipliers split over two cycles, the line store's grants and selects in
+  flops of their own) placed the top's own logic at -3.4 ps in FUNC_212 at SS (run lepidolite_ec-place-4), against
+  -161.6 ps for the previous RTL. Its clock tree, routing and FUNC_106 report with the FUNC_106 view were not run yet.
+  The top that is being routed is the previous RTL's.
 - A host coefficient write could wait without bound while the lane sent increments back to back to one bank (review
   case C7). The store now bounds it and bench run host_wait covers it, but the specification's count gives 18 HCLK
   wait states against the interface's 16, which so far rests on measurement (8 to 9).
 - The routed partition (run ec_line-route-1) passes every check of its whole sign-off run but three hold misses of 1.0
-  to 3.3 ps on one scan input and a slew 8 ps over the fast corner's limit on one net, left for a scripted ECO. They
-  stand in `signoff/pending`.
+  to 3.3 ps on one scan input and a slew 8 ps over the fast corner's limit on one net. The ECO stage (`make
+  ec_line-eco`) delays that input and splits that net on the routed database and routes them again with no router
+  violation; its sign-off run is listed in runs/.
 - The insertion from the block pin is about 634 ps against the 590 ps that the PHY blocks are balanced to: the twin
   trunks take about 364 ps from the west pins to the partitions' clock pins.
 - The top's own logic is 43,829 cells in synthesis, above the planned 17,000 and the 34,000 of the limits file.
-- The top's mutants pass their bars (28 of 30 caught, 15 of 20 in control logic, bar 70%), but the store's new slot,
-  cancel and host-choice logic leaves four control survivors (92, 94, 109, 110) and the window's settle state one
-  (6). They need better tests.
+- The top's mutants pass their bars (28 of 30 caught, 17 of 20 in control logic, bar 70%, on the RTL before the third
+  round). Survivor 3 is equivalent at every legal reset length. Survivors 6 and 108 show only when a host write lands
+  in the one or two cycles before a visit starts by itself, and 92 and 109 only under a window visit of line 3 or 7
+  under lane traffic; each costs a whole visit of bench time, which the 40 s budget does not hold. No bench run
+  forwards an earlier increment's sum in the store, so a mutant there would survive.
 - CI takes about 29 minutes on a clean clone, above the 20 it aims at; most of it is the top's mutants.
 - RTL freeze is not declared: the top's timing still calls for RTL changes.
 
@@ -77,10 +80,13 @@ placement, its views, `signoff run --early` on both levels, and the top's floorp
 the keep-out halos in place of the placed cells; `make lepidolite_ec-check` judges the placed top in full, outside CI.
 CI runs it through `.ci/run`.
 
-Outside CI, `make signoff` builds both levels from a clean checkout to GDS, writes the partition's views, runs the
+Outside CI, `make signoff` builds both levels from a clean checkout to GDS, runs the partition's ECO stage and writes
+its views, runs the
 sign-off command at each level and then the project's own checks (`make checks`): the four-state reset run in
-Icarus, the scan flush of every chain, clock insertion and skew per domain and mode for each placement, and the
-targets that the command does not measure (utilization, channels, SLVT share, the IR drop summed over the levels).
+Icarus, the scan flush of every chain (18 at the top, through the eight partition copies), clock insertion and skew
+per domain and mode for each placement, flat timing of the top with every partition copy's netlist and SPEF in each
+mode at SS and FF, and the targets that the command does not measure (utilization, channels, SLVT share, the IR drop
+summed over the levels).
 Each check has a bad case under `tests/cases/` that `make checks-bad` shows failing. A whole build and sign-off takes
 hours.
 
