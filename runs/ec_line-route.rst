@@ -295,3 +295,54 @@ The whole sign-off run of this database (``signoff run signoff/ec_line.toml --re
 enable flop at the head of chain 0, at TT and FF, and 23 pins of one 103-load net (``net3947``, a BUFx10) at
 0.328 ns against the FF corner's 0.32 ns slew limit. Both are left for a scripted ECO on the routed database: a
 hold buffer on that input, and a split of that net.
+
+Run ec_line-eco-1
+=================
+
+The ECO stage (``make ec_line-eco``, commit d748553) starts from the routed database of run ec_line-route-1. It first
+measures every mode at TT and FF, one session each, with the sequential views read without the clock gates' ``when``
+condition, as sign-off reads them (otherwise the registers behind a gate whose test enable is 1 go untimed in
+SCAN_SHIFT). It then delays every hold endpoint below 2 ps whose setup slack exceeds 100 ps, and splits every net whose
+loads see more than 300 ps of slew::
+
+   eco: 1 hold endpoints below 2 ps, 1 slow nets
+   eco: delayed u_clock_mux.u_hi_enable.q$_DFF_P_/SI with BUFx2_ASAP7_75t_R
+   eco: split net3947, 51 of 102 loads behind a BUFx10_ASAP7_75t_L
+
+The first three attempts stopped in detailed routing. Two were script faults (the buffers' own names and nets are
+not the ones passed to ``insert_buffer``). The third stopped in the second pass on a flop's scan enable, far from
+both new cells::
+
+   [ERROR DRT-1231] Pin u_tone.u_fifo.g_entry\[4\].entry\[74\]$_DFF_P_/SE does not have access point
+
+Two sites of padding around the new cells did not change that. The stage now also destroys that pin's net's wires
+before routing, and the router then ended clean in 35 minutes on four threads::
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+The sign-off run of the result (``signoff run signoff/ec_line.toml``, its [frozen] table holding ports, logic, clock
+tree, pins, pin order and outline to the routed start) passed frozen, equivalence, routing, LVS, corners and
+parasitics. Slack and electrical passed every item and failed only because their pending rows, written for the
+misses that the ECO removed, had nothing left under them.
+
+.. list-table:: ECO, before and after
+   :header-rows: 1
+
+   * - Figure
+     - ec_line-route-1
+     - ec_line-eco-1
+   * - Worst setup, FUNC_212 and FUNC_106, SS
+     - +6.7 ps, +316.3 ps
+     - +6.8 ps, +316.0 ps
+   * - Worst hold, every mode and corner
+     - -3.3 ps (SCAN_SHIFT, TT)
+     - +2.3 ps (FUNC_106, FF)
+   * - Slew misses at FF
+     - 23 pins of net3947, 0.328 ns
+     - none
+   * - Cells added
+     -
+     - 2 buffers
+   * - Router violations
+     - 0
+     - 0

@@ -102,7 +102,7 @@ overflow and DRC are left blank until the stage that produces them has run.
      - detailed placement (third RTL round)
      - -3.4
      - -3.4
-     - not read
+     - -3.4
      -
      -
      -
@@ -118,6 +118,17 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0
      - 0 router markers
      - 3620.0
+     - :doc:`ec_line-route`
+   * - ec_line-eco-1
+     - ec_line
+     - ECO on the routed database, GDS, views and a sign-off run
+     - +6.8
+     - 0.0
+     - +316.0
+     - +2.3 (FUNC_106, FF)
+     - 0
+     - 0 router markers
+     - not read
      - :doc:`ec_line-route`
    * - lepidolite_ec-cts-1
      - lepidolite_ec
@@ -139,5 +150,16 @@ overflow and DRC are left blank until the stage that produces them has run.
      - -26.6
      - 0
      -
+     - not read
+     - :doc:`lepidolite_ec-cts`
+   * - lepidolite_ec-route-1
+     - lepidolite_ec
+     - detailed routing, last iterations
+     - -96.3 (global route)
+     - -2669.6 (global route)
+     - not read
+     - -26.5 (global route)
+     - 0
+     - 36 router violations after 61 iterations
      - not read
      - :doc:`lepidolite_ec-cts`

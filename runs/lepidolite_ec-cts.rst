@@ -58,3 +58,35 @@ the clock nets on M5 to M7. The repair that follows it, capped at 500 moves as i
 So the top stood at -66.6 ps of setup (72 endpoints) and -26.6 ps of hold at SS on global-route parasitics when
 detailed routing started. Detailed routing was still in its first iteration when this record was written, so no
 router count, extracted timing or GDS of the top exists yet.
+
+Run lepidolite_ec-route-1
+=========================
+
+This run built the top from the RTL with the store fix of review case C7 (commit 4bc814d, the RTL before the third
+round), on the partition views of run ec_line-route-1, eight threads, from synthesis to detailed routing.
+
+The tree's balancing ended with the four taps within 5 to 9 ps of the lane flops' 634.3 ps, but its repair left a
+hold miss that the first tree did not have::
+
+   worst slack max -133.2     worst slack min -81.8     tns max -16618.7
+
+The worst hold paths run between two registers of one line store's slot, whose clock gates hang on different leaves
+of the tap's tree. One gate's clock pin sits on a long leaf wire, so its registers are clocked about 270 ps after the
+launching register's::
+
+   52.2  730.5 ^ clkbuf_leaf_2_clk_hi_sinks_2/Y (BUFx16f_ASAP7_75t_SL)
+  180.9  911.4 ^ u_store/g_line[2].u_line/g_slot[0].u_sum_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+The gates' own delay from clock to gated clock is 43 to 66 ps at SS, so the 181 ps is the wire from the leaf
+buffer to the gate. Hold repair stopped at 752 buffers with the miss unresolved. The tree script should place the
+top's clock gates beside the leaf that drives them, or give each gate a leaf of its own, before the next run.
+
+Global routing had no overflow (11.2% of the resources used). Its repair, capped at 500 moves, ended at::
+
+   final | ... | -96.339 | -2669.6 | -4674.4 | 110 | u_store/g_line\[5\].u_line/g_bank\[0\].u_sram/u_ram/wd_in[6]
+   [INFO RSZ-0032] Inserted 1034 hold buffers.
+   final | ... | -26.502 | -400.294 | u_store/g_line[2].u_line/g_slot[0].sum[13]$_DFF_P_/SI
+
+Detailed routing went through all 64 of its iterations on eight threads and still held a few dozen violations
+near its end (36 after the 61st, from 10,239 after the first), so this database needs either more router passes or
+a look at where the violations sit. Its final report, GDS and sign-off had not run when this record was written.

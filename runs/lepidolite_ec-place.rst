@@ -175,8 +175,12 @@ left out as the functional constraints do.
      - 45,310
 
 The one endpoint left is the store's reset synchronizer output into ``window_read_done_column[2]``, which is reset
-fanout. The top's own logic is placed within the goal of -44 ps in FUNC_212. FUNC_106 was read with the partition's
-FUNC_212 view in this probe, so its line-port figures (-251.2 ps on both RTL versions) are not a result; the mode's
-report with the FUNC_106 view was not run. The placement left 115 slew violations, 95 of them on the duplicated
+fanout. FUNC_106, read on the same placement with the partition's FUNC_106 view (``flow/lib/mode_timing.tcl``), gives
+the same figure::
+
+   worst slack max -3.4     worst slack min 39.9     tns max -3.4     (FUNC_106, SS)
+
+A first probe read FUNC_106 with the partition's FUNC_212 view and showed -251.2 ps on the line ports, which that
+view gets wrong in this mode. The top is placed within the goal of -44 ps in both functional modes. The placement left 115 slew violations, 95 of them on the duplicated
 digit flops' buffers in ``u_window``, for the later stages to repair. The clock tree, routing, hold and SCAN_SHIFT of
 this RTL were not run yet.

@@ -6,9 +6,10 @@ hardened partition, `ec_line`, with an 8-tap time-domain head (sign-error LMS) a
 keeps those coefficients free of the head's taps, and gives a host access through a 32-bit AHB-Lite slave. Each line runs
 in the 212 or the 106 profile, on CLK_HI or CLK_LO, chosen per line.
 
-The design is not signed off. The partition is routed to GDS with its hand-off views and has had a whole sign-off run,
-whose few misses stand in `signoff/pending`. The top has its scan chains and clock trunks and was taken into routing
-on the partition's views; its setup still misses the placement goal, and it has had no sign-off run yet.
+The design is not signed off. The partition is routed to GDS, has a scripted ECO and its hand-off views, and its
+sign-off run passes slack and electrical in every mode and corner. The top's own logic is placed within the goal in
+both functional modes after a third round of re-pipelining; a top of the previous RTL went through its clock tree and
+global route into detailed routing, and no top has a GDS or a sign-off run yet.
 
 ![lepidolite_ec after the clock tree: eight partitions in two rows, the SRAM band between them, M1, M4 to M6](runs/pictures/lepidolite_ec_cts.png)
 
@@ -23,13 +24,13 @@ on the partition's views; its setup still misses the placement goal, and it has 
 | `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,209 after synthesis at HEAD_TAPS = 8, 26,625 placed | run ec_line-route-1 |
 | `ec_line` setup slack, FUNC_212, SS | 0 ps | +6.7 ps routed | run ec_line-route-1 |
 | `ec_line` setup slack, FUNC_106, SS | 0 ps | +316.3 ps routed | run ec_line-route-1 |
-| `ec_line` hold slack, every mode and corner | 0 ps | -3.3 ps (SCAN_SHIFT, TT), one endpoint | run ec_line-route-1 |
+| `ec_line` hold slack, every mode and corner | 0 ps | +2.3 ps (FUNC_106, FF) after the ECO, -3.3 ps before it | runs ec_line-eco-1, ec_line-route-1 |
 | `ec_line` utilization | 58% | 58.5% placed, 63.3% of the core in cells routed | runs ec_line-place-2, ec_line-route-1 |
 | `ec_line` lane tree, pin to flops | 290 ps share | 268.7 ps mean, 290.8 ps latest (FUNC_212) | run ec_line-route-1 |
 | `ec_line` static IR drop | 0.8% | 0.51% | run ec_line-route-1 |
 | SLVT share of cells | 35% | 7.2% partition, 16.8% top placed | runs ec_line-place-2, lepidolite_ec-place-3 |
 | Top cells of its own | about 17,000 planned (limits file: 34,000) | 45,310 in synthesis | run lepidolite_ec-place-4 |
-| Top setup slack at placement, FUNC_212, SS | -44 ps | -3.4 ps, one endpoint (scan ports left out as in the functional modes) | run lepidolite_ec-place-4 |
+| Top setup slack at placement, FUNC_212 and FUNC_106, SS | -44 ps | -3.4 ps in both, one endpoint (scan ports left out as in the functional modes) | run lepidolite_ec-place-4 |
 | Top setup and hold after global route and repair, FUNC_212, SS | 0 ps | -66.6 ps (72 endpoints), hold -26.6 ps | run lepidolite_ec-grt-1 |
 | Insertion delay, pin to every flop | 590 ps | about 634 ps with the flow's clock wire estimate, about 790 ps with the platform's (`make check-clocks`) | run lepidolite_ec-cts-1 |
 | Skew across top and partitions | 100 ps | 459 ps at the top's tree, platform estimate (`make check-clocks`) | run lepidolite_ec-cts-1 |
@@ -41,24 +42,24 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
 
 - A third round of re-pipelining (window multipliers split over two cycles, the line store's grants and selects in
   flops of their own) placed the top's own logic at -3.4 ps in FUNC_212 at SS (run lepidolite_ec-place-4), against
-  -161.6 ps for the previous RTL. Its clock tree, routing and FUNC_106 report with the FUNC_106 view were not run yet.
-  The top that is being routed is the previous RTL's.
+  -161.6 ps for the previous RTL, and at -3.4 ps in FUNC_106. Its clock tree and routing were not run yet. The top
+  that is in detailed routing is the previous RTL's, and it has no sign-off run yet.
 - A host coefficient write could wait without bound while the lane sent increments back to back to one bank (review
   case C7). The store now bounds it and bench run host_wait covers it, but the specification's count gives 18 HCLK
   wait states against the interface's 16, which so far rests on measurement (8 to 9).
-- The routed partition (run ec_line-route-1) passes every check of its whole sign-off run but three hold misses of 1.0
-  to 3.3 ps on one scan input and a slew 8 ps over the fast corner's limit on one net. The ECO stage (`make
-  ec_line-eco`) delays that input and splits that net on the routed database and routes them again with no router
-  violation; its sign-off run is listed in runs/.
+- The routed partition (run ec_line-route-1) missed hold by 1.0 to 3.3 ps on one scan input and the fast corner's slew
+  limit by 8 ps on one net. The ECO stage (`make ec_line-eco`) delays that input and splits that net on the routed
+  database, and its sign-off run passes slack and electrical in every mode and corner (run ec_line-eco-1).
 - The insertion from the block pin is about 634 ps against the 590 ps that the PHY blocks are balanced to: the twin
   trunks take about 364 ps from the west pins to the partitions' clock pins.
 - The top's own logic is 43,829 cells in synthesis, above the planned 17,000 and the 34,000 of the limits file.
-- The top's mutants pass their bars (28 of 30 caught, 17 of 20 in control logic, bar 70%, on the RTL before the third
-  round). Survivor 3 is equivalent at every legal reset length. Survivors 6 and 108 show only when a host write lands
-  in the one or two cycles before a visit starts by itself, and 92 and 109 only under a window visit of line 3 or 7
-  under lane traffic; each costs a whole visit of bench time, which the 40 s budget does not hold. No bench run
-  forwards an earlier increment's sum in the store, so a mutant there would survive.
-- CI takes about 29 minutes on a clean clone, above the 20 it aims at; most of it is the top's mutants.
+- The top's mutants pass their bars (28 of 30 caught, 18 of 20 in control logic, bar 70%, CI rehearsal of the merged
+  third round). Survivor 3 is equivalent at every legal reset length. Survivors 6 and 107 show only when a host write
+  lands in the one or two cycles before a visit starts by itself, and 108 only under a window visit of line 7 under
+  lane traffic; each costs a whole visit of bench time, which the 40 s budget does not hold. No bench run forwards an
+  earlier increment's sum in the store, so a mutant there would survive. The partition catches 29 of 30 and 20 of
+  20; its survivor 7 inverts a clock gate's test enable, which no run raises.
+- CI takes about 27 minutes on a clean clone, above the 20 it aims at; most of it is the top's mutants.
 - RTL freeze is not declared: the top's timing still calls for RTL changes.
 
 ## Tools
