@@ -154,12 +154,12 @@ overflow and DRC are left blank until the stage that produces them has run.
      - :doc:`lepidolite_ec-cts`
    * - lepidolite_ec-route-1
      - lepidolite_ec
-     - detailed routing, last iterations
+     - detailed routing
      - -96.3 (global route)
      - -2669.6 (global route)
      - not read
      - -26.5 (global route)
      - 0
-     - 36 router violations after 61 iterations
+     - 36 router violations (32 against VDD or VSS)
      - not read
      - :doc:`lepidolite_ec-cts`

@@ -87,6 +87,12 @@ Global routing had no overflow (11.2% of the resources used). Its repair, capped
    [INFO RSZ-0032] Inserted 1034 hold buffers.
    final | ... | -26.502 | -400.294 | u_store/g_line[2].u_line/g_slot[0].sum[13]$_DFF_P_/SI
 
-Detailed routing went through all 64 of its iterations on eight threads and still held a few dozen violations
-near its end (36 after the 61st, from 10,239 after the first), so this database needs either more router passes or
-a look at where the violations sit. Its final report, GDS and sign-off had not run when this record was written.
+Detailed routing took 3 hours 58 minutes on eight threads (23.8 GB at its peak) and ended its 64 passes with 36
+violations, from 10,239 after the first::
+
+   [INFO DRT-0199]   Number of violations = 36.
+
+Of these, 26 are shorts and 8 metal spacing, and 32 of them lie against VDD or VSS shapes, four beside the
+partitions u_line4 and u_line7. The router could not clear wires that meet the grid there; where the grid's shapes
+leave too little room is the next thing to read in the layout. The fill, final report, GDS and sign-off of this
+database had not finished when this record was written.
