@@ -320,10 +320,14 @@ before routing, and the router then ended clean in 35 minutes on four threads::
 
    [INFO DRT-0199]   Number of violations = 0.
 
-The sign-off run of the result (``signoff run signoff/ec_line.toml``, its [frozen] table holding ports, logic, clock
-tree, pins, pin order and outline to the routed start) passed frozen, equivalence, routing, LVS, corners and
-parasitics. Slack and electrical passed every item and failed only because their pending rows, written for the
-misses that the ECO removed, had nothing left under them.
+The first sign-off run of the result (commit d748553, its [frozen] table holding ports, logic, clock tree, pins, pin
+order and outline to the routed start) passed every check but slack and electrical, which passed every item and
+failed only because their pending rows, written for the misses that the ECO removed, had nothing left under them.
+With those rows removed, the whole run (``signoff run signoff/ec_line.toml``, commit 34ccb3c) ends::
+
+   SIGNOFF PASS ec_line: 27 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off on its own. Its views for the top were written again from this database.
 
 .. list-table:: ECO, before and after
    :header-rows: 1

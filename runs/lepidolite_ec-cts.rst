@@ -94,5 +94,5 @@ violations, from 10,239 after the first::
 
 Of these, 26 are shorts and 8 metal spacing, and 32 of them lie against VDD or VSS shapes, four beside the
 partitions u_line4 and u_line7. The router could not clear wires that meet the grid there; where the grid's shapes
-leave too little room is the next thing to read in the layout. The fill, final report, GDS and sign-off of this
-database had not finished when this record was written.
+leave too little room is the next thing to read in the layout. The fill, final report and GDS then ran; the GDS merges
+the partition's GDS from before its ECO. No sign-off run of this top exists yet.

@@ -5,16 +5,16 @@ ec_line,bench_tone_latency_cycles,11
 ec_line,bench_traffic_end_ns,13153.5
 ec_line,bench_traffic_start_ns,9177.5
 ec_line,bench_window_visit_cycles,67658
-ec_line,cell_area_um2,3599.15
+ec_line,cell_area_um2,3599.42
 ec_line,core_area_um2,5684.28
 ec_line,die_area_um2,5874.81
 ec_line,excepted_endpoints,16
 ec_line,exceptions,10
-ec_line,hold_slack_ns,-0.003252
+ec_line,hold_slack_ns,0.002314
 ec_line,max_delays_ns,0.884567
 ec_line,period_ns,0.884567
-ec_line,power_mw,3.84932
-ec_line,setup_slack_ns,0.006676
+ec_line,power_mw,3.84989
+ec_line,setup_slack_ns,0.006765
 ec_line,synth_cells,25209
 ec_line,timed_endpoints,15779
-ec_line,wire_length_um,99398.7
+ec_line,wire_length_um,99428

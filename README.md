@@ -7,7 +7,7 @@ keeps those coefficients free of the head's taps, and gives a host access throug
 in the 212 or the 106 profile, on CLK_HI or CLK_LO, chosen per line.
 
 The design is not signed off. The partition is routed to GDS, has a scripted ECO and its hand-off views, and its
-sign-off run passes slack and electrical in every mode and corner. The top's own logic is placed within the goal in
+whole sign-off run gives SIGNOFF PASS (run ec_line-eco-1). The top's own logic is placed within the goal in
 both functional modes after a third round of re-pipelining; a top of the previous RTL went through its clock tree and
 global route into detailed routing, and no top has a GDS or a sign-off run yet.
 
@@ -49,7 +49,7 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   wait states against the interface's 16, which so far rests on measurement (8 to 9).
 - The routed partition (run ec_line-route-1) missed hold by 1.0 to 3.3 ps on one scan input and the fast corner's slew
   limit by 8 ps on one net. The ECO stage (`make ec_line-eco`) delays that input and splits that net on the routed
-  database, and its sign-off run passes slack and electrical in every mode and corner (run ec_line-eco-1).
+  database, and its whole sign-off run then gives SIGNOFF PASS (run ec_line-eco-1).
 - The insertion from the block pin is about 634 ps against the 590 ps that the PHY blocks are balanced to: the twin
   trunks take about 364 ps from the west pins to the partitions' clock pins.
 - The top's own logic is 43,829 cells in synthesis, above the planned 17,000 and the 34,000 of the limits file.
