@@ -187,4 +187,7 @@ IR analysis or the netlist runs.
        sends back-to-back tones to one word and to two words of one bank on
        every line, and the host writes and reads those words meanwhile. Each
        lane and host read is checked against the values that the word may
-       hold, and every word is read back against the reference image.
+       hold, and every word is read back against the reference image. The
+       run fails if a line sends no increment four lane cycles behind one of
+       the same word, the case in which the store must add to the sum held
+       for the earlier increment.

@@ -56,7 +56,8 @@ module ec_line_phy #(
   output longint      interval_cycles,
   output int          interval_count,
   output int          early_update_misses,
-  output int          late_update_misses
+  output int          late_update_misses,
+  output int          forward_pairs
 );
 
   import ec_reference::*;
@@ -129,6 +130,12 @@ module ec_line_phy #(
   int tone_rx_re_q = 0;
   int tone_rx_im_q = 0;
 
+  int chain_last_index = -1;
+  int chain_last_cycle = -100;
+  bit chain_last_moved = 0;
+  bit chain_moved = 0;
+  bit chain_sent = 0;
+
   bit armed = 0;
   bit in_reset = 0;
   bit lane_up = 0;
@@ -173,6 +180,7 @@ module ec_line_phy #(
     interval_count = 0;
     early_update_misses = 0;
     late_update_misses = 0;
+    forward_pairs = 0;
     for (int i = 0; i < 4; i++) tx_history[i] = 0;
   end
 
@@ -227,6 +235,7 @@ module ec_line_phy #(
           learn(tone);
         end else if (tone.pace == CHAIN) begin
           follow_chain(tone);
+          count_forward(tone);
         end else if (line_err_re !== tone.error_re || line_err_im !== tone.error_im) begin
           fail($sformatf("error tone of index %0d is (%0d, %0d), expected (%0d, %0d)", tone.index, signed16(line_err_re),
                          signed16(line_err_im), signed16(tone.error_re), signed16(tone.error_im)));
@@ -281,6 +290,8 @@ module ec_line_phy #(
     bit send;
     logic [31:0] seen;
     logic [38:0] word;
+    chain_moved = 0;
+    chain_sent = 0;
     error_re = signed16(line_err_re);
     error_im = signed16(line_err_im);
     rx_re = signed16(tone.rx_re);
@@ -297,11 +308,26 @@ module ec_line_phy #(
     tone_step(encode(seen), ONE, 0, rx_re, rx_im, tone.shift, tone.frozen, check_re, check_im, send, delta_re, delta_im);
     if (check_re != error_re || check_im != error_im) fail($sformatf("chain tone of index %0d does not invert", tone.index));
     if (!send) return;
+    chain_sent = 1;
     word = increment(coef_word[LINE][tone.index], delta_re, delta_im);
     if (word != coef_word[LINE][tone.index]) begin
       coef_word[LINE][tone.index] = word;
       chain_note(LINE, tone.index, word[31:0], now_ps());
+      chain_moved = 1;
     end
+  endtask
+
+  // Count the increments that come four lane cycles on CLK_HI behind one of the same word that moved it. The store
+  // writes an increment five cycles after its read at the earliest, so the later one reads the word before that write
+  // and keeps the earlier increment only through the sum that the store holds for it.
+  task automatic count_forward(tone_entry_t tone);
+    if (!clock_lo && chain_sent && chain_last_moved && chain_last_index == int'(tone.index)
+        && lane_cycle - chain_last_cycle == 4) begin
+      forward_pairs++;
+    end
+    chain_last_index = tone.index;
+    chain_last_cycle = lane_cycle;
+    chain_last_moved = chain_moved;
   endtask
 
   function automatic logic [31:0] data_of(logic [38:0] word);
@@ -420,6 +446,7 @@ module ec_line_phy #(
       clean_expected.delete();
       tone_expected.delete();
       sample_cycles.delete();
+      chain_last_index = -1;
       last_accepted_sample = lane_cycle - 100;
       tone_streak = 0;
       for (int i = 0; i < 4; i++) tx_history[i] = 0;

@@ -136,6 +136,7 @@ module lepidolite_ec_tb;
   int          interval_count [8];
   int          early_update_misses [8];
   int          late_update_misses [8];
+  int          forward_pairs [8];
   int          timing_violations [8];
   int          timing_changes [8];
 
@@ -240,7 +241,8 @@ module lepidolite_ec_tb;
       .interval_cycles(interval_cycles[g]),
       .interval_count(interval_count[g]),
       .early_update_misses(early_update_misses[g]),
-      .late_update_misses(late_update_misses[g])
+      .late_update_misses(late_update_misses[g]),
+      .forward_pairs(forward_pairs[g])
     );
 
     ec_line_timing_monitor #(
@@ -1880,6 +1882,13 @@ module lepidolite_ec_tb;
     stop_traffic(8'hFF);
     wait_traffic(8'hFF, 8000);
     check_chain_words();
+
+    // require increments that the store must add to the sum of the one before
+    for (int n = 0; n < 8; n++) begin
+      $display("%0.1f ns: line %0d has %0d increments four lane cycles behind one of the same word", $realtime, n,
+               forward_pairs[n]);
+      if (forward_pairs[n] == 0) fail($sformatf("line %0d sent no increment close behind one of the same word", n));
+    end
 
     // Make every increment zero, the receive tones above any word, so that the host data alone must remain.
     for (int n = 0; n < 8; n++) begin
