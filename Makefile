@@ -35,7 +35,7 @@ mutants-ec_line:
 	$(SIGNOFF) run signoff/ec_line.toml --only mutants -j 4 --out build/signoff/ec_line.mutants
 
 mutants-lepidolite_ec:
-	$(SIGNOFF) run signoff/lepidolite_ec.toml --only mutants -j 4 --out build/signoff/lepidolite_ec.mutants
+	$(SIGNOFF) run signoff/lepidolite_ec.toml --only mutants -j 8 --out build/signoff/lepidolite_ec.mutants
 
 clean:
 	rm -rf build/*

@@ -11,7 +11,9 @@ export FLOW_LIB_DIR = $(PROJECT_ROOT)/flow/lib
 EC_LINE_LEF ?= $(PROJECT_ROOT)/build/ec_line/views/ec_line.lef
 EC_LINE_SLOW_LIB ?= $(PROJECT_ROOT)/build/ec_line/views/ec_line_SS.lib
 EC_LINE_FAST_LIB ?= $(PROJECT_ROOT)/build/ec_line/views/ec_line_FF.lib
-EC_LINE_GDS ?= $(PROJECT_ROOT)/build/ec_line/results/asap7/ec_line/base/6_final.gds
+# The partition's GDS comes from its ECO variant where that exists, as its views do
+EC_LINE_VARIANT ?= $(if $(wildcard $(PROJECT_ROOT)/build/ec_line/results/asap7/ec_line/eco/6_final.gds),eco,base)
+EC_LINE_GDS ?= $(PROJECT_ROOT)/build/ec_line/results/asap7/ec_line/$(EC_LINE_VARIANT)/6_final.gds
 
 # Hard macros
 RAM_NAMES = fakeram7_2048x39 fakeram_256x64
