@@ -85,8 +85,11 @@ IR analysis or the netlist runs.
      - high
      - The leg enable flops are clocked from taps delayed to the lane tree's
        latency, and the ICGs stay on the raw legs.
-     - Pending. Skew per placement in both modes and hold at FF are checked
-       at the clock-tree stage.
+     - Measured, not met. Inside the partition the leg enable flops and the
+       lane flops are within the partition's skew (sign-off of run
+       ec_line-eco-1 passes clocks). Across the top the CLK_HI sinks spread
+       over 519 ps (``make check-clocks-lepidolite_ec`` on run
+       lepidolite_ec-cts-2), against 100 ps.
    * - R7
      - Liberty gives 75 to 96 ps for the ICG and combining gate, where 40 ps
        was planned, and the root test mux (about 40 ps) was left out. Only
@@ -95,8 +98,11 @@ IR analysis or the netlist runs.
      - Budget of 40 + 230 + 90 + 200 = 560 ps. The first partition clock tree
        is measured against its 290 ps share before the top floorplan is
        frozen.
-     - Pending. Insertion is measured on the first partition clock tree, then
-       per placement and mode.
+     - Measured, not met. The partition's tree takes 268.7 ps on average and
+       290.8 ps at the latest (run ec_line-route-1). From the block pins the
+       lane flops sit at about 634 ps with the flow's clock wire estimate and
+       773 to 778 ps with the platform's (run lepidolite_ec-cts-2), against
+       590 ps.
    * - R8
      - The phasor step runs through two-stage multipliers, so one chain steps
        every second cycle and a 212 visit takes 196,608 cycles instead of
@@ -120,7 +126,10 @@ IR analysis or the netlist runs.
      - medium
      - Open. The flow targets a lane-tree insertion close to 590 ps, and the
        port budgets stay as the specification's limits state them.
-     - Pending. The offset is measured at the clock-tree stage.
+     - Measured. With the budgets counted from the mean arrival, the line
+       inputs into the partitions miss setup by 36.7 ps after global route
+       (71 endpoints, run lepidolite_ec-grt-3). The budgets are kept as the
+       specification's limits state them.
    * - C2
      - A lane in the 106 profile is reset and returns to CLK_HI while the PHY
        still holds ``line_phy_lo`` at 1. The next profile write of 1 matches

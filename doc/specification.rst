@@ -806,10 +806,12 @@ until the visit ends, because the visit must keep the profile it started with.
 Floorplan
 =========
 
-The outline in this section is a first estimate. It is not yet frozen, and it
-is fixed at RTL freeze from the partition size at 58% utilization.
+RTL freeze is declared at commit ca0cf16, the third round of re-pipelining of
+the window engine and the line store. Later RTL changes need a reason from a
+report, a review or a failing test, named in the commit. The outline below is
+fixed with it, from the partition's cell area at 58% utilization.
 
-.. list-table:: Outline as built so far
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
    :widths: 50 50
 
@@ -828,9 +830,11 @@ is fixed at RTL freeze from the partition size at 58% utilization.
 
 Placement holds the partition at 58.5%. The clock tree, the hold buffers and
 the repairs after it bring the routed cells to 63.3% of the same core. A core
-that holds the routed cells at 58% would be 6,205 um2, about 9% larger: at the
+that held the routed cells at 58% would be 6,205 um2, about 9% larger: at the
 same height each partition would be about 12 um wider, and the block die about
-50 um wider. This is decided at RTL freeze.
+50 um wider. The outline is kept at the placed size, because the partition is
+routed and signed off at it. The routed share stays a listed miss against the
+58% target.
 
 The die is a 2:1 rectangle of about 594 x 297 um. The partitions are wide and
 flat, about 136 x 44 um at 58% utilization, and stand in two rows of four, the

@@ -163,3 +163,58 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 36 router violations (32 against VDD or VSS)
      - not read
      - :doc:`lepidolite_ec-cts`
+   * - lepidolite_ec-place-5
+     - lepidolite_ec
+     - detailed placement, frozen RTL
+     - -1.9
+     - -3.3
+     - -1.9
+     - +40.4
+     -
+     -
+     - 109,421.7
+     - :doc:`lepidolite_ec-place`
+   * - lepidolite_ec-cts-2
+     - lepidolite_ec
+     - clock tree and its repair
+     - +0.6
+     - 0.0
+     - not read
+     - -1.6
+     -
+     -
+     - not read
+     - :doc:`lepidolite_ec-cts`
+   * - lepidolite_ec-grt-2
+     - lepidolite_ec
+     - global route, hold repair stopped by hand
+     - -36.7
+     - -208.7
+     - not read
+     - -33.7
+     - 0
+     -
+     - not read
+     - :doc:`lepidolite_ec-route`
+   * - lepidolite_ec-grt-3
+     - lepidolite_ec
+     - global route and bounded repair
+     - -36.7
+     - -212.3
+     - not read
+     - -33.7
+     - 0
+     -
+     - not read
+     - :doc:`lepidolite_ec-route`
+   * - lepidolite_ec-route-2
+     - lepidolite_ec
+     - detailed route, cut off in its second pass by a machine shutdown
+     -
+     -
+     -
+     -
+     - 0
+     - 16,542 after the first pass
+     - not read
+     - :doc:`lepidolite_ec-route`

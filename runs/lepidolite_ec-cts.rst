@@ -96,3 +96,60 @@ Of these, 26 are shorts and 8 metal spacing, and 32 of them lie against VDD or V
 partitions u_line4 and u_line7. The router could not clear wires that meet the grid there; where the grid's shapes
 leave too little room is the next thing to read in the layout. The fill, final report and GDS then ran; the GDS merges
 the partition's GDS from before its ECO. No sign-off run of this top exists yet.
+
+Run lepidolite_ec-cts-2: the frozen RTL
+---------------------------------------
+
+The tree of run lepidolite_ec-place-5 was built with the same scripts. The taps took six to eight delay buffers each
+to meet the lane flops' latency, and the repair in the hook then closed setup and nearly closed hold, with 3,437 hold
+buffers::
+
+   clock tap 3: lane flops 634.4 ps, top registers 633.5 ps, gap 0.8 ps, 8 buffers
+   before repair:  worst slack max -157.5     worst slack min -59.4     tns max -2975.3
+   after repair:   worst slack max +0.6       worst slack min -1.6      tns max 0.0
+
+The clock gate on a long leaf wire of run lepidolite_ec-cts-1 did not come back, and the gates were not moved. Insertion
+and skew with the platform's wire estimate (``make check-clocks-lepidolite_ec``) are still far from the targets:
+
+.. list-table:: Insertion from the block pins, FUNC_212, platform estimate
+   :header-rows: 1
+
+   * - Sinks
+     - Mean
+     - Range
+   * - Top registers on CLK_HI (8,833)
+     - 797.3 ps
+     - 504.1 to 1,023.2 ps
+   * - Top SRAMs (17)
+     - 731.4 ps
+     - 674.2 to 767.6 ps
+   * - Lane flops of each partition (2,554 a copy)
+     - 772.8 to 777.6 ps
+     - 754.0 to 799.7 ps
+   * - Skew over every CLK_HI sink
+     - 519.1 ps
+     -
+
+Trunk repeater spacing was then tried on a copy of the placement of run lepidolite_ec-place-4 (same RTL, flow estimate with
+clock wires on M6). The lane flops' latency falls with fewer repeaters, but not below the target:
+
+.. list-table:: Lane flop latency against the trunk's repeater spacing
+   :header-rows: 1
+
+   * - Spacing
+     - Lane flops, flow estimate
+     - Setup and hold after the hook's repair
+   * - 60 um (as built)
+     - 634.4 ps
+     - -46.6 ps, +5.5 ps
+   * - 120 um
+     - 595.6 ps
+     - -46.7 ps, +0.8 ps
+   * - 180 um
+     - 596.4 ps
+     - -46.7 ps, +1.1 ps
+
+The routed top keeps the 60 um spacing. A spacing of 120 um saves 39 ps for the next run, and the rest of the gap
+lies in the H below the die's centre and in the partition's own 270 ps. The top's register trees spread over
+519 ps, because the tree builder balances each tap's registers and gates among themselves only. Neither insertion
+nor skew is met.

@@ -184,3 +184,33 @@ A first probe read FUNC_106 with the partition's FUNC_212 view and showed -251.2
 view gets wrong in this mode. The top is placed within the goal of -44 ps in both functional modes. The placement left 115 slew violations, 95 of them on the duplicated
 digit flops' buffers in ``u_window``, for the later stages to repair. The clock tree, routing, hold and SCAN_SHIFT of
 this RTL were not run yet.
+
+Run lepidolite_ec-place-5: the frozen RTL with the partition after its ECO
+--------------------------------------------------------------------------
+
+The top was built again from synthesis in ``build/lepidolite_ec`` at RTL freeze (commit ca0cf16), with the views
+that the partition's ECO wrote and the M6 strap pairs moved 1.1 um south (offset 4.807 um in ``pdn.tcl``), so that
+each pair stands 1.17 um clear of the pin bands along the outer edges of both partition rows. The straps were read
+back from the floorplan database::
+
+   VSS M6 5.203 5.491     VDD M6 5.587 5.875     south row pins 7.04 to 7.15 um
+   VSS M6 286.003 286.291                        north row pins 284.72 to 284.83 um
+
+.. list-table:: Placed top, SS
+   :header-rows: 1
+
+   * - Figure
+     - Run lepidolite_ec-place-5
+   * - Worst setup slack, FUNC_212 and FUNC_106
+     - -1.9 ps in both (two endpoints, TNS -3.3 ps)
+   * - Worst hold slack before the tree
+     - +40.4 ps
+   * - Placed cells
+     - 50,425 (8,922 scan flops, 108 clock gates), 109,421.7 um2
+   * - Core utilization
+     - 64.8% of 583.20 x 291.06 um
+   * - Threshold mix
+     - LVT 32.5%, RVT 52.7%, SLVT 14.7%
+
+The worst endpoints are the host's uncorrectable-error counters, fed from the line store's event flops of lines 7 and
+3 across the band (``uncorrectable_event[7]`` to ``uncorrectable_count[2]``).

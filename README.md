@@ -53,14 +53,17 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
 - The insertion from the block pin is about 634 ps against the 590 ps that the PHY blocks are balanced to: the twin
   trunks take about 364 ps from the west pins to the partitions' clock pins.
 - The top's own logic is 43,829 cells in synthesis, above the planned 17,000 and the 34,000 of the limits file.
-- The top's mutants pass their bars (28 of 30 caught, 18 of 20 in control logic, bar 70%, CI rehearsal of the merged
-  third round). Survivor 3 is equivalent at every legal reset length. Survivors 6 and 107 show only when a host write
-  lands in the one or two cycles before a visit starts by itself, and 108 only under a window visit of line 7 under
-  lane traffic; each costs a whole visit of bench time, which the 40 s budget does not hold. No bench run forwards an
-  earlier increment's sum in the store, so a mutant there would survive. The partition catches 29 of 30 and 20 of
-  20; its survivor 7 inverts a clock gate's test enable, which no run raises.
+- The top's mutants pass their bars (28 of 30 caught, 18 of 20 in control logic, bar 70%, on the frozen RTL with the
+  present bench). Survivor 3 is equivalent at every legal reset length. Survivors 6 and 107 show only when a host
+  write lands in the one or two cycles before a visit starts by itself, which costs a whole visit of bench time beyond
+  the 40 s budget. Survivor 108 inverts a term of the line store's slot ready logic and is not analysed yet. Bench run
+  host_wait forwards an earlier increment's sum about 140 times a line and fails if it stops doing so, but no run lets
+  the window engine and a lane increment meet on one word, so a mutant of that case would survive. The partition
+  catches 29 of 30 and 20 of 20; its survivor 7 inverts a clock gate's test enable, which no run raises.
 - CI takes about 27 minutes on a clean clone, above the 20 it aims at; most of it is the top's mutants.
-- RTL freeze is not declared: the top's timing still calls for RTL changes.
+- RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
+  need a reason from a report, a review or a failing test. The partition's routed cells fill 63.3% of its core against
+  the 58% target, and the outline is kept at the placed size.
 
 ## Tools
 
