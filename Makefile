@@ -40,17 +40,13 @@ mutants-lepidolite_ec:
 clean:
 	rm -rf build/*
 
-# Whole build and sign-off, which takes hours: both levels to GDS, the partition's ECO and views between them, then
-# the command at each level and the project's own checks. Its failures are the next work.
-signoff:
-	$(MAKE) ec_line-synth
-	$(MAKE) ec_line-floorplan
-	$(MAKE) ec_line-final
-	$(MAKE) ec_line-eco
-	$(MAKE) ec_line-views
-	$(MAKE) lepidolite_ec-synth
-	$(MAKE) lepidolite_ec-floorplan
-	$(MAKE) lepidolite_ec-final
+# Both levels to GDS, the top's stages beside the partition's
+.PHONY: build-levels
+build-levels:
+	flow/build.sh
+
+# Whole build and sign-off, which takes hours. Its failures are the next work.
+signoff: build-levels
 	$(SIGNOFF) run signoff/ec_line.toml -j 8 --out build/signoff/ec_line
 	$(SIGNOFF) run signoff/lepidolite_ec.toml -j 8 --out build/signoff/lepidolite_ec
 	$(MAKE) checks

@@ -61,3 +61,45 @@ lepidolite_ec-picture:
 	echo "read_db $(TOP_RESULTS)/$(TOP_PICTURE_SOURCE).odb; write_def build/lepidolite_ec/pictures/top.def" | openroad -no_splash -exit >/dev/null
 	PICTURE_LAYERS=M1,M4,M5,M6 $(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 \
 		build/lepidolite_ec/pictures/top.def runs/pictures/lepidolite_ec_$(TOP_PICTURE_SOURCE).png 700 build/ec_line/views/ec_line.lef
+
+# ECO on the routed top
+# Each mode is measured at the slow and fast corners, one session each, on the base variant's final database. The
+# hold misses at the top come from clock arrival differences between the top's trees and the partitions' lanes, so
+# they grow with the slow corner's delays as well. The ECO delays each endpoint below 2 ps with a chain of buffers,
+# one for each 8 ps of the miss, routes the touched nets again and writes the eco variant.
+TOP_ECO_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/eco
+TOP_ECO_LIBS := build/lepidolite_ec/eco_libs
+TOP_ECO_VIEW_SS_FUNC_212 := ec_line_SS.lib
+TOP_ECO_VIEW_SS_FUNC_106 := ec_line_FUNC_106_SS.lib
+TOP_ECO_VIEW_SS_SCAN_SHIFT := ec_line_SS.lib
+TOP_ECO_VIEW_FF_FUNC_212 := ec_line_FF.lib
+TOP_ECO_VIEW_FF_FUNC_106 := ec_line_FUNC_106_FF.lib
+TOP_ECO_VIEW_FF_SCAN_SHIFT := ec_line_FF.lib
+TOP_ECO_MEASURES := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(mode):SS:SLOW_LIB_FILES $(mode):FF:FAST_LIB_FILES)
+TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=8 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
+	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_HOLD_STEP_PS=8 \
+	ECO_SETUP_KEEP_PS=60 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
+
+# Sequential views without the clock gates' 'when' condition, as for the partition's ECO; the partition's view of
+# the mode and corner in place of the FUNC_212 one
+define top_eco_measure
+	$(call top_orfs,run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_measure.tcl \
+		RUN_LOG_NAME_STEM=6_eco_measure_$(1)_$(2) ECO_MODE=$(1) ECO_CORNER=$(2) \
+		ECO_SDC=$(CURDIR)/constraints/lepidolite_ec/$(1).sdc \
+		ECO_LIB_FILES='$$(foreach lib,$$($(3)),$$(if $$(findstring _SEQ_,$$(lib)),$(CURDIR)/$(TOP_ECO_LIBS)/$$(notdir $$(lib)),$$(if $$(findstring /ec_line_,$$(lib)),$$(dir $$(lib))$(TOP_ECO_VIEW_$(2)_$(1)),$$(lib))))')
+	test -f $(TOP_ECO_RESULTS)/measure/slew_$(1)_$(2).txt
+
+endef
+
+.PHONY: lepidolite_ec-eco
+lepidolite_ec-eco: $(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LIBS)
+	mkdir -p $(TOP_ECO_RESULTS)/measure $(TOP_ECO_LIBS)
+	for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib; do \
+	  sed 's/when : "(ENA) + (!ENA \* SE)";//' $$lib > $(TOP_ECO_LIBS)/$$(basename $$lib); \
+	done
+	$(foreach entry,$(TOP_ECO_MEASURES),$(call top_eco_measure,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry)))))
+	$(call top_orfs,run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco)
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds)
+	test -f $(TOP_ECO_RESULTS)/6_final.gds

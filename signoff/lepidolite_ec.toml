@@ -7,10 +7,14 @@ patience = 4
 # CLK_LO is the same PLL's divide-by-2 output with its edges aligned to CLK_HI, so the two are timed together
 related_clocks = [["CLK_HI", "CLK_LO"]]
 
+# The routed top before its ECO (base) or after it (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/lepidolite_ec/results/asap7/lepidolite_ec/base/1_2_yosys.v"
-odb = "build/lepidolite_ec/results/asap7/lepidolite_ec/base/6_final.odb"
-gds = "build/lepidolite_ec/results/asap7/lepidolite_ec/base/6_final.gds"
+odb = "build/lepidolite_ec/results/asap7/lepidolite_ec/$variant/6_final.odb"
+gds = "build/lepidolite_ec/results/asap7/lepidolite_ec/$variant/6_final.gds"
 
 # AHB-Lite in shift: the fabric's 2.2 ns stays on the shift clock
 [[timing.port]]

@@ -1,0 +1,191 @@
+# ECO on the routed database
+
+# Read the routed database and its flow constraints
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+set start $::env(ECO_START)
+read_db $start.odb
+read_sdc $start.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+puts "eco: starting from $start.odb"
+
+# Collect the hold endpoints and slow nets that the measurements listed
+# An endpoint whose setup slack is small at the corner that listed it is left alone, since a delay buffer there
+# would only move the miss to setup.
+set hold_pins [dict create]
+foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] != 3} {
+      continue
+    }
+    lassign $line pin hold setup
+    if {$hold >= $::env(ECO_HOLD_FIX_PS)} {
+      continue
+    }
+    if {$setup ne "unconstrained" && $setup < $::env(ECO_SETUP_KEEP_PS)} {
+      puts "eco: left $pin, hold $hold ps but setup only $setup ps ([file tail $file])"
+      continue
+    }
+    if {![dict exists $hold_pins $pin] || $hold < [dict get $hold_pins $pin]} {
+      dict set hold_pins $pin $hold
+    }
+  }
+  close $channel
+}
+set slow_nets {}
+foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/slew_*.txt]] {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    set net [lindex $line 0]
+    if {$net ne "" && $net ni $slow_nets} {
+      lappend slow_nets $net
+    }
+  }
+  close $channel
+}
+if {[llength [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] == 0} {
+  error "eco: no measurement in $::env(ECO_OUT)"
+}
+puts "eco: [dict size $hold_pins] hold endpoints below $::env(ECO_HOLD_FIX_PS) ps, [llength $slow_nets] slow nets"
+
+# Free the filler sites and snapshot the global routes
+remove_fillers
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] 1
+}
+global_route -start_incremental
+
+# Find the instances that an edit added
+proc new_insts {before} {
+  set old [dict create]
+  foreach inst $before {
+    dict set old $inst 1
+  }
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $old $inst]} continue
+    set inst
+  }
+}
+
+# Delay each hold endpoint with a chain of buffers beside its cell
+# The chain has one buffer for each ECO_HOLD_STEP_PS of the miss below the fix level, and a single buffer where
+# that is not set.
+set step [expr {[info exists ::env(ECO_HOLD_STEP_PS)] ? $::env(ECO_HOLD_STEP_PS) : 1e9}]
+set buffers {}
+set count 0
+dict for {name hold} $hold_pins {
+  set pin [get_pins $name]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set location [$inst getLocation]
+  set x [ord::dbu_to_microns [lindex $location 0]]
+  set y [ord::dbu_to_microns [lindex $location 1]]
+  set length [expr {max(1, int(ceil(($::env(ECO_HOLD_FIX_PS) - $hold) / $step)))}]
+  for {set link 0} {$link < $length} {incr link} {
+    set net [get_nets -of_objects $pin]
+    set before [$block getInsts]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net $net -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    lappend buffers {*}[new_insts $before]
+    incr count
+  }
+  puts "eco: delayed $name ($hold ps) with $length $::env(ECO_HOLD_BUFFER)"
+}
+
+# Split each slow net, giving its farther half of the loads a buffer of the driver's own size at their centre
+set count 0
+foreach name $slow_nets {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set origin [$driver_inst getLocation]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+    set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
+    lappend loads [list $distance $pin {*}$location]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set x 0
+  set y 0
+  foreach load $far {
+    set x [expr {$x + [lindex $load 2]}]
+    set y [expr {$y + [lindex $load 3]}]
+  }
+  set x [ord::dbu_to_microns [expr {$x / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$y / [llength $far]}]]
+  set master [[$driver_inst getMaster] getName]
+  set before [$block getInsts]
+  insert_buffer -buffer_cell $master -net $net -load_pins [lmap load $far {lindex $load 1}] -location [list $x $y] \
+    -buffer_name eco_split_$count -net_name eco_split_net_$count
+  lappend buffers {*}[new_insts $before]
+  puts "eco: split $name, [llength $far] of [llength $loads] loads behind a $master"
+  incr count
+}
+
+# Legalize the new cells alone
+# Every cell of the start database is locked, so only the buffers move into free sites. Two sites of padding on
+# each side keep the neighbours' pins reachable; without it the router found no access point on a flop beside the
+# split buffer (DRT-1231).
+set_placement_padding -instances [get_cells [lmap inst $buffers {$inst getName}]] -left 2 -right 2
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute the nets on both sides of every new buffer, and the nets of the pins listed for it
+# insert_buffer ignores the net name it is given for a single load, so the nets are taken from the buffers' pins.
+set touched {}
+foreach inst $buffers {
+  lassign [$inst getLocation] x y
+  puts "eco: new cell [$inst getName] ([[$inst getMaster] getName]) at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+foreach name [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_PINS) : {}}] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "eco: no pin $name to reroute"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net ni $touched} {
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: rerouting [$net getName]"
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: detailed route done"
+
+# Refill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Save the database for the final report
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $start.sdc $::env(RESULTS_DIR)/6_final.sdc
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -84,8 +84,7 @@ placement, its views, `signoff run --early` on both levels, and the top's floorp
 the keep-out halos in place of the placed cells; `make lepidolite_ec-check` judges the placed top in full, outside CI.
 CI runs it through `.ci/run`.
 
-Outside CI, `make signoff` builds both levels from a clean checkout to GDS, runs the partition's ECO stage and writes
-its views, runs the
+Outside CI, `make signoff` builds both levels from a clean checkout to GDS (`make build-levels`), runs the
 sign-off command at each level and then the project's own checks (`make checks`): the four-state reset run in
 Icarus, the scan flush of every chain (18 at the top, through the eight partition copies), clock insertion and skew
 per domain and mode for each placement, flat timing of the top with every partition copy's netlist and SPEF in each
@@ -93,6 +92,22 @@ mode at SS and FF, and the targets that the command does not measure (utilizatio
 summed over the levels).
 Each check has a bad case under `tests/cases/` that `make checks-bad` shows failing. A whole build and sign-off takes
 hours.
+
+`make build-levels` runs `flow/build.sh`, which takes the partition through its whole flow, ECO included, and starts
+the top as soon as the partition is globally placed. Each top stage reads the partition's timing views from the
+latest partition stage that it waits for.
+
+| Top stage | Partition views from |
+|---|---|
+| synthesis and floorplan | global placement |
+| placement | placement |
+| clock tree | clock tree |
+| global and detailed routing | routed database before the ECO, with extracted parasitics |
+| fill, final report and GDS | routed database after the ECO (the views that sign-off reads) |
+
+The partition's abstract is the same at every stage, because it blocks M1 to M5 over the whole partition and keeps
+the pins that the partition's floorplan placed. On eight cores the partition took 69 minutes to the end of its ECO,
+and the top's own stages before detailed routing 63 minutes (runs ec_line-eco-2 and lepidolite_ec-grt-4).
 
 ## Layout of the repository
 
