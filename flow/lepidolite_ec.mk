@@ -75,30 +75,34 @@ TOP_ECO_VIEW_SS_SCAN_SHIFT := ec_line_SS.lib
 TOP_ECO_VIEW_FF_FUNC_212 := ec_line_FF.lib
 TOP_ECO_VIEW_FF_FUNC_106 := ec_line_FUNC_106_FF.lib
 TOP_ECO_VIEW_FF_SCAN_SHIFT := ec_line_FF.lib
-TOP_ECO_MEASURES := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(mode):SS:SLOW_LIB_FILES $(mode):FF:FAST_LIB_FILES)
 TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=8 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
 	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_HOLD_STEP_PS=8 \
 	ECO_SETUP_KEEP_PS=60 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
+TOP_ECO_CORNER_LIBS_SS := SLOW_LIB_FILES
+TOP_ECO_CORNER_LIBS_FF := FAST_LIB_FILES
+TOP_ECO_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_ECO_RESULTS)/measure/slew_$(mode)_$(corner).txt))
 
-# Sequential views without the clock gates' 'when' condition, as for the partition's ECO; the partition's view of
-# the mode and corner in place of the FUNC_212 one
-define top_eco_measure
-	$(call top_orfs,run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_measure.tcl \
-		RUN_LOG_NAME_STEM=6_eco_measure_$(1)_$(2) ECO_MODE=$(1) ECO_CORNER=$(2) \
-		ECO_SDC=$(CURDIR)/constraints/lepidolite_ec/$(1).sdc \
-		ECO_LIB_FILES='$$(foreach lib,$$($(3)),$$(if $$(findstring _SEQ_,$$(lib)),$(CURDIR)/$(TOP_ECO_LIBS)/$$(notdir $$(lib)),$$(if $$(findstring /ec_line_,$$(lib)),$$(dir $$(lib))$(TOP_ECO_VIEW_$(2)_$(1)),$$(lib))))')
-	test -f $(TOP_ECO_RESULTS)/measure/slew_$(1)_$(2).txt
-
-endef
-
-.PHONY: lepidolite_ec-eco
-lepidolite_ec-eco: $(TOP_RESULTS)/6_final.odb
+# Sequential views without the clock gates' 'when' condition, as for the partition's ECO
+$(TOP_ECO_LIBS)/done: $(TOP_RESULTS)/6_final.odb
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LIBS)
 	mkdir -p $(TOP_ECO_RESULTS)/measure $(TOP_ECO_LIBS)
 	for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib; do \
 	  sed 's/when : "(ENA) + (!ENA \* SE)";//' $$lib > $(TOP_ECO_LIBS)/$$(basename $$lib); \
 	done
-	$(foreach entry,$(TOP_ECO_MEASURES),$(call top_eco_measure,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry)))))
+	touch $@
+
+# One session for each mode and corner, with the partition's view of that mode and corner
+$(TOP_ECO_RESULTS)/measure/slew_%.txt: $(TOP_ECO_LIBS)/done
+	$(eval corner := $(lastword $(subst _, ,$*)))
+	$(eval mode := $(patsubst %_$(corner),%,$*))
+	$(call top_orfs,run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_measure.tcl \
+		RUN_LOG_NAME_STEM=6_eco_measure_$* ECO_MODE=$(mode) ECO_CORNER=$(corner) \
+		ECO_SDC=$(CURDIR)/constraints/lepidolite_ec/$(mode).sdc \
+		ECO_LIB_FILES='$$(foreach lib,$$($(TOP_ECO_CORNER_LIBS_$(corner))),$$(if $$(findstring _SEQ_,$$(lib)),$(CURDIR)/$(TOP_ECO_LIBS)/$$(notdir $$(lib)),$$(if $$(findstring /ec_line_,$$(lib)),$$(dir $$(lib))$(TOP_ECO_VIEW_$(corner)_$(mode)),$$(lib))))')
+	test -f $@
+
+.PHONY: lepidolite_ec-eco
+lepidolite_ec-eco: $(TOP_ECO_MEASURED)
 	$(call top_orfs,run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco)
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds)
