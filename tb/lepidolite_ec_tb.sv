@@ -1709,6 +1709,78 @@ module lepidolite_ec_tb;
     send_tones(6, PACED, 32);
     for (int i = 0; i < 8; i++) host.expect_read(coef_address(6, spare[i]), data_of(coef_word[6][spare[i]]));
     host.expect_read(ECC_INJECT, 32'h0000_0003);
+
+    // Clear 256 words for pass B to write, since fewer leave too few window writes beside the lane increments.
+    visit_beside_lane(7, 256);
+  endtask
+
+  // Visit one line in the 106 profile while its lane sends tones at uneven gaps to words above 2047, which the visit
+  // never touches. Pass B increments then take the line store's increment slots in cycles that lane increments alone
+  // never reach, so a slot that is freed or reused too early shows in the error tones and in the words read back.
+  task automatic visit_beside_lane(int line, int clean_words);
+    logic [31:0] status;
+    logic [31:0] value;
+    realtime started;
+    int failed;
+    int visits;
+    int visit_cycles;
+    int tones_before;
+    int tones_beside;
+    bit used [4096];
+    int k;
+
+    // give the lane its own words above 2047
+    for (int i = 0; i < 4096; i++) used[i] = 0;
+    for (int i = 0; i < 16; i++) begin
+      do k = 2048 + $urandom_range(2047); while (used[k]);
+      used[k] = 1;
+      tone_set[line][i] = k;
+      value = pack(random_coefficient(), random_coefficient());
+      host.add(1, coef_address(line, k), value);
+      coef_word[line][k] = encode(value);
+    end
+    tone_set_size[line] = 16;
+
+    // Clear the first words of the visit, so that pass B writes them even when the SRAM starts with uncorrectable
+    // words. The other visited words are left as they are and are not checked.
+    for (int i = 0; i < clean_words; i++) host.add(1, coef_address(line, i), 32'h0);
+    host.run_writes(failed);
+    if (failed > 0) fail($sformatf("%0d writes refused", failed));
+    set_line(line, 0, 0, 6, 2);
+    switch_line(line, 1, 1);
+
+    // start the visit, then clear RUN so that the engine stops after it
+    $display("%0.1f ns: visit of line %0d in the 106 profile beside its lane", $realtime, line);
+    host.read(WINDOW_STATUS, status);
+    visits = int'(status[31:16]);
+    tones_before = tones_checked[line];
+    start_traffic(8'(1 << line), 1000000, 1000000, SPREAD);
+    host.write(WINDOW_CTRL, 32'h0000_0100 | (32'h1 << line));
+    started = host.last_address_time;
+    host.write(WINDOW_CTRL, 32'h1 << line);
+    host.read(WINDOW_STATUS, status);
+    if (!status[0] || int'(status[6:4]) != line) begin
+      fail($sformatf("WINDOW_STATUS 0x%08h, expected a visit of line %0d", status, line));
+    end
+    host.expect_read(line_status(line), 32'h6, 32'h6);
+    wait_visits(visits + 1, started, 2 * 2048 * TAPS, status, visit_cycles);
+    stop_traffic(8'(1 << line));
+    wait_traffic(8'(1 << line), 8000);
+
+    // require lane tones through the visit, then read the lane's words back
+    tones_beside = tones_checked[line] - tones_before;
+    $display("%0.1f ns: visit of line %0d ended after %0d cycles, %0d lane tones beside it", $realtime, line, visit_cycles,
+             tones_beside);
+    if (tones_beside < 2000) fail($sformatf("line %0d took only %0d tones during its visit", line, tones_beside));
+    for (int i = 0; i < 16; i++) host.add(0, coef_address(line, tone_set[line][i]), 32'h0);
+    host.run();
+    for (int i = 0; i < 16; i++) begin
+      k = tone_set[line][i];
+      if (host.result_response[i] != OKAY || host.result_data[i] != data_of(coef_word[line][k])) begin
+        fail($sformatf("COEF[%0d][%0d] reads 0x%08h after the visit, expected 0x%08h", line, k, host.result_data[i],
+                       data_of(coef_word[line][k])));
+      end
+    end
   endtask
 
   task automatic test_burst();
@@ -2048,7 +2120,7 @@ module lepidolite_ec_tb;
     end
     clear_mirrors();
     void'($value$plusargs("test=%s", test));
-    watchdog_ns = test == "window" ? 400000.0 : 200000.0;
+    watchdog_ns = test == "window" ? 500000.0 : 200000.0;
     $display("run %s, CLK_HI period %0.6f ns", test, hi_period);
     reset_block();
     case (test)
