@@ -56,7 +56,11 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
 - The top's mutants pass their bars (28 of 30 caught, 18 of 20 in control logic, bar 70%, on the frozen RTL with the
   present bench). Survivor 3 is equivalent at every legal reset length. Survivors 6 and 107 show only when a host
   write lands in the one or two cycles before a visit starts by itself, which costs a whole visit of bench time beyond
-  the 40 s budget. Survivor 108 inverts a term of the line store's slot ready logic and is not analysed yet. Bench run
+  the 40 s budget. Survivor 108 inverts a term of line 7's slot ready logic in the line store, so that slot 0 writes its sum a
+  second time and is freed under the next increment. Only a window request can take the slot in that cycle, so bench
+  run window now also visits line 7 in the 106 profile beside its lane, and fails on that mutant with 1,158 errors.
+  The same inversion in slot 1, or in lines 0 to 5, still passes every run, and the words that the window visits on
+  line 7 are not checked against the model. Bench run
   host_wait forwards an earlier increment's sum about 140 times a line and fails if it stops doing so, but no run lets
   the window engine and a lane increment meet on one word, so a mutant of that case would survive. The partition
   catches 29 of 30 and 20 of 20; its survivor 7 inverts a clock gate's test enable, which no run raises.
