@@ -45,7 +45,8 @@ ec_line-clean:
 
 # The partition's final database is the ECO's once that has run
 EC_LINE_BASE := build/ec_line/results/asap7/ec_line/base
-EC_LINE_ECO_RESULTS := build/ec_line/results/asap7/ec_line/eco
+EC_LINE_ECO_VARIANT ?= eco
+EC_LINE_ECO_RESULTS := build/ec_line/results/asap7/ec_line/$(EC_LINE_ECO_VARIANT)
 EC_LINE_VARIANT ?= $(if $(wildcard $(EC_LINE_ECO_RESULTS)/6_final.odb),eco,base)
 EC_LINE_RESULTS := build/ec_line/results/asap7/ec_line/$(EC_LINE_VARIANT)
 
@@ -100,7 +101,7 @@ ec_line-picture: $(EC_LINE_RESULTS)/6_final.odb
 # routed again with the buffers' nets.
 EC_LINE_ECO_REROUTE_PINS := u_tone.u_fifo.g_entry[4].entry[74]$$$$_DFF_P_/SE
 EC_LINE_ECO_MEASURES := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(mode):TT:TC_NLDM_LIB_FILES $(mode):FF:FAST_LIB_FILES)
-EC_LINE_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=4 ECO_START=$(CURDIR)/$(EC_LINE_BASE)/6_final \
+EC_LINE_ECO_SETTINGS := FLOW_VARIANT=$(EC_LINE_ECO_VARIANT) NUM_CORES=4 ECO_START=$(CURDIR)/$(EC_LINE_BASE)/6_final \
 	ECO_OUT=$(CURDIR)/$(EC_LINE_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_SETUP_KEEP_PS=100 \
 	ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_REROUTE_PINS='$(EC_LINE_ECO_REROUTE_PINS)'
 
@@ -109,8 +110,9 @@ EC_LINE_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=4 ECO_START=$(CURDIR)/$(EC_LI
 # sequential views without that condition, as sign-off times those registers.
 EC_LINE_ECO_LIBS := build/ec_line/eco_libs
 define ec_line_eco_measure
-	$(call orfs,ec_line,run $(EC_LINE_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/ec_line/eco_measure.tcl \
+	$(call orfs,ec_line,run $(EC_LINE_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_measure.tcl \
 		RUN_LOG_NAME_STEM=6_eco_measure_$(1)_$(2) ECO_MODE=$(1) ECO_CORNER=$(2) \
+		ECO_SDC=$(CURDIR)/constraints/ec_line/$(1).sdc \
 		ECO_LIB_FILES='$$(foreach lib,$$($(3)),$$(if $$(findstring _SEQ_,$$(lib)),$(CURDIR)/$(EC_LINE_ECO_LIBS)/$$(notdir $$(lib)),$$(lib)))')
 	test -f $(EC_LINE_ECO_RESULTS)/measure/slew_$(1)_$(2).txt
 
@@ -124,7 +126,7 @@ ec_line-eco: $(EC_LINE_BASE)/6_final.odb
 	  sed 's/when : "(ENA) + (!ENA \* SE)";//' $$lib > $(EC_LINE_ECO_LIBS)/$$(basename $$lib); \
 	done
 	$(foreach entry,$(EC_LINE_ECO_MEASURES),$(call ec_line_eco_measure,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry)))))
-	$(call orfs,ec_line,run $(EC_LINE_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/ec_line/eco.tcl RUN_LOG_NAME_STEM=6_eco)
+	$(call orfs,ec_line,run $(EC_LINE_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco)
 	test -f $(EC_LINE_ECO_RESULTS)/6_1_fill.odb
-	$(call orfs,ec_line,FLOW_VARIANT=eco do-6_report do-gds)
+	$(call orfs,ec_line,FLOW_VARIANT=$(EC_LINE_ECO_VARIANT) do-6_report do-gds)
 	test -f $(EC_LINE_ECO_RESULTS)/6_final.gds
