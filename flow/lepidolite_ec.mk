@@ -67,6 +67,12 @@ lepidolite_ec-picture:
 # hold misses at the top come from clock arrival differences between the top's trees and the partitions' lanes, so
 # they grow with the slow corner's delays as well. The ECO delays each endpoint below 2 ps with a chain of buffers,
 # one for each 8 ps of the miss, routes the touched nets again and writes the eco variant.
+# The partitions' own input pins are left alone. Their misses in FUNC_106 come from the line ports' budgets, which
+# count from the ideal CLK_LO there because the top holds no CLK_LO register, so a delay chain would not mend them.
+# In SCAN_SHIFT only the scan inputs are delayed. Its D-pin misses are the host crossing between the HCLK and CLK_HI
+# trees, both on SCAN_CLK, up to 604 ps, which a chain cannot hold, and the flops sample SI there.
+# Slow nets are listed but not split here: many are driven by partition pins or logic gates, which a copy of the
+# driver cannot relieve.
 TOP_ECO_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/eco
 TOP_ECO_LIBS := build/lepidolite_ec/eco_libs
 TOP_ECO_VIEW_SS_FUNC_212 := ec_line_SS.lib
@@ -77,7 +83,8 @@ TOP_ECO_VIEW_FF_FUNC_106 := ec_line_FUNC_106_FF.lib
 TOP_ECO_VIEW_FF_SCAN_SHIFT := ec_line_FF.lib
 TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=8 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
 	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_HOLD_STEP_PS=8 \
-	ECO_SETUP_KEEP_PS=60 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
+	ECO_SETUP_KEEP_PS=60 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_SKIP_MASTERS=ec_line \
+	ECO_HOLD_MODE_PINS='SCAN_SHIFT */SI' ECO_SPLIT_NETS=0
 TOP_ECO_CORNER_LIBS_SS := SLOW_LIB_FILES
 TOP_ECO_CORNER_LIBS_FF := FAST_LIB_FILES
 TOP_ECO_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_ECO_RESULTS)/measure/slew_$(mode)_$(corner).txt))

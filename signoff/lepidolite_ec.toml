@@ -67,6 +67,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# AHB-Lite slave reads HTRANS[1] alone
+[[allow]]
+what = "unread_input"
+names = ["HTRANS[0]"]
+reason = "the slave treats SEQ like NONSEQ, so only HTRANS[1], a transfer in progress, is read"
+
+# The partitions take rst_n through their own ec_sync, which the partition's own crossings run checks
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_line*.rst_n"]
+modes = ["FUNC_212", "FUNC_106"]
+reason = "each partition synchronizes rst_n in its own ec_sync"
+
 # rst_n is asynchronous and each domain takes it through an ec_sync of its own. In SCAN_SHIFT the synchronizers
 # are bypassed and the tester drives rst_n like any input, so the entry holds in the functional modes alone.
 [[crossing]]
@@ -74,3 +88,43 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["FUNC_212", "FUNC_106"]
 reason = "asynchronous reset, synchronized in each domain's own ec_sync"
+
+# HRESETn is released synchronously to HCLK and reaches the CLK_HI half through its own ec_sync
+[[crossing]]
+scheme = "reset"
+from = ["HRESETn"]
+to = ["u_host.u_registers.u_hreset.u_sync.meta"]
+reason = "HRESETn synchronized into CLK_HI by its own ec_sync"
+
+# Host crossing handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_ahb.request_toggle", "u_host.u_registers.acknowledge_toggle", "u_host.u_registers.ready"]
+reason = "request and acknowledge toggles and the far half's ready, each through a two-stage ec_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_ahb.request_write", "u_host.u_ahb.request_data", "u_host.u_ahb.request_address"]
+to = ["u_host.u_registers.command_write", "u_host.u_registers.command_data", "u_host.u_registers.command_address"]
+reason = "the request is held while its toggle crosses, and the command registers load on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_registers.response_error", "u_host.u_registers.response_data"]
+to = ["u_host.u_ahb.HREADYOUT", "u_host.u_ahb.HRESP", "u_host.u_ahb.state", "u_host.u_ahb.HRDATA"]
+reason = "the response is held while the acknowledge crosses back, and is read on the synchronized acknowledge"
+
+# Scan paths in the functional modes
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_line*.scan_in"]
+modes = ["FUNC_212", "FUNC_106"]
+reason = "scan_en is 0 in the functional modes, so no scan input is selected"
+
+[[crossing]]
+scheme = "static"
+from = ["u_host.u_ahb.HRDATA"]
+to = ["scan_out"]
+modes = ["FUNC_212", "FUNC_106"]
+reason = "chain 16 ends on the host's read data register, and scan_out is read only in SCAN_SHIFT"

@@ -45,11 +45,15 @@ set_false_path -hold -from [get_ports HRESETn] -to [get_clocks CLK_HI]
 
 # Scan chain between clocks
 # Chain 16 passes from CLK_HI flops into the host's HCLK flops. A scan input is selected only while scan_en is 1,
-# which case analysis holds at 0 in these modes, so that crossing is false here. SCAN_SHIFT times it on SCAN_CLK.
-# The synthesized netlist has no scan flops yet, so the exception stands only where the chains do.
+# which case analysis holds at 0 in these modes, so the crossing carries no data here and is bounded to one
+# CLK_HI period with no hold check. SCAN_SHIFT times it on SCAN_CLK. The synthesized netlist has no scan flops
+# yet, so the exception stands only where the chains do.
 set host_scan_inputs [get_pins -quiet {u_host.u_ahb.*/SI}]
 if {[llength $host_scan_inputs]} {
-  set_false_path -from [get_clocks CLK_HI] -to $host_scan_inputs
+  # Bound the unused scan crossing to one CLK_HI period
+  set_max_delay -ignore_clock_latency 884.567 -from [get_clocks CLK_HI] -to $host_scan_inputs
+  # The scan input is not selected in these modes, so it has no hold check
+  set_false_path -hold -from [get_clocks CLK_HI] -to $host_scan_inputs
 }
 
 # Scan ports

@@ -128,3 +128,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Tie the supply pins of the trunk and tap buffers
+# They are created in the database directly, so the flow's own connection step never sees them.
+global_connect

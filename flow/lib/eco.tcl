@@ -14,8 +14,11 @@ puts "eco: starting from $start.odb"
 # Collect the hold endpoints and slow nets that the measurements listed
 # An endpoint whose setup slack is small at the corner that listed it is left alone, since a delay buffer there
 # would only move the miss to setup.
+# A mode named in ECO_HOLD_MODE_PINS gives only the endpoints that match its pattern.
+set mode_pins [expr {[info exists ::env(ECO_HOLD_MODE_PINS)] ? $::env(ECO_HOLD_MODE_PINS) : {}}]
 set hold_pins [dict create]
 foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] {
+  regexp {^hold_(.*)_[^_]+\.txt$} [file tail $file] -> mode
   set channel [open $file]
   foreach line [split [read $channel] "\n"] {
     if {[llength $line] != 3} {
@@ -23,6 +26,9 @@ foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] {
     }
     lassign $line pin hold setup
     if {$hold >= $::env(ECO_HOLD_FIX_PS)} {
+      continue
+    }
+    if {[dict exists $mode_pins $mode] && ![string match [dict get $mode_pins $mode] $pin]} {
       continue
     }
     if {$setup ne "unconstrained" && $setup < $::env(ECO_SETUP_KEEP_PS)} {
@@ -45,6 +51,10 @@ foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/slew_*.txt]] {
     }
   }
   close $channel
+}
+if {[info exists ::env(ECO_SPLIT_NETS)] && !$::env(ECO_SPLIT_NETS)} {
+  puts "eco: [llength $slow_nets] slow nets listed, none split"
+  set slow_nets {}
 }
 if {[llength [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] == 0} {
   error "eco: no measurement in $::env(ECO_OUT)"
@@ -77,9 +87,18 @@ proc new_insts {before} {
 set step [expr {[info exists ::env(ECO_HOLD_STEP_PS)] ? $::env(ECO_HOLD_STEP_PS) : 1e9}]
 set buffers {}
 set count 0
+set skip_masters [expr {[info exists ::env(ECO_HOLD_SKIP_MASTERS)] ? $::env(ECO_HOLD_SKIP_MASTERS) : {}}]
 dict for {name hold} $hold_pins {
-  set pin [get_pins $name]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    puts "eco: left $name ($hold ps), a port"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] getName] in $skip_masters} {
+    puts "eco: left $name ($hold ps), a pin of [[$inst getMaster] getName]"
+    continue
+  }
   set location [$inst getLocation]
   set x [ord::dbu_to_microns [lindex $location 0]]
   set y [ord::dbu_to_microns [lindex $location 1]]
@@ -100,13 +119,22 @@ set count 0
 foreach name $slow_nets {
   set net [get_nets $name]
   set driver [get_pins -of_objects $net -filter "direction == output"]
-  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {[llength $driver] != 1} {
+    puts "eco: left $name, driven by a port"
+    continue
+  }
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set origin [$driver_inst getLocation]
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
     set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
     lappend loads [list $distance $pin {*}$location]
+  }
+  # Leave a net that a macro drives or that has one cell load, which a split cannot help
+  if {[[$driver_inst getMaster] isBlock] || [llength $loads] < 2} {
+    puts "eco: left $name, [llength $loads] cell loads, driver [get_full_name $driver]"
+    continue
   }
   set loads [lsort -real -index 0 $loads]
   set far [lrange $loads [expr {[llength $loads] / 2}] end]

@@ -25,7 +25,11 @@ foreach path $paths {
 
 # Look up setup after the hold list is complete, because a new search frees the paths of the last one
 foreach {pin slack} $ends {
-  set setup [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0]
+  set endpoint [get_pins -quiet $pin]
+  if {[llength $endpoint] == 0} {
+    set endpoint [get_ports $pin]
+  }
+  set setup [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
   set setup_slack [expr {$setup eq "" ? "unconstrained" : [format %.1f [get_property $setup slack]]}]
   puts $hold_out [format "%s %.1f %s" $pin $slack $setup_slack]
 }
@@ -44,7 +48,9 @@ foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
     continue
   }
-  set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+  # A port's net carries the port's own name
+  set pin [get_pins -quiet $name]
+  set net [get_full_name [expr {[llength $pin] ? [get_nets -of_objects $pin] : [get_nets $name]}]]
   if {$net ni $nets} {
     lappend nets $net
     puts $slew_out "$net $slew $limit"
