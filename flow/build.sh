@@ -70,6 +70,10 @@ top() {
   wait_for eco
   views eco 6_final
   top_do do-finish do-gds
+
+  # Hold ECO on the routed top
+  stamp "top eco"
+  make --no-print-directory -j 3 lepidolite_ec-eco
   stamp "top done"
 }
 

@@ -9,6 +9,8 @@ CHECK_LINE := build/ec_line/results/asap7/ec_line/base
 # The partition's final netlist and database are the ECO's once it has run
 CHECK_LINE_FINAL := $(EC_LINE_RESULTS)
 CHECK_TOP := build/lepidolite_ec/results/asap7/lepidolite_ec/base
+# The top's final netlist and database are the ECO's once it has run
+CHECK_TOP_FINAL := build/lepidolite_ec/results/asap7/lepidolite_ec/$(if $(wildcard build/lepidolite_ec/results/asap7/lepidolite_ec/eco/6_final.odb),eco,base)
 
 checks: check-reset check-scan check-clocks check-targets check-flat
 
@@ -39,7 +41,7 @@ check-scan-ec_line:
 		--chains $(CHECK_LINE)/scan_chains.txt --out $(CHECKS_DIR)/scan_ec_line
 
 check-scan-lepidolite_ec:
-	python3 scripts/check_scan.py --netlist $(CHECK_TOP)/$(SCAN_STAGE).v --netlist $(CHECK_LINE_FINAL)/$(SCAN_STAGE).v \
+	python3 scripts/check_scan.py --netlist $(CHECK_TOP_FINAL)/$(SCAN_STAGE).v --netlist $(CHECK_LINE_FINAL)/$(SCAN_STAGE).v \
 		--top lepidolite_ec --chains $(CHECK_TOP)/scan_chains.txt --block 'u_line*=$(CHECK_LINE)/scan_chains.txt' \
 		--out $(CHECKS_DIR)/scan_lepidolite_ec
 
@@ -55,7 +57,7 @@ check-scan-bad:
 check-scan-bad-lepidolite_ec:
 	@mkdir -p $(CHECKS_DIR)/scan_bad_top
 	@echo "check_scan: bad case tests/cases/scan_bad_top, the two scan inputs of u_line3 swapped at the top"
-	python3 tests/cases/scan_bad_top/swap_scan_inputs.py $(CHECK_TOP)/$(SCAN_STAGE).v u_line3 \
+	python3 tests/cases/scan_bad_top/swap_scan_inputs.py $(CHECK_TOP_FINAL)/$(SCAN_STAGE).v u_line3 \
 		$(CHECKS_DIR)/scan_bad_top/broken.v
 	! python3 scripts/check_scan.py --netlist $(CHECKS_DIR)/scan_bad_top/broken.v --netlist $(CHECK_LINE_FINAL)/$(SCAN_STAGE).v \
 		--top lepidolite_ec --chains $(CHECK_TOP)/scan_chains.txt --block 'u_line*=$(CHECK_LINE)/scan_chains.txt' \
@@ -102,7 +104,7 @@ check-targets-bad:
 FLAT_STAGE ?= 6_final
 FLAT_SLACK ?= 0
 check-flat:
-	tclsh scripts/flat_timing.tcl -top lepidolite_ec -level $(CHECK_TOP)/$(FLAT_STAGE).odb \
+	tclsh scripts/flat_timing.tcl -top lepidolite_ec -level $(CHECK_TOP_FINAL)/$(FLAT_STAGE).odb \
 		-block ec_line=$(CHECK_LINE_FINAL)/$(FLAT_STAGE).odb -copies 8 -slack $(FLAT_SLACK) -out $(CHECKS_DIR)/flat
 
 check-flat-bad:

@@ -218,3 +218,58 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 16,542 after the first pass
      - not read
      - :doc:`lepidolite_ec-route`
+   * - ec_line-route-2
+     - ec_line
+     - rebuild: detailed route, fill and report
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`lepidolite_ec-route`
+   * - ec_line-eco-2
+     - ec_line
+     - rebuild: ECO, GDS, views and a whole sign-off run (SIGNOFF PASS)
+     - +6.8
+     - 0.0
+     - not read
+     - +2.3
+     - 0
+     - 0 router markers
+     - 3,599.4
+     - :doc:`lepidolite_ec-route`
+   * - lepidolite_ec-place-6
+     - lepidolite_ec
+     - rebuild: detailed placement
+     - +4.4
+     - 0.0
+     - +4.4
+     - +37.7
+     -
+     -
+     - 110,068 (design area)
+     - :doc:`lepidolite_ec-route`
+   * - lepidolite_ec-cts-3
+     - lepidolite_ec
+     - rebuild: clock tree and its repair
+     - -2.9
+     - -20.7
+     - not read
+     - -6.2
+     -
+     -
+     - 110,486 (design area)
+     - :doc:`lepidolite_ec-route`
+   * - lepidolite_ec-grt-4
+     - lepidolite_ec
+     - rebuild: global route and bounded repair
+     - -44.6
+     - -267.2
+     - not read
+     - -63.1
+     - 0
+     -
+     - 110,926 (design area)
+     - :doc:`lepidolite_ec-route`

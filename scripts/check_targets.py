@@ -37,7 +37,11 @@ def report(name, ok, figure):
 # Take the final database that a level's sign-off configuration names
 def final_database(level):
     with open(os.path.join(ROOT, "signoff", f"{level}.toml"), "rb") as text:
-        return os.path.join(ROOT, tomllib.load(text)["files"]["odb"])
+        config = tomllib.load(text)
+    path = config["files"]["odb"]
+    for name, value in config.get("vars", {}).items():
+        path = path.replace(f"${name}", value)
+    return os.path.join(ROOT, path)
 
 
 # Count a level's standard cells, leaving out fill, decap and taps

@@ -7,9 +7,9 @@ patience = 4
 # CLK_LO is the same PLL's divide-by-2 output with its edges aligned to CLK_HI, so the two are timed together
 related_clocks = [["CLK_HI", "CLK_LO"]]
 
-# The routed top before its ECO (base) or after it (-D variant=eco)
+# The routed top after its ECO, or before it with -D variant=base
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/lepidolite_ec/results/asap7/lepidolite_ec/base/1_2_yosys.v"
