@@ -273,3 +273,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      -
      - 110,926 (design area)
      - :doc:`lepidolite_ec-route`
+   * - lepidolite_ec-route-3
+     - lepidolite_ec
+     - rebuild: detailed route, fill, GDS and a whole sign-off run (SIGNOFF FAIL)
+     - -21.1
+     - not read
+     - -952.8 (see its record)
+     - -603.9 (SCAN_SHIFT), -27.0 (FUNC_212, FF)
+     - 0
+     - 0
+     - 8,378.2 (cells of the top's own)
+     - :doc:`lepidolite_ec-signoff`

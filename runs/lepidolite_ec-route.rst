@@ -161,3 +161,41 @@ Run lepidolite_ec-route-3 routed the database of run lepidolite_ec-grt-4 in 1 ho
 
 Run lepidolite_ec-route-1 had ended its 64 passes with 36 violations, 32 of them against the supply. With the M6
 strap pairs moved 1.17 um clear of both partition rows' pin bands, none of those remains.
+
+Hold ECO on the routed top
+--------------------------
+
+Run lepidolite_ec-eco-1 (``make lepidolite_ec-eco``) measured every mode at SS and FF on the routed top, one
+session each, and delayed each endpoint below 2 ps with a chain of BUFx2, one for each 8 ps of the miss. It left
+the partitions' own pins (856 FUNC_106 line inputs, whose misses come from the port budgets, see the sign-off
+record) and, in SCAN_SHIFT, every D pin, since the flops sample SI there and the host crossing's misses of up to
+604 ps need matched trees, not chains::
+
+   eco: 1386 hold endpoints below 2 ps, 0 slow nets
+   eco: delayed u_store/g_line[1].u_line/increment_delta[14]$_DFF_P_/D (-77.1 ps) with 10 BUFx2_ASAP7_75t_R
+
+It inserted 1,799 buffers at 530 endpoints and routed 2,324 nets again. The router's first pass left 4,234
+violations and the seventh none.
+
+.. list-table:: Router violations after each ECO pass
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 4,234
+     - 716
+     - 691
+     - 19
+     - 10
+     - 10
+     - 0
+
+The 138 nets whose loads see more than 300 ps of slew at SS were listed but not split, because many are driven by
+partition pins or logic gates, which a copy of the driver cannot relieve.

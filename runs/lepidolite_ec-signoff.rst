@@ -1,0 +1,83 @@
+==================
+Top sign-off runs
+==================
+
+The routed top of run lepidolite_ec-route-3 was signed off as it came from the flow (run lepidolite_ec-route-3,
+``signoff run signoff/lepidolite_ec.toml -D variant=base``, commit 69f723f's configuration), and again after the hold
+ECO (run lepidolite_ec-eco-1). Both use the partition of run ec_line-eco-2, whose own sign-off run passes.
+
+First run, before the ECO
+=========================
+
+The run took 62 minutes with six jobs. It ends::
+
+   SIGNOFF FAIL lepidolite_ec (not signed off): 19 passed; failed: rtl, structure, crossings, grid, ir, slack,
+   clocks, electrical, sdc, constrained, record; not applicable: frozen, antenna, rebuilt, faults
+
+Routing, DRC (0 violations of the judged rules), LVS, antenna, the bench, coverage, mutants, the gate-level runs,
+equivalence with the synthesized netlist, power and the macros passed.
+
+.. list-table:: Failed items and their causes
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Finding
+     - Cause and action
+   * - structure: unread_input
+     - HTRANS[0] is never read
+     - The slave treats SEQ like NONSEQ. Listed under ``[[allow]]`` with that reason.
+   * - crossings: unlisted
+     - 106 crossings in 10 groups had no entry
+     - The host crossing, HRESETn and the functional-mode scan paths. Listed with their schemes.
+   * - crossings: reset/rst_n
+     - rst_n reaches the partitions' rst_n pins
+     - Each partition synchronizes it inside. Listed as its own entry ahead of the reset entry.
+   * - constrained: crossings
+     - CLK_HI to HCLK at the host's scan inputs had no bound
+     - The false path became a one-period ``set_max_delay -ignore_clock_latency`` with a hold false path.
+   * - grid: pins, ir
+     - 84 supply pins of the trunk and tap buffers on no net, so the IR analysis could not run
+     - Those buffers are created in the database. ``cts_post.tcl`` now ties them, and the ECO ties them in this
+       build.
+   * - slack: setup FUNC_212 SS
+     - -21.1 ps, 21 endpoints
+     - The line ports into the partitions (``line3_sample_valid`` the worst). Open.
+   * - slack: hold FUNC_212 FF
+     - -27.0 ps, 147 endpoints
+     - The line stores' link registers, clocked late against the lanes. Taken by the ECO.
+   * - slack: FUNC_106, every corner
+     - setup -952.8 ps on 416 line outputs, hold -593.9 ps on 856 line inputs, setup -16.6 ps in the window's
+       phasor
+     - See below. The phasor miss is open.
+   * - slack: hold SCAN_SHIFT
+     - -603.9 ps on the host crossing's D pins, and the scan outputs of chain 16
+     - The HCLK and CLK_HI trees differ by about 600 ps when both run on SCAN_CLK. Open.
+   * - clocks: slew TT, port_skew SCAN_SHIFT
+     - 84.5 ps at three host register clock pins (limit 60), 574.6 ps of port register skew (limit 500)
+     - Open.
+   * - electrical: slew
+     - 174 pins over 320 ps at SS, the worst 621.7 ps at the clock root's AO21 inputs
+     - Open.
+   * - sdc: input_delay, output_delay FUNC_106
+     - the line ports' budgets lie 663 ps from the mean CLK_LO arrival
+     - See below. Open.
+   * - rtl: registers
+     - 3,059 of 8,895 registers not proved against the RTL (2,965 without a partner, 94 differing, 121 undecided)
+     - Not explained yet. The bench passes on the final netlist in every run (gatesim).
+   * - record
+     - runs/signoff.csv had no row for the top
+     - Written by the next whole run with ``--record``.
+
+FUNC_106 at the top
+-------------------
+
+In FUNC_106 every lane runs on CLK_LO inside its partition, and the line stores stay on CLK_HI. The command times
+the partitions by one Liberty view for each corner, whatever the mode, so it times FUNC_106 with the FUNC_212 view,
+whose line pins belong to CLK_HI. A line output is then launched on the CLK_HI edge one CLK_HI period before the
+CLK_LO capture edge, instead of a whole CLK_LO period before it, which with the budget below gives the -952.8 ps.
+The top also holds no CLK_LO register of its own, so ``at_mean_arrival CLK_LO`` falls
+back to the ideal clock and the line ports' budgets count from zero instead of from the lanes' arrival. The line
+inputs then miss hold by the partitions' pin latency (-593.9 ps). The project's flat timing script reads each
+partition copy's netlist and parasitics in every mode, so it sees the CLK_LO lanes themselves, and it stands in for
+FUNC_106 at the top.
