@@ -88,8 +88,8 @@ IR analysis or the netlist runs.
      - Measured, not met. Inside the partition the leg enable flops and the
        lane flops are within the partition's skew (sign-off of run
        ec_line-eco-1 passes clocks). Across the top the CLK_HI sinks spread
-       over 519 ps (``make check-clocks-lepidolite_ec`` on run
-       lepidolite_ec-cts-2), against 100 ps.
+       over 480 ps (``make check-clocks-lepidolite_ec`` on run
+       lepidolite_ec-cts-3), against 100 ps.
    * - R7
      - Liberty gives 75 to 96 ps for the ICG and combining gate, where 40 ps
        was planned, and the root test mux (about 40 ps) was left out. Only
@@ -101,7 +101,7 @@ IR analysis or the netlist runs.
      - Measured, not met. The partition's tree takes 268.7 ps on average and
        290.8 ps at the latest (run ec_line-route-1). From the block pins the
        lane flops sit at about 634 ps with the flow's clock wire estimate and
-       773 to 778 ps with the platform's (run lepidolite_ec-cts-2), against
+       772 to 812 ps with the platform's (run lepidolite_ec-cts-3), against
        590 ps.
    * - R8
      - The phasor step runs through two-stage multipliers, so one chain steps
@@ -127,9 +127,10 @@ IR analysis or the netlist runs.
      - Open. The flow targets a lane-tree insertion close to 590 ps, and the
        port budgets stay as the specification's limits state them.
      - Measured. With the budgets counted from the mean arrival, the line
-       inputs into the partitions miss setup by 36.7 ps after global route
-       (71 endpoints, run lepidolite_ec-grt-3). The budgets are kept as the
-       specification's limits state them.
+       inputs into the partitions miss setup by 21.1 ps on the routed top
+       (21 endpoints, run lepidolite_ec-route-3) and by 30.8 ps in flat
+       timing. The budgets are kept as the specification's limits state
+       them.
    * - C2
      - A lane in the 106 profile is reset and returns to CLK_HI while the PHY
        still holds ``line_phy_lo`` at 1. The next profile write of 1 matches

@@ -71,6 +71,8 @@ lepidolite_ec-picture:
 # count from the ideal CLK_LO there because the top holds no CLK_LO register, so a delay chain would not mend them.
 # In SCAN_SHIFT only the scan inputs are delayed. Its D-pin misses are the host crossing between the HCLK and CLK_HI
 # trees, both on SCAN_CLK, up to 604 ps, which a chain cannot hold, and the flops sample SI there.
+# Each chain is also held to the slow corner's setup slack, at 20 ps a buffer there. Run lepidolite_ec-eco-1
+# checked setup only at the corner that listed the miss, and its chains before SRAM address pins cost 200 ps at SS.
 # Slow nets are listed but not split here: many are driven by partition pins or logic gates, which a copy of the
 # driver cannot relieve.
 TOP_ECO_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/eco
@@ -83,7 +85,7 @@ TOP_ECO_VIEW_FF_FUNC_106 := ec_line_FUNC_106_FF.lib
 TOP_ECO_VIEW_FF_SCAN_SHIFT := ec_line_FF.lib
 TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=8 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
 	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_HOLD_STEP_PS=8 \
-	ECO_SETUP_KEEP_PS=60 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_SKIP_MASTERS=ec_line \
+	ECO_SETUP_KEEP_PS=60 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_SKIP_MASTERS=ec_line ECO_HOLD_STEP_SLOW_PS=20 \
 	ECO_HOLD_MODE_PINS='SCAN_SHIFT */SI' ECO_SPLIT_NETS=0
 TOP_ECO_CORNER_LIBS_SS := SLOW_LIB_FILES
 TOP_ECO_CORNER_LIBS_FF := FAST_LIB_FILES
@@ -114,3 +116,18 @@ lepidolite_ec-eco: $(TOP_ECO_MEASURED)
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 	test -f $(TOP_ECO_RESULTS)/6_final.gds
+
+# Supply pins of the trunk buffers on an ECO database made before the ECO tied them
+# Run lepidolite_ec-eco-1 left them open, which stopped the IR analysis. This writes the eco_tie variant, the same
+# layout with those pins on their nets, and finishes it as usual.
+TOP_TIE_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/eco_tie
+.PHONY: lepidolite_ec-tie
+lepidolite_ec-tie: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	rm -rf $(TOP_TIE_RESULTS)
+	mkdir -p $(TOP_TIE_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_TIE_RESULTS)/
+	echo "read_db $(TOP_ECO_RESULTS)/6_1_fill.odb; source flow/lib/tie_supplies.tcl; tie_supplies; \
+		write_db $(TOP_TIE_RESULTS)/6_1_fill.odb" | openroad -no_splash -exit
+	test -f $(TOP_TIE_RESULTS)/6_1_fill.odb
+	$(call top_orfs,FLOW_VARIANT=eco_tie do-6_report do-gds)
+	test -f $(TOP_TIE_RESULTS)/6_final.gds

@@ -81,3 +81,45 @@ back to the ideal clock and the line ports' budgets count from zero instead of f
 inputs then miss hold by the partitions' pin latency (-593.9 ps). The project's flat timing script reads each
 partition copy's netlist and parasitics in every mode, so it sees the CLK_LO lanes themselves, and it stands in for
 FUNC_106 at the top.
+
+Second run, after the ECO
+=========================
+
+The whole run of the ECO database (``signoff run signoff/lepidolite_ec.toml --record``, run lepidolite_ec-eco-1) reads
+the configuration with the fixes above. Structure, crossings and constrained now pass.
+
+.. list-table:: Slack before and after the ECO (ps)
+   :header-rows: 1
+
+   * - Item
+     - Before (lepidolite_ec-route-3)
+     - After (lepidolite_ec-eco-1)
+   * - setup FUNC_212 SS
+     - -21.1 (21 endpoints)
+     - -200.8 (23 endpoints)
+   * - hold FUNC_212 FF
+     - -27.0 (147 endpoints)
+     - -5.5 (4 endpoints)
+   * - hold SCAN_SHIFT SS
+     - -603.9 (58 endpoints)
+     - -604.5 (56 endpoints)
+   * - flat hold FUNC_106 FF (``make check-flat``)
+     - -85.4 (614 endpoints)
+     - -25.5 (157 endpoints)
+   * - flat setup FUNC_212 SS (``make check-flat``)
+     - -27.6 (22 endpoints)
+     - -200.8 (24 endpoints)
+
+The hold chains did their work, but the ECO checked each endpoint's setup at the corner that listed its hold miss,
+mostly FF, and eleven of the endpoints were SRAM address and data pins, whose setup at SS is tight. The new worst
+path runs from ``u_store/g_line[5].u_line/read_index[0]`` to the address pin of that line's bank 1 SRAM. The ECO
+script now reads the slow corner's setup of every endpoint before it edits, and charges 20 ps a buffer against it.
+That version has not been run.
+
+The grid and IR items still failed, because the trunk buffers are marked do not touch and global_connect skips
+them. ``make lepidolite_ec-tie`` ties their 84 supply pins on a copy of the ECO database (variant eco_tie), which
+changes no shape, and ``signoff run ... -D variant=eco_tie --only grid,ir,power`` measures the IR drop on it.
+
+Each chain of the top was also shifted on the ECO's final netlist (``make check-scan-lepidolite_ec``)::
+
+   check_scan: 18 of 18 chains return their pattern

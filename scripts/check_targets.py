@@ -63,6 +63,8 @@ def read_cells(path):
 parser = argparse.ArgumentParser(description="List the targets that sign-off does not measure, each against its limit")
 parser.add_argument("--partition", default=final_database("ec_line"), help="final partition database")
 parser.add_argument("--top", default=final_database("lepidolite_ec"), help="final top database")
+parser.add_argument("--top-placed", default=os.path.join(ROOT, "build", "lepidolite_ec", "results", "asap7", "lepidolite_ec",
+                                                      "base", "3_place.odb"), help="placed top database")
 parser.add_argument("--signoff-dir", default=os.path.join(ROOT, "build", "signoff"), help="where the report.json files lie")
 args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
 
@@ -84,10 +86,12 @@ if "ec_line" in levels:
     report("partition utilization", utilization <= UTILIZATION_TARGET + 1.0,
            f"{utilization:.1f}% of the core in cells, target {UTILIZATION_TARGET:.0f}%")
 
-# Top channels, measured by the floorplan check
+# Top channels, measured by the floorplan check on the placed top
+# The hard objects do not move after placement, and the later stages drop the regions that the check exempts.
 if "lepidolite_ec" in levels:
-    print("check_targets: running check_floorplan.py for the channels", flush=True)
-    result = subprocess.run(["python3", os.path.join(ROOT, "scripts", "check_floorplan.py"), args.top, "--stage", "place"],
+    print(f"check_targets: running check_floorplan.py for the channels on {os.path.relpath(args.top_placed, ROOT)}",
+          flush=True)
+    result = subprocess.run(["python3", os.path.join(ROOT, "scripts", "check_floorplan.py"), args.top_placed, "--stage", "place"],
                             capture_output=True, text=True, cwd=ROOT)
     lines = [line for line in result.stdout.splitlines() if re.match(r"(ok  |FAIL) channels:", line)]
     match = re.search(r"widest ([\d.]+) um", lines[0]) if lines else None

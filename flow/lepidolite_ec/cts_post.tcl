@@ -130,5 +130,6 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Tie the supply pins of the trunk and tap buffers
-# They are created in the database directly, so the flow's own connection step never sees them.
-global_connect
+# They are created in the database directly and marked do not touch, which global_connect skips.
+source $::env(FLOW_LIB_DIR)/tie_supplies.tcl
+tie_supplies

@@ -88,6 +88,25 @@ set step [expr {[info exists ::env(ECO_HOLD_STEP_PS)] ? $::env(ECO_HOLD_STEP_PS)
 set buffers {}
 set count 0
 set skip_masters [expr {[info exists ::env(ECO_HOLD_SKIP_MASTERS)] ? $::env(ECO_HOLD_SKIP_MASTERS) : {}}]
+
+# Read the slow corner's setup slack of each endpoint before any edit
+# The measurements give setup at the corner that listed the hold miss, often the fast one, so a chain is also held
+# to the slow corner, where each buffer of it costs ECO_HOLD_STEP_SLOW_PS.
+set slow_setup [dict create]
+if {[info exists ::env(ECO_HOLD_STEP_SLOW_PS)]} {
+  read_spef $start.spef
+  set_propagated_clock [all_clocks]
+  dict for {name hold} $hold_pins {
+    set endpoint [get_pins -quiet $name]
+    if {[llength $endpoint] == 0} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+    if {$path ne ""} {
+      dict set slow_setup $name [get_property $path slack]
+    }
+  }
+}
 dict for {name hold} $hold_pins {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} {
@@ -103,6 +122,13 @@ dict for {name hold} $hold_pins {
   set x [ord::dbu_to_microns [lindex $location 0]]
   set y [ord::dbu_to_microns [lindex $location 1]]
   set length [expr {max(1, int(ceil(($::env(ECO_HOLD_FIX_PS) - $hold) / $step)))}]
+  if {[dict exists $slow_setup $name]} {
+    set cost [expr {$length * $::env(ECO_HOLD_STEP_SLOW_PS) + $::env(ECO_SETUP_KEEP_PS)}]
+    if {[dict get $slow_setup $name] < $cost} {
+      puts "eco: left $name ($hold ps), slow setup [format %.1f [dict get $slow_setup $name]] ps below $cost ps"
+      continue
+    }
+  }
   for {set link 0} {$link < $length} {incr link} {
     set net [get_nets -of_objects $pin]
     set before [$block getInsts]
@@ -210,6 +236,8 @@ puts "eco: detailed route done"
 # Refill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
+source [file join [file dirname [info script]] tie_supplies.tcl]
+tie_supplies
 check_placement
 
 # Save the database for the final report

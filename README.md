@@ -7,11 +7,12 @@ keeps those coefficients free of the head's taps, and gives a host access throug
 in the 212 or the 106 profile, on CLK_HI or CLK_LO, chosen per line.
 
 The design is not signed off. The partition is routed to GDS, has a scripted ECO and its hand-off views, and its
-whole sign-off run gives SIGNOFF PASS (run ec_line-eco-1). The top's own logic is placed within the goal in
-both functional modes after a third round of re-pipelining; a top of the previous RTL went through its clock tree and
-global route into detailed routing, and no top has a GDS or a sign-off run yet.
+whole sign-off run gives SIGNOFF PASS (runs ec_line-eco-1 and ec_line-eco-2, the same database built twice). The top
+is routed with no router violation (run lepidolite_ec-route-3), has a GDS with the eight partitions, and has had a
+whole sign-off run before and after its hold ECO. Both end in SIGNOFF FAIL, and every failed item is listed in
+`signoff/pending` (records in runs/lepidolite_ec-signoff.rst).
 
-![lepidolite_ec after the clock tree: eight partitions in two rows, the SRAM band between them, M1, M4 to M6](runs/pictures/lepidolite_ec_cts.png)
+![lepidolite_ec routed: eight partitions in two rows, the SRAM band between them, M1, M4 to M6](runs/pictures/lepidolite_ec_6_final.png)
 
 ## Targets and results
 
@@ -22,49 +23,71 @@ global route into detailed routing, and no top has a GDS or a sign-off run yet.
 | Head error to tap update | 11 lane cycles | 9 cycles | bench run workload |
 | Window visit of one line (212, 8 taps) | 68,812 cycles in the bench | 67,658 cycles | bench run window |
 | `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,209 after synthesis at HEAD_TAPS = 8, 26,625 placed | run ec_line-route-1 |
-| `ec_line` setup slack, FUNC_212, SS | 0 ps | +6.7 ps routed | run ec_line-route-1 |
+| `ec_line` setup slack, FUNC_212, SS | 0 ps | +6.8 ps routed, after the ECO | runs ec_line-eco-1, ec_line-eco-2 |
 | `ec_line` setup slack, FUNC_106, SS | 0 ps | +316.3 ps routed | run ec_line-route-1 |
-| `ec_line` hold slack, every mode and corner | 0 ps | +2.3 ps (FUNC_106, FF) after the ECO, -3.3 ps before it | runs ec_line-eco-1, ec_line-route-1 |
-| `ec_line` utilization | 58% | 58.5% placed, 63.3% of the core in cells routed | runs ec_line-place-2, ec_line-route-1 |
+| `ec_line` hold slack, every mode and corner | 0 ps | +2.3 ps (FUNC_106, FF) after the ECO | runs ec_line-eco-1, ec_line-eco-2 |
+| `ec_line` utilization | 58% | 58.5% placed, 63.3% of the core in cells routed (not met) | runs ec_line-place-2, ec_line-route-1 |
 | `ec_line` lane tree, pin to flops | 290 ps share | 268.7 ps mean, 290.8 ps latest (FUNC_212) | run ec_line-route-1 |
 | `ec_line` static IR drop | 0.8% | 0.51% | run ec_line-route-1 |
-| SLVT share of cells | 35% | 7.2% partition, 16.8% top placed | runs ec_line-place-2, lepidolite_ec-place-3 |
-| Top cells of its own | about 17,000 planned (limits file: 34,000) | 45,310 in synthesis | run lepidolite_ec-place-4 |
-| Top setup slack at placement, FUNC_212 and FUNC_106, SS | -44 ps | -3.4 ps in both, one endpoint (scan ports left out as in the functional modes) | run lepidolite_ec-place-4 |
-| Top setup and hold after global route and repair, FUNC_212, SS | 0 ps | -66.6 ps (72 endpoints), hold -26.6 ps | run lepidolite_ec-grt-1 |
-| Insertion delay, pin to every flop | 590 ps | about 634 ps with the flow's clock wire estimate, about 790 ps with the platform's (`make check-clocks`) | run lepidolite_ec-cts-1 |
-| Skew across top and partitions | 100 ps | 459 ps at the top's tree, platform estimate (`make check-clocks`) | run lepidolite_ec-cts-1 |
-| IR drop summed over the levels, top hold after routing | 2.5%, 0 ps | not measured yet: the top is not routed | |
+| SLVT share of cells | at most 35% | 13.0% partition, 14.8% top, 13.4% over the eight partitions and the top | runs ec_line-eco-2, lepidolite_ec-eco-1 (`make check-targets`) |
+| Top cells of its own | about 17,000 planned (limits file: 34,000) | 45,310 in synthesis, 43,132 of them logic | run lepidolite_ec-route-3 |
+| Top setup slack at placement, FUNC_212 and FUNC_106, SS | -44 ps | +4.4 ps in both | run lepidolite_ec-place-6 |
+| Top setup and hold after global route and repair, FUNC_212, SS | 0 ps | -44.6 ps, hold -63.1 ps | run lepidolite_ec-grt-4 |
+| Top router violations | 0 | 0 after 13 passes | run lepidolite_ec-route-3 |
+| Top setup slack routed, FUNC_212, SS | 0 ps | -21.1 ps (line ports) before the ECO, -200.8 ps after it (its chains before SRAM address pins) | runs lepidolite_ec-route-3, lepidolite_ec-eco-1 |
+| Top hold slack routed, FUNC_212 and SCAN_SHIFT | 0 ps | FUNC_212 FF -27.0 ps before the ECO, -5.5 ps after it; SCAN_SHIFT -604.5 ps | runs lepidolite_ec-route-3, lepidolite_ec-eco-1 |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106) | 0 ps | setup -200.8 ps SS; hold -32.2 ps FUNC_212 FF, -25.5 ps FUNC_106 FF, -604.5 ps SCAN_SHIFT SS | run lepidolite_ec-eco-1 (`make check-flat`) |
+| Insertion delay, pin to every flop | 590 ps | lane flops 772 to 812 ps, top registers 504 to 984 ps, platform estimate (`make check-clocks`) | run lepidolite_ec-cts-3 |
+| Skew across top and partitions | 100 ps | 480 ps CLK_HI (FUNC_212), 304 ps CLK_LO (FUNC_106), platform estimate | run lepidolite_ec-cts-3 |
+| Static IR drop summed over the levels | 2.5% | 3.93% (0.51% partition, 3.42% top on VSS, 2.03% on VDD) | runs ec_line-eco-2, lepidolite_ec-eco-1 with its supply pins tied (`make check-targets`) |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- A third round of re-pipelining (window multipliers split over two cycles, the line store's grants and selects in
-  flops of their own) placed the top's own logic at -3.4 ps in FUNC_212 at SS (run lepidolite_ec-place-4), against
-  -161.6 ps for the previous RTL, and at -3.4 ps in FUNC_106. Its clock tree and routing were not run yet. The top
-  that is in detailed routing is the previous RTL's, and it has no sign-off run yet.
+- The line ports miss setup into the partitions by about 21 ps at SS in FUNC_212 (27.6 ps flat). The input budget
+  counts from the block's mean clock arrival, and the partitions ask up to 147.5 ps of setup at their pins, so the
+  placement of the top cannot close it.
+- The top's register trees end in leaf nets that carry much of their delay in wire, while the partitions' lane
+  latency is mostly in cells. At FF the line stores' link registers are clocked late against the lanes that launch
+  into them, and they missed hold by up to 27 ps (FUNC_212) and 77 ps (FUNC_106) before the ECO. The ECO
+  (`make lepidolite_ec-eco`) delayed 530 endpoints with 1,799 BUFx2 and brought FUNC_212 hold at FF to -5.5 ps
+  (run lepidolite_ec-eco-1). It checked setup only at the corner that listed each miss, so its chains before SRAM
+  address pins cost up to 200 ps of setup at SS. The ECO script now also holds each chain to the slow corner's
+  setup slack, but it has not been run again.
+- The trunk buffers are marked do not touch, so global_connect left their 84 supply pins open and the sign-off IR
+  analysis could not run on the ECO database. `flow/lib/tie_supplies.tcl` now ties them after the tree and in the
+  ECO. The IR figure comes from this build's ECO database with those pins tied (`make lepidolite_ec-tie`, variant
+  eco_tie), which changes no shape.
+- In SCAN_SHIFT the HCLK and CLK_HI trees run on SCAN_CLK about 600 ps apart, so the host crossing's D pins miss hold
+  by up to 604 ps and chain 16's scan outputs miss their port skew and hold. The trees are not matched in shift.
+- The sign-off command times FUNC_106 at the top with the partition's FUNC_212 view, because it takes one Liberty view
+  for each corner in every mode, and the top has no CLK_LO register of its own to count the line ports' budgets
+  from. Its FUNC_106 line port results (setup -952.8 ps, hold -593.9 ps) are therefore listed as a tool limit, and
+  the project's flat timing (`make check-flat`) stands in for FUNC_106: it reads every partition copy's netlist and
+  parasitics and times the CLK_LO lanes themselves.
+- The sign-off command's RTL comparison leaves 3,059 of the top's 8,895 registers unproved (2,965 without a partner
+  by name). The cause is not found yet. Every bench run passes on the final netlist.
+- Clock pin slew at TT reaches 84.5 ps at three host registers (limit 60 ps), and 174 pins exceed the 320 ps slew
+  limit at SS, the worst at the clock root's AO21 inputs (621.7 ps).
+- The insertion from the block pin is about 790 ps for the lane flops against the 590 ps that the PHY blocks are
+  balanced to, and the top's registers spread over 480 ps.
 - A host coefficient write could wait without bound while the lane sent increments back to back to one bank (review
   case C7). The store now bounds it and bench run host_wait covers it, but the specification's count gives 18 HCLK
   wait states against the interface's 16, which so far rests on measurement (8 to 9).
-- The routed partition (run ec_line-route-1) missed hold by 1.0 to 3.3 ps on one scan input and the fast corner's slew
-  limit by 8 ps on one net. The ECO stage (`make ec_line-eco`) delays that input and splits that net on the routed
-  database, and its whole sign-off run then gives SIGNOFF PASS (run ec_line-eco-1).
-- The insertion from the block pin is about 634 ps against the 590 ps that the PHY blocks are balanced to: the twin
-  trunks take about 364 ps from the west pins to the partitions' clock pins.
-- The top's own logic is 43,829 cells in synthesis, above the planned 17,000 and the 34,000 of the limits file.
-- The top's mutants pass their bars (28 of 30 caught, 18 of 20 in control logic, bar 70%, on the frozen RTL with the
-  present bench). Survivor 3 is equivalent at every legal reset length. Survivors 6 and 107 show only when a host
-  write lands in the one or two cycles before a visit starts by itself, which costs a whole visit of bench time beyond
-  the 40 s budget. Survivor 108 inverts a term of line 7's slot ready logic in the line store, so that slot 0 writes its sum a
-  second time and is freed under the next increment. Only a window request can take the slot in that cycle, so bench
-  run window now also visits line 7 in the 106 profile beside its lane, and fails on that mutant with 1,158 errors.
-  The same inversion in slot 1, or in lines 0 to 5, still passes every run, and the words that the window visits on
-  line 7 are not checked against the model. Bench run
-  host_wait forwards an earlier increment's sum about 140 times a line and fails if it stops doing so, but no run lets
-  the window engine and a lane increment meet on one word, so a mutant of that case would survive. The partition
-  catches 29 of 30 and 20 of 20; its survivor 7 inverts a clock gate's test enable, which no run raises.
-- CI takes about 27 minutes on a clean clone, above the 20 it aims at; most of it is the top's mutants.
+- The top's own logic is 43,132 cells in synthesis, above the planned 17,000 and the 34,000 of the limits file.
+- The top's mutants pass their bars (28 of 30 caught in the whole draw and 19 of 20 in control logic, bar 70%, one
+  more of each judged equivalent, run lepidolite_ec-route-3). Survivor 3 is equivalent at every legal reset length.
+  Survivors 6 and 107 show only when a host write lands in the one or two cycles before a visit starts by itself,
+  which costs a whole visit of bench time beyond the 40 s budget. Survivor 108 of the earlier bench inverted a term
+  of line 7's slot ready logic in the line store, so that slot 0 wrote its sum a second time and was freed under the
+  next increment. Only a window request can take the slot in that cycle, so bench run window now also visits line 7
+  in the 106 profile beside its lane, and catches it. The same inversion in slot 1, or in lines 0 to 5, still passes
+  every run, and the words that the window visits on line 7 are not checked against the model. Bench run host_wait
+  forwards an earlier increment's sum about 140 times a line and fails if it stops doing so, but no run lets the
+  window engine and a lane increment meet on one word, so a mutant of that case would survive. The partition catches
+  29 of 30 and 20 of 20; its survivor 7 inverts a clock gate's test enable, which no run raises.
+- CI took 17 to 19 minutes on a clean clone in the rehearsals of this build, with a top flow running beside it.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
   need a reason from a report, a review or a failing test. The partition's routed cells fill 63.3% of its core against
   the 58% target, and the outline is kept at the placed size.
