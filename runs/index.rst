@@ -284,3 +284,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0
      - 8,378.2 (cells of the top's own)
      - :doc:`lepidolite_ec-signoff`
+   * - lepidolite_ec-eco-1
+     - lepidolite_ec
+     - hold ECO on the routed top, GDS and a whole sign-off run (SIGNOFF FAIL)
+     - -200.8
+     - not read
+     - -200.8 (see its record)
+     - -604.5 (SCAN_SHIFT), -5.5 (FUNC_212, FF)
+     - 0
+     - 0
+     - not read
+     - :doc:`lepidolite_ec-signoff`

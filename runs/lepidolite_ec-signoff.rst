@@ -86,7 +86,14 @@ Second run, after the ECO
 =========================
 
 The whole run of the ECO database (``signoff run signoff/lepidolite_ec.toml --record``, run lepidolite_ec-eco-1) reads
-the configuration with the fixes above. Structure, crossings and constrained now pass.
+the configuration with the fixes above. It took 40 minutes with ten jobs and ends::
+
+   SIGNOFF FAIL lepidolite_ec (not signed off): 22 passed; failed: rtl, grid, ir, slack, clocks, electrical, sdc;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Structure, crossings and constrained now pass, and ``runs/signoff.csv`` holds the top's figures from this run. The
+DRC deck ran on 354 of the die's 1,770 windows, as the command draws them, and found no violation of the judged
+rules. The run read the pending list as it stood before its failed items were entered there.
 
 .. list-table:: Slack before and after the ECO (ps)
    :header-rows: 1

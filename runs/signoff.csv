@@ -18,3 +18,22 @@ ec_line,setup_slack_ns,0.006765
 ec_line,synth_cells,25209
 ec_line,timed_endpoints,15779
 ec_line,wire_length_um,99428
+lepidolite_ec,bench_head_latency_cycles,9
+lepidolite_ec,bench_tone_interval_cycles,4
+lepidolite_ec,bench_tone_latency_cycles,11
+lepidolite_ec,bench_traffic_end_ns,13153.5
+lepidolite_ec,bench_traffic_start_ns,9177.5
+lepidolite_ec,bench_window_visit_cycles,67658
+lepidolite_ec,cell_area_um2,8509.31
+lepidolite_ec,core_area_um2,169746
+lepidolite_ec,die_area_um2,170692
+lepidolite_ec,excepted_endpoints,560
+lepidolite_ec,exceptions,16
+lepidolite_ec,hold_slack_ns,-0.604547
+lepidolite_ec,max_delays_ns,5.73827
+lepidolite_ec,period_ns,0.884567
+lepidolite_ec,power_mw,157.327
+lepidolite_ec,setup_slack_ns,-0.95283
+lepidolite_ec,synth_cells,45310
+lepidolite_ec,timed_endpoints,61566
+lepidolite_ec,wire_length_um,842378
