@@ -130,3 +130,11 @@ changes no shape, and ``signoff run ... -D variant=eco_tie --only grid,ir,power`
 Each chain of the top was also shifted on the ECO's final netlist (``make check-scan-lepidolite_ec``)::
 
    check_scan: 18 of 18 chains return their pattern
+
+With the pending rows entered, a run of the failed timing and grid checks on the same database
+(``signoff run signoff/lepidolite_ec.toml --only grid,slack,clocks,electrical,sdc``) finds each of them OPEN, every
+failed item under a row::
+
+   SIGNOFF PARTIAL lepidolite_ec (not signed off): 0 passed; open: grid, slack, clocks, electrical, sdc
+
+rtl and ir were not run again; their rows name the same items as the whole run's failures.
