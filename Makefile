@@ -46,12 +46,10 @@ clean:
 build-levels:
 	flow/build.sh
 
-# Whole build, sign-off and hand-off views, which takes hours. Its failures are the next work.
-signoff: build-levels
-	$(SIGNOFF) run signoff/ec_line.toml -j 8 --out build/signoff/ec_line
-	$(SIGNOFF) run signoff/lepidolite_ec.toml -j 8 --out build/signoff/lepidolite_ec
-	$(MAKE) checks
-	$(MAKE) handoff
+# Whole build, sign-off of both levels, the project's checks and the hand-off views, which takes hours.
+# flow/signoff.sh runs every step even after a failed one and lists them in build/release/summary.txt.
+signoff:
+	flow/signoff.sh
 
 # Layout picture of the placed partition for the README (runs/pictures is generated, committed with this rule)
 picture: build/ec_line/results/asap7/ec_line/base/3_place.odb

@@ -45,24 +45,20 @@ top_do() {
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*' "$@"
 }
 
-# Top flow, each stage on the views of the latest partition stage that it waits for
+# Top flow: synthesis on the partition's first views, then every stage from the floorplan on the views of the
+# partition's final layout before its ECO, whose pins and insertion the top's placement and clock tree balance
+# against
 top() {
   wait_for gpl
   views base 3_3_place_gp
   stamp "top synth"
   make --no-print-directory lepidolite_ec-synth
-  make --no-print-directory lepidolite_ec-floorplan
-
-  wait_for place
-  views base 3_place
-  top_do do-place
-
-  wait_for cts
-  views base 4_cts
-  top_do do-cts
 
   wait_for final
   views base 6_final
+  top_do do-floorplan
+  top_do do-place
+  top_do do-cts
   top_do do-5_1_grt
   TOP_CORES="${TOP_ROUTE_CORES:-12}" top_do do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -1,0 +1,73 @@
+#!/bin/bash
+# Whole run from a clean checkout: both levels to GDS and the top's ECO, sign-off of both levels, the project's
+# checks and the hand-off views. Every step runs even when one before it fails, so that one run shows all that is
+# open; build/release/summary.txt lists each step with its result and duration, and the exit status is 1 when any
+# step failed. A failed build stops the run, since nothing after it has a layout to read.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/release
+rm -rf "$out"
+mkdir -p "$out"
+summary=$out/summary.txt
+started=$(date +%s)
+failed=0
+
+note() { echo "$*" | tee -a "$summary"; }
+
+# step NAME COMMAND...: run a command into build/release/NAME.log and note its result and duration
+step() {
+  local name=$1 began rc
+  shift
+  began=$(date +%s)
+  "$@" > "$out/$name.log" 2>&1
+  rc=$?
+  if [ $rc -eq 0 ]; then
+    note "$name: pass, $(( $(date +%s) - began )) s"
+  else
+    note "$name: FAIL (exit $rc), $(( $(date +%s) - began )) s, see $out/$name.log"
+    failed=1
+  fi
+  return $rc
+}
+
+# The verdict line of a sign-off run, or a failure when the run wrote none
+verdict() {
+  local line
+  line=$(grep -h "^SIGNOFF " "$out/signoff_$1.log" | tail -1)
+  if [ -z "$line" ]; then
+    note "signoff $1 verdict: none (the run ended without a verdict line)"
+    failed=1
+  else
+    note "signoff $1 verdict: $line"
+  fi
+}
+
+note "commit $(git rev-parse HEAD)"
+note "started $(date -u +%FT%TZ) on $(nproc) cores"
+step build make --no-print-directory build-levels || { note "build failed: nothing to sign off"; exit 1; }
+
+# Sign-off of both levels side by side, and the checks that read only the layouts beside them
+step signoff_ec_line signoff run signoff/ec_line.toml -j 4 --out build/signoff/ec_line &
+line_pid=$!
+step signoff_lepidolite_ec signoff run signoff/lepidolite_ec.toml -j 8 --out build/signoff/lepidolite_ec &
+top_pid=$!
+(
+  for check in check-reset check-scan check-clocks check-flat; do
+    step "$check" make --no-print-directory "$check"
+  done
+  step handoff make --no-print-directory handoff
+  exit 0
+)
+# step's failure marks live in the subshell, so read them back from the summary
+wait $line_pid
+wait $top_pid
+verdict ec_line
+verdict lepidolite_ec
+
+# The targets read the sign-off reports; the bad cases show each own check failing once
+step check-targets make --no-print-directory check-targets
+step checks-bad make --no-print-directory checks-bad
+
+grep -q ": FAIL" "$summary" && failed=1
+note "finished $(date -u +%FT%TZ), $(( ($(date +%s) - started) / 60 )) min"
+exit $failed

@@ -110,28 +110,28 @@ placement, its views, `signoff run --early` on both levels, and the top's floorp
 the keep-out halos in place of the placed cells; `make lepidolite_ec-check` judges the placed top in full, outside CI.
 CI runs it through `.ci/run`.
 
-Outside CI, `make signoff` builds both levels from a clean checkout to GDS (`make build-levels`), runs the
-sign-off command at each level and then the project's own checks (`make checks`): the four-state reset run in
+Outside CI, `make signoff` runs `flow/signoff.sh`: it builds both levels from a clean checkout to GDS with the
+top's ECO (`make build-levels`), runs the sign-off command at both levels side by side, the project's own checks
+(`make check-reset check-scan check-clocks check-flat check-targets`) and `make handoff`: the four-state reset run in
 Icarus, the scan flush of every chain (18 at the top, through the eight partition copies), clock insertion and skew
 per domain, mode and placement at SS, TT and FF on the routed databases, flat timing of the top with every
 partition copy's netlist and SPEF in each mode at SS and FF, and the targets that the command does not measure
-(utilization, channels, SLVT share, the IR drop summed over the levels). `make check-clocks-estimate` measures the
-clock tree before routing with the flow's wire estimate, and the run record on clock insertion and skew gives its
-correlation with the routed figures.
+(utilization, channels, SLVT share, the IR drop summed over the levels). Every step runs even after one has failed;
+`build/release/summary.txt` lists each step's result and duration, and the run fails when any step failed.
+`make check-clocks-estimate` measures the clock tree before routing with the flow's wire estimate, and the run record
+on clock insertion and skew gives its correlation with the routed figures.
 Each check has a bad case under `tests/cases/` that `make checks-bad` shows failing. A whole build and sign-off takes
-hours.
+about six hours on 15 cores.
 
-`make build-levels` runs `flow/build.sh`, which takes the partition through its whole flow, ECO included, and starts
-the top as soon as the partition is globally placed. Each top stage reads the partition's timing views from the
-latest partition stage that it waits for.
+`make build-levels` runs `flow/build.sh`, which takes the partition through its whole flow, ECO included, and
+synthesizes the top once the partition is globally placed. Each top stage reads the partition's timing views from
+the partition stage that it waits for.
 
 | Top stage | Partition views from |
 |---|---|
-| synthesis and floorplan | global placement |
-| placement | placement |
-| clock tree | clock tree |
-| global and detailed routing | routed database before the ECO, with extracted parasitics |
-| fill, final report and GDS | routed database after the ECO (the views that sign-off reads) |
+| synthesis | global placement |
+| floorplan, placement, clock tree, global and detailed routing | routed database before the ECO, with extracted parasitics |
+| fill, final report and GDS, ECO | routed database after the ECO (the views that sign-off reads) |
 
 The partition's abstract is the same at every stage, because it blocks M1 to M5 over the whole partition and keeps
 the pins that the partition's floorplan placed. On eight cores the partition took 69 minutes to the end of its ECO,
