@@ -16,6 +16,9 @@ puts "eco: starting from $start.odb"
 # would only move the miss to setup.
 # A mode named in ECO_HOLD_MODE_PINS gives only the endpoints that match its pattern.
 set mode_pins [expr {[info exists ::env(ECO_HOLD_MODE_PINS)] ? $::env(ECO_HOLD_MODE_PINS) : {}}]
+# A mode named in ECO_HOLD_SKIP_MODE_MASTERS leaves the pins of the masters listed for it alone in that mode only
+set skip_mode_masters [expr {[info exists ::env(ECO_HOLD_SKIP_MODE_MASTERS)] ? $::env(ECO_HOLD_SKIP_MODE_MASTERS) : {}}]
+set skipped_in_mode [dict create]
 set hold_pins [dict create]
 foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] {
   regexp {^hold_(.*)_[^_]+\.txt$} [file tail $file] -> mode
@@ -30,6 +33,16 @@ foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] {
     }
     if {[dict exists $mode_pins $mode] && ![string match [dict get $mode_pins $mode] $pin]} {
       continue
+    }
+    if {[dict exists $skip_mode_masters $mode]} {
+      set endpoint [get_pins -quiet $pin]
+      if {[llength $endpoint] == 1} {
+        set master [[[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getMaster] getName]
+        if {$master in [dict get $skip_mode_masters $mode]} {
+          dict incr skipped_in_mode "$mode $master"
+          continue
+        }
+      }
     }
     if {$setup ne "unconstrained" && $setup < $::env(ECO_SETUP_KEEP_PS)} {
       puts "eco: left $pin, hold $hold ps but setup only $setup ps ([file tail $file])"
@@ -58,6 +71,9 @@ if {[info exists ::env(ECO_SPLIT_NETS)] && !$::env(ECO_SPLIT_NETS)} {
 }
 if {[llength [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] == 0} {
   error "eco: no measurement in $::env(ECO_OUT)"
+}
+dict for {key count} $skipped_in_mode {
+  puts "eco: left $count pins of [lindex $key 1] in [lindex $key 0]"
 }
 puts "eco: [dict size $hold_pins] hold endpoints below $::env(ECO_HOLD_FIX_PS) ps, [llength $slow_nets] slow nets"
 
