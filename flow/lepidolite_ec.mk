@@ -76,11 +76,14 @@ lepidolite_ec-picture:
 # one for each 8 ps of the miss, routes the touched nets again and writes the eco variant.
 # The partitions' own input pins are left alone in FUNC_106 only. Their misses there come from the line ports'
 # budgets, which count from the ideal CLK_LO because the top holds no CLK_LO register, so a delay chain would not
-# mend them. In FUNC_212 their misses are real (up to 29.7 ps at FF on line_sample_valid, 183 pins, run
-# lepidolite_ec-route-4) and each has over 600 ps of setup at SS, so they get chains like any other endpoint.
+# mend them. In FUNC_212 their misses are real (183 pins at FF, run lepidolite_ec-route-4) and get chains like any
+# other endpoint where setup allows. The line_sample_valid pins cannot take one: they miss hold at FF by up to
+# 29.7 ps and setup at SS by up to 9.4 ps, so the window from the port's budget to the partition's pin is short.
 # In SCAN_SHIFT only the scan inputs are delayed. Its D-pin misses are the host crossing between the HCLK and CLK_HI
 # trees, both on SCAN_CLK, up to 604 ps, which a chain cannot hold, and the flops sample SI there.
-# Each chain is also held to the slow corner's setup slack, at 20 ps a buffer there. Run lepidolite_ec-eco-1
+# Each chain leaves at least 40 ps of setup at the corner that listed the miss, at 8 ps a buffer there, and is
+# also held to the slow corner's setup slack, at 20 ps a buffer there. A flat 60 ps left three line_sample_valid
+# pins and five SRAM address pins unmended in run lepidolite_ec-route-4's first ECO attempt. Run lepidolite_ec-eco-1
 # checked setup only at the corner that listed the miss, and its chains before SRAM address pins cost 200 ps at SS.
 # Slow nets are listed but not split here: many are driven by partition pins or logic gates, which a copy of the
 # driver cannot relieve.
@@ -94,7 +97,7 @@ TOP_ECO_VIEW_FF_FUNC_106 := ec_line_FUNC_106_FF.lib
 TOP_ECO_VIEW_FF_SCAN_SHIFT := ec_line_FF.lib
 TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=8 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
 	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_HOLD_STEP_PS=8 \
-	ECO_SETUP_KEEP_PS=60 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
+	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
 	ECO_HOLD_MODE_PINS='SCAN_SHIFT */SI' ECO_SPLIT_NETS=0
 TOP_ECO_CORNER_LIBS_SS := SLOW_LIB_FILES
 TOP_ECO_CORNER_LIBS_FF := FAST_LIB_FILES

@@ -44,8 +44,11 @@ foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] {
         }
       }
     }
-    if {$setup ne "unconstrained" && $setup < $::env(ECO_SETUP_KEEP_PS)} {
-      puts "eco: left $pin, hold $hold ps but setup only $setup ps ([file tail $file])"
+    # The chain costs ECO_HOLD_STEP_PS of setup a buffer at this corner, and ECO_SETUP_KEEP_PS must remain
+    set cost [expr {$::env(ECO_SETUP_KEEP_PS) + (([info exists ::env(ECO_HOLD_STEP_PS)]) ? \
+      max(1, int(ceil(($::env(ECO_HOLD_FIX_PS) - $hold) / $::env(ECO_HOLD_STEP_PS)))) * $::env(ECO_HOLD_STEP_PS) : 0)}]
+    if {$setup ne "unconstrained" && $setup < $cost} {
+      puts "eco: left $pin, hold $hold ps but setup only $setup ps, below $cost ps ([file tail $file])"
       continue
     }
     if {![dict exists $hold_pins $pin] || $hold < [dict get $hold_pins $pin]} {
