@@ -76,6 +76,23 @@ floorplan-check: early
 		> build/floorplan_bad.log 2>&1
 	grep "^FAIL routing layers" build/floorplan_bad.log
 
+# Profile-switch runs of the latest whole sign-off runs of both levels, for the run records (committed with this rule)
+.PHONY: switch-record switch-record-bad
+switch-record:
+	$(if $(RUN),,$(error RUN must name the run whose sign-off output the record comes from))
+	python3 scripts/switch_record.py --run $(RUN) ec_line=build/signoff/ec_line lepidolite_ec=build/signoff/lepidolite_ec \
+		> runs/profile-switch.rst
+
+switch-record-bad:
+	@mkdir -p build/checks/switch_bad/bench
+	@echo "switch_record: bad case, a switch run's log that ends without its verdict"
+	cp -r build/signoff/ec_line/gatesim build/checks/switch_bad/
+	grep -v "^BENCH " build/signoff/ec_line/bench/run.test=switch_host_first.log \
+		> build/checks/switch_bad/bench/run.test=switch_host_first.log
+	cp build/signoff/ec_line/bench/run.test=switch_phy_first.log build/checks/switch_bad/bench/
+	! python3 scripts/switch_record.py --run bad ec_line=build/checks/switch_bad > /dev/null 2> build/checks/switch_bad.log
+	grep "^switch_record: FAIL .*run.test=switch_host_first.log: verdict missing" build/checks/switch_bad.log
+
 # Top cells and area per unit for the specification, from the latest top synthesis
 .PHONY: unit-table
 unit-table:
