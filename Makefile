@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 LEVELS := ec_line lepidolite_ec
 
-.PHONY: all ci lock bench mutants mutants-ec_line mutants-lepidolite_ec model-test early floorplan-check signoff clean picture
+.PHONY: all ci lock bench mutants mutants-ec_line mutants-lepidolite_ec coverage coverage-ec_line coverage-lepidolite_ec model-test early floorplan-check signoff clean picture
 all: ci
 
 -include flow/ec_line.mk
@@ -13,10 +13,10 @@ all: ci
 -include flow/checks.mk
 -include flow/handoff.mk
 
-# CI: specification lock, model, RTL bench, then mutants of both levels beside the flow to global placement,
-# the early checks and the floorplan targets
+# CI: specification lock, model, RTL bench, then mutants and coverage of both levels beside the flow to global
+# placement, the early checks and the floorplan targets
 ci: lock model-test bench
-	$(MAKE) -j 3 mutants-ec_line mutants-lepidolite_ec floorplan-check
+	$(MAKE) -j 5 mutants-ec_line mutants-lepidolite_ec coverage-ec_line coverage-lepidolite_ec floorplan-check
 
 lock:
 	$(SIGNOFF) lock
@@ -31,6 +31,12 @@ bench:
 	done
 
 mutants: mutants-ec_line mutants-lepidolite_ec
+
+# Line, branch and toggle coverage of the bench since RTL freeze
+coverage: coverage-ec_line coverage-lepidolite_ec
+
+coverage-ec_line coverage-lepidolite_ec: coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j 2 --out build/signoff/$*.coverage
 
 mutants-ec_line:
 	$(SIGNOFF) run signoff/ec_line.toml --only mutants -j 4 --out build/signoff/ec_line.mutants

@@ -104,7 +104,8 @@ make ci
 ```
 
 This compares the limits with the specification's lock, runs the reference model's tests, runs `signoff run --only
-lock,design,bench` at both levels, then runs the mutants of both levels beside the flow: `ec_line` through global
+lock,design,bench` at both levels, then runs the mutants and the coverage of both levels (coverage since RTL
+freeze) beside the flow: `ec_line` through global
 placement, its views, `signoff run --early` on both levels, and the top's floorplan, which `scripts/check_floorplan.py
 --stage floorplan` holds to the floorplan and scan targets. On the floorplan the script judges the line-store regions and
 the keep-out halos in place of the placed cells; `make lepidolite_ec-check` judges the placed top in full, outside CI.
