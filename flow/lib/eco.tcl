@@ -213,7 +213,18 @@ foreach name $slow_nets {
 # Every cell of the start database is locked, so only the buffers move into free sites. Two sites of padding on
 # each side keep the neighbours' pins reachable; without it the router found no access point on a flop beside the
 # split buffer (DRT-1231).
-set_placement_padding -instances [get_cells [lmap inst $buffers {$inst getName}]] -left 2 -right 2
+set padded [get_cells -quiet [lmap inst $buffers {$inst getName}]]
+set_placement_padding -instances $padded -left 2 -right 2
+
+# Pad by master where a new cell's name does not resolve
+# A buffer that insert_buffer puts inside a hierarchical instance of the top has an escaped name that get_cells
+# does not find, and without padding the router found no access point on a flop's SI pin beside one (DRT-1231,
+# first ECO attempt on run lepidolite_ec-route-4).
+if {[llength $padded] < [llength $buffers]} {
+  set masters [lsort -unique [lmap inst $buffers {[$inst getMaster] getName}]]
+  puts "eco: [expr {[llength $buffers] - [llength $padded]}] new cells not found by name, padding every $masters"
+  set_placement_padding -masters $masters -left 2 -right 2
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
