@@ -221,9 +221,9 @@ set_placement_padding -instances $padded -left 2 -right 2
 # does not find, and without padding the router found no access point on a flop's SI pin beside one (DRT-1231,
 # first ECO attempt on run lepidolite_ec-route-4).
 if {[llength $padded] < [llength $buffers]} {
-  set masters [lsort -unique [lmap inst $buffers {[$inst getMaster] getName}]]
-  puts "eco: [expr {[llength $buffers] - [llength $padded]}] new cells not found by name, padding every $masters"
-  set_placement_padding -masters $masters -left 2 -right 2
+  set padded_masters [lsort -unique [lmap inst $buffers {[$inst getMaster] getName}]]
+  puts "eco: [expr {[llength $buffers] - [llength $padded]}] new cells not found by name, padding every $padded_masters"
+  set_placement_padding -masters $padded_masters -left 2 -right 2
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -235,6 +235,11 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Drop the padding by master before the check, since the cells of the start database abut
+if {[info exists padded_masters]} {
+  set_placement_padding -masters $padded_masters -left 0 -right 0
 }
 check_placement -verbose
 
