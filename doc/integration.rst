@@ -31,23 +31,18 @@ Outline and orientation
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 50 50
 
    * - Item
-     - Outline
-     - Old outline
+     - Size
    * - Block die
-     - 596.16 x 298.08 um
-     - 584.28 x 292.14 um
+     - 596.16 x 298.08 um (177,703 um2)
    * - Partition die
-     - 137.16 x 46.98 um
-     - 133.488 x 44.01 um
+     - 137.16 x 46.98 um (6,443.8 um2)
    * - Core margin inside the die
      - 0.54 um
-     - 0.54 um
-   * - Source
-     - runs lepidolite_ec-route-4 and ec_line-eco-5
-     - runs lepidolite_ec-route-3 and ec_line-eco-2
+
+The sizes are those of runs lepidolite_ec-route-4 and ec_line-eco-5.
 
 The block is built in R0. Lines 0 to 3 stand in the north row from west to
 east, and lines 4 to 7 in the south row, mirrored about the x axis (MX), with
@@ -92,7 +87,8 @@ cells empty, and the chip must merge the SRAM layouts into them.
      - M4
      - 0.576 um pitch
 
-The counts are those placed in run lepidolite_ec-place-6. Each line's pins
+The counts are those of run lepidolite_ec-route-4, and the block pin order
+(``make handoff``) lists every pin with its edge, layer and position. Each line's pins
 run from west to east in the PHY order (``phy_lo``, ``sample_valid``,
 ``tx_ref``, ``rx_sample``, ``clean_valid``, ``rx_clean``, ``tone_valid``,
 ``tone_ready``, ``tone_index``, ``tone_tx_re``, ``tone_tx_im``, ``tone_rx_re``,
@@ -129,12 +125,12 @@ Routing layers
      - M1 to M5
      - M1 and M2 rails, M5 straps that are its supply pins
    * - ``lepidolite_ec``
-     - M1 to M7, clock nets on M6 and M7
+     - M1 to M7, clock nets on M5 to M7, the trunks at double spacing on M6
+       and M7
      - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh
 
-The routed top of run lepidolite_ec-eco-1 has 842,378 um of signal wire on M2
-to M7 and none on M8 or M9. Clock nets on M6 and M7 belong to the revised
-clock plan, which no routed run has built yet.
+The routed top of run lepidolite_ec-route-4 has 875,859 um of signal wire on
+M2 to M7 and none on M8 or M9.
 
 
 Power
@@ -155,11 +151,10 @@ Feed each rail from flip-chip bumps at a 50 um pitch. The VDD bumps stand at
 (12.5 + 50i, 12.5 + 50j) um from the south-west corner of the die, and the VSS
 bumps half a pitch away in both directions, at (37.5 + 50i, 37.5 + 50j) um. The
 IR analysis feeds each bump on the nearest M9 strap of its rail, never over a
-whole strap. On the old outline this gave 72 VDD and 66 VSS feed points (run
-lepidolite_ec-eco-1), and with the 10 um mesh none of them moves (run
-lepidolite_ec-grid-1). ``scripts/bump_sources.py`` writes the points from the
-routed database into the sign-off configuration of the top, and must be run
-again on the new outline, where it gives 72 points on each rail.
+whole strap. On this outline that gives 72 feed points on each rail.
+``scripts/bump_sources.py`` writes the points from the routed database into
+the sign-off configuration of the top, and must be run again whenever the
+outline changes.
 
 Static IR drop
 --------------
@@ -177,24 +172,23 @@ between them.
      - Run
    * - ``ec_line``
      - 0.8%
-     - 0.51%
-     - ec_line-eco-2
+     - 0.38%
+     - ec_line-eco-6
    * - ``lepidolite_ec`` grid
      - 1.7%
-     - 3.42% on VSS, 2.03% on VDD
-     - lepidolite_ec-eco-1, with the supply pins of its trunk buffers tied
+     - 1.12% on VDD, 1.08% on VSS
+     - lepidolite_ec-route-4
    * - Both levels
      - 2.5%
-     - 3.93%
+     - 1.51%
      - both (``make check-targets``)
 
 The analysis starts from ideal supplies at the bumps. The drop in the bumps,
 the package and the board is therefore outside the 2.5% of the block, and no
 share of the 2.5% is left to the chip. You must budget that drop at the chip
-level on top of the block's 2.5%. The worst drops of the top lie at clock
-buffers of its register trees in the SRAM band. On a copy of the same database
-with the 10 um mesh and M5 straps every 2.7 um, OpenROAD's analysis gives 1.08%
-on VDD and 1.22% on VSS (run lepidolite_ec-grid-1, not a sign-off run).
+level on top of the block's 2.5%. The worst drop of the top lies at the first
+CLK_HI trunk buffer beside the clock roots, where the mesh under the bumps
+carries the current of the root cells.
 
 Power per mode
 --------------
@@ -207,23 +201,23 @@ traffic. The activity is averaged over the whole run of 13,198 ns, of which
 the traffic fills 9,177.5 to 13,153.5 ns. Sustained traffic is therefore
 likely to draw more.
 
-.. list-table:: Power, FUNC_212, TT, bench run workload (run lepidolite_ec-eco-1)
+.. list-table:: Power, FUNC_212, TT, bench run workload (run lepidolite_ec-route-4)
    :header-rows: 1
    :widths: 70 30
 
    * - Part
      - mW
-   * - Eight partitions, each at the 3.85 mW of its own run (ec_line-eco-2)
-     - 30.8
+   * - Eight partitions, each at the 3.72 mW of its own run (ec_line-eco-6)
+     - 29.8
    * - Seventeen SRAMs, from their Liberty model (estimate)
      - 54.0
    * - Seventeen SRAMs, at the specification's 3.0 mW for each coefficient
        SRAM and 1.5 mW for the twiddle SRAM (estimate)
      - 49.5
    * - Top cells outside the partitions and SRAMs
-     - 23.0
+     - 23.3
    * - Block (estimate)
-     - 157.3
+     - 156.6
 
 The command adds the specification's SRAM figures to what the Liberty model
 states. Each SRAM is therefore counted at about 6.2 mW, and the SRAM share is
@@ -310,8 +304,7 @@ its clock pin.
 At TT the lane flops' mean is 443.7 ps and at FF 393.7 ps (FUNC_212). Both
 functional modes meet the 590 ps limit and the 100 ps skew rule at SS (CLK_HI
 71.1 ps, CLK_LO 67.1 ps). SCAN_CLK spreads over 162.4 ps in SCAN_SHIFT, which
-is open (see Not signed off). On the old outline the lane flops lay at 616 to
-685 ps (run lepidolite_ec-eco-1).
+is open (see Not signed off).
 
 Balance with the PHY
 --------------------
@@ -329,8 +322,7 @@ of the block and carry an offset, the PHY's latency less that mean. The input
 540 ps or more, so the offset is at most 50 ps. It never loosens a budget:
 with the registers later than the PHY the budgets stay at 40% of the period.
 In run lepidolite_ec-route-4 the top registers' mean is 522.8 ps at SS, so the
-line inputs' budget is 354 ps plus 67.2 ps. The port figures under Line ports
-come from run lepidolite_ec-eco-1, timed before the offset was added.
+line inputs' budget is 354 ps plus 67.2 ps.
 
 CLK_LO alignment
 ----------------
@@ -348,9 +340,10 @@ HCLK and SCAN_CLK
 
 HCLK is asynchronous to both lane clocks. It reaches the CLK_HI logic only
 through the host crossing's toggle handshake and the reset synchronizers, so
-you can take it from any fabric clock of 250 MHz. The revised clock plan
-delays the HCLK tree to the latency of the top CLK_HI registers, so that the
-trees match in shift, and the HCLK insertion will rise in the next routed run.
+you can take it from any fabric clock of 250 MHz. Its insertion is about
+94 ps at SS in the functional modes. In shift the HCLK root mux takes SCAN_CLK
+through a delay chain of its own, so that the host registers shift close to
+the CLK_HI registers.
 
 With ``test_mode`` at 1 the root muxes beside the west pins put SCAN_CLK on the
 CLK_HI, CLK_LO and HCLK trees, and in each partition it passes the lane mux's
@@ -528,15 +521,15 @@ All chains shift on SCAN_CLK with ``test_mode`` and ``scan_en`` at 1. Hold
    * - 2N and 2N+1
      - line N (0 to 7)
      - 1,279
-     - ec_line-route-2
+     - ec_line-eco-5
    * - 16 and 17
      - the top
-     - 4,461
-     - lepidolite_ec-place-6
+     - 4,525
+     - lepidolite_ec-route-4
 
-The flow stitches the chains at global placement, and the ECO runs keep them
-(runs ec_line-eco-2 and lepidolite_ec-eco-1). The block has 29,386 scan flops,
-and a load of the longest chain takes 4,461 shifts (44.6 us at 100 MHz). Each
+The flow stitches the chains at global placement, and the ECO runs keep them.
+The block has 29,514 scan flops, and a load of the longest chain takes 4,525
+shifts (45.3 us at 100 MHz). Each
 chain has an odd number of inverting stages, and ``scan_out`` gives the
 complement of the bit shifted in. The ports have 40% of the SCAN_CLK period
 (4 ns) outside the block each way, and the AHB-Lite ports keep their 2.2 ns in
@@ -544,8 +537,8 @@ shift. Capture with ``scan_en`` at 0 is not a mode of the constraints and is
 not timed.
 
 Chain 16 runs through the CLK_HI flops into the host's HCLK flops and ends on
-the ``HRDATA`` register. The revised flow places a lockup latch where it
-crosses, which adds no shift cycle. A shift of each chain on the ECO's
+the ``HRDATA`` register. A lockup latch (``scan_lockup_16``) sits where it
+crosses, and it adds no shift cycle. A shift of each chain on the ECO's
 final netlist returns its pattern (``make check-scan-lepidolite_ec``, run
 lepidolite_ec-eco-1)::
 
