@@ -200,6 +200,54 @@ After the run, the window bench's fix passed the top's gate-level runs on the sa
 13.7% SLVT cells and 12.00 um channels; ``make check-flat`` reads setup -34.1 ps at SS and hold down to -39.9 ps
 at FF in the functional modes and -118.3 ps in SCAN_SHIFT, all before the ECO.
 
+ECO
+===
+
+The hold ECO (``make lepidolite_ec-eco``, run lepidolite_ec-eco-2) starts from the routed database of run
+lepidolite_ec-route-4. Its measurement sessions found hold misses within 2 ps at 454 endpoints outside the
+partitions' FUNC_106 pins. Two changes to its rules came from reading the lists:
+
+* The partitions' pins were left alone in every mode. Their FUNC_212 misses at FF are real (183 pins) and now get
+  chains, while their FUNC_106 misses, which come from the ideal CLK_LO budgets, are still left (1,712 pin and
+  corner pairs).
+* A flat 60 ps of setup at the corner that listed a miss left three line_sample_valid pins and five SRAM address
+  pins unmended. Each chain now keeps 40 ps of setup after its own cost, 8 ps a buffer at FF and 20 ps at SS.
+
+The line_sample_valid pins of lines 0, 1 and 2 and 4 to 7 still take no chain, because the ECO's slow-corner check
+finds their setup at SS already negative::
+
+   eco: left u_line1/line_sample_valid (-29.7 ps), slow setup -70.6 ps below 120 ps
+   eco: left u_line3/line_sample_valid (-5.8 ps), slow setup -95.0 ps below 60 ps
+
+Their window, from the port's budget to the partition's pin, is shorter than setup and hold together need. A
+delay at the top cannot mend it.
+
+.. list-table:: ECO attempts on run lepidolite_ec-route-4's database
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1
+     - Rules above, 400 chains and 617 buffers
+     - Detailed route stopped in its third pass: ``[ERROR DRT-1231] Pin
+       u_store/g_line\[6\].u_line/read_index\[0\]$_DFF_P_/SI does not have access point``
+   * - 2
+     - Padding by master for the 24 buffers whose hierarchical names get_cells did not resolve
+     - ``check_placement`` failed its padding check (DPL-0033) on the start database's own buffers
+   * - 3
+     - Padding by master dropped again before the check
+     - The same DRT-1231 on the same pin, after 58 minutes
+   * - 4
+     - No chain on SI pins in SCAN_SHIFT
+     - see below
+
+No new cell lies within 6 um of the flop in its row or the five rows on either side, so padding was not the cause.
+The 24 buffers whose names did not resolve are exactly the chains on SI pins, which insert_buffer places in nets
+that cross the top's hierarchy, and the failing pin is an SI pin of the same chains. Attempt 4 leaves the SI pins
+out to test that.
+
 What was not run
 ================
 
