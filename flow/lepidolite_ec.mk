@@ -79,8 +79,9 @@ lepidolite_ec-picture:
 # mend them. In FUNC_212 their misses are real (183 pins at FF, run lepidolite_ec-route-4) and get chains like any
 # other endpoint where setup allows. The line_sample_valid pins cannot take one: they miss hold at FF by up to
 # 29.7 ps and setup at SS by up to 9.4 ps, so the window from the port's budget to the partition's pin is short.
-# In SCAN_SHIFT only the scan inputs are delayed. Its D-pin misses are the host crossing between the HCLK and CLK_HI
-# trees, both on SCAN_CLK, up to 604 ps, which a chain cannot hold, and the flops sample SI there.
+# SCAN_SHIFT gets no chain. Its D-pin misses are timing checks of scan flops that sample SI in shift. Chains on
+# the SI pins were tried on run lepidolite_ec-route-4's database, and twice the detailed route then found no access
+# point on a scan flop's SI pin (DRT-1231). Those buffers go into nets that cross the top's hierarchy.
 # Each chain leaves at least 40 ps of setup at the corner that listed the miss, at 8 ps a buffer there, and is
 # also held to the slow corner's setup slack, at 20 ps a buffer there. A flat 60 ps left three line_sample_valid
 # pins and five SRAM address pins unmended in run lepidolite_ec-route-4's first ECO attempt. Run lepidolite_ec-eco-1
