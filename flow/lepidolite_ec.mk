@@ -79,9 +79,10 @@ lepidolite_ec-picture:
 # mend them. In FUNC_212 their misses are real (183 pins at FF, run lepidolite_ec-route-4) and get chains like any
 # other endpoint where setup allows. The line_sample_valid pins cannot take one: they miss hold at FF by up to
 # 29.7 ps and setup at SS by up to 9.4 ps, so the window from the port's budget to the partition's pin is short.
-# SCAN_SHIFT gets no chain. Its D-pin misses are timing checks of scan flops that sample SI in shift. Chains on
-# the SI pins were tried on run lepidolite_ec-route-4's database, and twice the detailed route then found no access
-# point on a scan flop's SI pin (DRT-1231). Those buffers go into nets that cross the top's hierarchy.
+# SCAN_SHIFT gets no chain, and no SI pin gets one in any mode. The D-pin misses in shift are timing checks of scan
+# flops that sample SI there. Chains on the SI pins were tried on run lepidolite_ec-route-4's database, and twice
+# the detailed route then found no access point on a scan flop's SI pin (DRT-1231). Those buffers go into nets that
+# cross the top's hierarchy.
 # Each chain leaves at least 40 ps of setup at the corner that listed the miss, at 8 ps a buffer there, and is
 # also held to the slow corner's setup slack, at 20 ps a buffer there. A flat 60 ps left three line_sample_valid
 # pins and five SRAM address pins unmended in run lepidolite_ec-route-4's first ECO attempt. Run lepidolite_ec-eco-1
@@ -99,7 +100,7 @@ TOP_ECO_VIEW_FF_SCAN_SHIFT := ec_line_FF.lib
 TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=8 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
 	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_HOLD_STEP_PS=8 \
 	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
-	ECO_HOLD_MODE_PINS='SCAN_SHIFT {}' ECO_SPLIT_NETS=0
+	ECO_HOLD_MODE_PINS='SCAN_SHIFT {}' ECO_HOLD_SKIP_PINS='*/SI' ECO_SPLIT_NETS=0
 TOP_ECO_CORNER_LIBS_SS := SLOW_LIB_FILES
 TOP_ECO_CORNER_LIBS_FF := FAST_LIB_FILES
 TOP_ECO_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_ECO_RESULTS)/measure/slew_$(mode)_$(corner).txt))

@@ -34,6 +34,10 @@ foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] {
     if {[dict exists $mode_pins $mode] && ![string match [dict get $mode_pins $mode] $pin]} {
       continue
     }
+    if {[info exists ::env(ECO_HOLD_SKIP_PINS)] && [string match $::env(ECO_HOLD_SKIP_PINS) $pin]} {
+      dict incr skipped_in_mode "$mode pins matching $::env(ECO_HOLD_SKIP_PINS)"
+      continue
+    }
     if {[dict exists $skip_mode_masters $mode]} {
       set endpoint [get_pins -quiet $pin]
       if {[llength $endpoint] == 1} {
@@ -76,7 +80,7 @@ if {[llength [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] == 0} {
   error "eco: no measurement in $::env(ECO_OUT)"
 }
 dict for {key count} $skipped_in_mode {
-  puts "eco: left $count pins of [lindex $key 1] in [lindex $key 0]"
+  puts "eco: left $count pins in [lindex $key 0]: [lrange $key 1 end]"
 }
 puts "eco: [dict size $hold_pins] hold endpoints below $::env(ECO_HOLD_FIX_PS) ps, [llength $slow_nets] slow nets"
 
