@@ -473,3 +473,58 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers
      - 8,698.7 (top cells)
      - :doc:`lepidolite_ec-closure`
+   * - lepidolite_ec-eco-2
+     - lepidolite_ec
+     - hold ECO on run lepidolite_ec-route-4, five attempts, each stopped in detailed routing (DRT-1231) or placement
+     - not read
+     - not read
+     - not read
+     -
+     -
+     -
+     - not read
+     - :doc:`lepidolite_ec-closure`
+   * - release-1
+     - both
+     - make signoff from a clean clone of commit 6a50a10, stopped in the top's detailed route by the out-of-memory killer
+     - not read
+     - not read
+     - not read
+     -
+     - 0 (global route)
+     -
+     - not read
+     - :doc:`release-1`
+   * - ec_line-release-1
+     - ec_line
+     - whole sign-off with the release bars on run ec_line-eco-5's database, fails only a stale pending row
+     - +18.3
+     - 0.0
+     - not read
+     - +0.5
+     - 0
+     - 0 router markers
+     - 3,542.2
+     - :doc:`release-1`
+   * - ec_line-release-2
+     - ec_line
+     - the same with the row removed: SIGNOFF PASS
+     - +18.3
+     - 0.0
+     - not read
+     - +0.5
+     - 0
+     - 0 router markers
+     - 3,542.2
+     - :doc:`release-1`
+   * - handoff-2
+     - both
+     - make handoff on runs ec_line-eco-5 and lepidolite_ec-route-4
+     - not read
+     - not read
+     - not read
+     -
+     -
+     -
+     - not read
+     - :doc:`handoff`

@@ -241,15 +241,22 @@ delay at the top cannot mend it.
      - The same DRT-1231 on the same pin, after 58 minutes
    * - 4
      - No chain on SI pins in SCAN_SHIFT
-     - see below
+     - Stopped by hand: the functional modes' lists still brought 23 SI pins in
+   * - 5
+     - No chain on any SI pin (``ECO_HOLD_SKIP_PINS``), 430 endpoints
+     - The same DRT-1231 on the same pin, in the same pass
 
 No new cell lies within 6 um of the flop in its row or the five rows on either side, so padding was not the cause.
-The 24 buffers whose names did not resolve are exactly the chains on SI pins, which insert_buffer places in nets
-that cross the top's hierarchy, and the failing pin is an SI pin of the same chains. Attempt 4 leaves the SI pins
-out to test that.
+The 24 buffers whose names did not resolve are the chains before SRAM pins, which insert_buffer places inside the
+SRAM wrappers' hierarchy, and not the chains on SI pins, as attempt 4 had assumed. Attempt 5 had no chain on any SI
+pin and failed the same way. The failing pin's net is not one that the ECO touched. The router appears to compute
+no access point for pins whose nets keep their routes from the start database, and fails when a later pass rips
+such a net up; that is not yet shown. Each attempt took about an hour of routing, so the ECO stops here after five,
+and the top's figures stay those of the routed database before it (run lepidolite_ec-route-4).
 
 What was not run
 ================
 
-The top's hold ECO was not run on this database in this pass, so the sign-off run reads the routed database before
-the ECO (``-D variant=base``).
+No attempt of the top's hold ECO gave a routed database, so the sign-off run reads the routed database before the
+ECO (``-D variant=base``). A full detailed route after the ECO's edits, with every net's wire removed, would
+compute pin access for every pin and is the next attempt.

@@ -111,8 +111,31 @@ Not run
 
 Sign-off of both levels, ``make check-reset``, ``check-scan``,
 ``check-clocks``, ``check-flat``, ``check-targets``, ``checks-bad`` and
-``make handoff`` did not run in this run. They ran on the databases of runs
-ec_line-eco-5 and lepidolite_ec-eco-2 instead (runs/index.rst).
+``make handoff`` did not run in this run. The partition's whole sign-off with
+the release bars ran on the database of run ec_line-eco-5 (run
+ec_line-release-2), and ``make handoff`` on the databases of runs
+ec_line-eco-5 and lepidolite_ec-route-4 (run handoff-2). The top's ECO on
+another build (run lepidolite_ec-eco-2) gave no routed database.
+
+Sign-off with the release bars
+==============================
+
+The partition's whole sign-off with the release bars (``signoff run
+signoff/ec_line.toml --release``) ran on the database of run ec_line-eco-5.
+The first such run (ec_line-release-1) failed only because the pending row of
+the window bench's gate-level runs matched nothing: the bench fix passes all
+24 gate-level runs. With the row removed, run ec_line-release-2 ends::
+
+   SIGNOFF PASS ec_line: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+Its figures lie within the record of run ec_line-eco-6 (record 22 of 22):
+setup +18.3 ps and hold +0.5 ps over every mode and corner, 3,542.2 um2 of
+cells, 3.72 mW.
+
+The top's run with the release bars reads the routed database before the ECO
+(``-D variant=base``), because no ECO attempt gave a routed database (runs
+lepidolite_ec-route-4 and lepidolite_ec-eco-2). Every open item of the pending
+list fails under the release bars, so it cannot pass.
 
 Next run
 ========

@@ -34,9 +34,9 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
   set output_offset [phy_offset $lane_clock [dict get $phy_latency FF] [lindex $::env(CORNERS) end]]
 } else {
   set input_offset 0.0
-  foreach corner {SS TT FF} {
-    if {[llength [get_libs -quiet *_${corner}_*]]} {
-      set input_offset [phy_offset $lane_clock [dict get $phy_latency $corner] ""]
+  foreach lib_corner {SS TT FF} {
+    if {[llength [get_libs -quiet *_${lib_corner}_*]]} {
+      set input_offset [phy_offset $lane_clock [dict get $phy_latency $lib_corner] ""]
     }
   }
   set output_offset $input_offset
