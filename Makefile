@@ -84,10 +84,11 @@ floorplan-check: early
 
 # Profile-switch runs of the latest whole sign-off runs of both levels, for the run records (committed with this rule)
 .PHONY: switch-record switch-record-bad
+SWITCH_LINE ?= build/signoff/ec_line
+SWITCH_TOP ?= build/signoff/lepidolite_ec
 switch-record:
 	$(if $(RUN),,$(error RUN must name the run whose sign-off output the record comes from))
-	python3 scripts/switch_record.py --run $(RUN) ec_line=build/signoff/ec_line lepidolite_ec=build/signoff/lepidolite_ec \
-		> runs/profile-switch.rst
+	python3 scripts/switch_record.py --run '$(RUN)' ec_line=$(SWITCH_LINE) lepidolite_ec=$(SWITCH_TOP) > runs/profile-switch.rst
 
 switch-record-bad:
 	@mkdir -p build/checks/switch_bad/bench

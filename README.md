@@ -6,13 +6,14 @@ hardened partition, `ec_line`, with an 8-tap time-domain head (sign-error LMS) a
 keeps those coefficients free of the head's taps, and gives a host access through a 32-bit AHB-Lite slave. Each line runs
 in the 212 or the 106 profile, on CLK_HI or CLK_LO, chosen per line.
 
-The design is not signed off. Both levels were rebuilt on the outline of the revised plan: each partition is
-137.16 x 46.98 um, its routed cells fill 56.7% of its core, and the block is 596.16 x 298.08 um. The partition's
-sign-off runs pass every check but the gate-level runs of one bench run (run ec_line-eco-6, before the bench fix that
-followed it). The top is routed with no router violation and has a GDS with the eight partitions (run
-lepidolite_ec-route-4). Its hold ECO was not run on this database yet, and its whole sign-off run on the routed
-database ends in SIGNOFF FAIL with the items listed below and in `signoff/pending` (records in
-runs/lepidolite_ec-closure.rst).
+The design is not signed off. The partition is: its whole sign-off run with the release bars gives SIGNOFF PASS
+(run ec_line-release-2, on the routed database of run ec_line-eco-5, 137.16 x 46.98 um, 56.7% of its core in cells).
+The block, 596.16 x 298.08 um, is routed with no router violation and has a GDS with the eight partitions (run
+lepidolite_ec-route-4), but its hold ECO stopped in detailed routing in five attempts (run lepidolite_ec-eco-2), and
+its sign-off runs end in SIGNOFF FAIL with the items listed below and in `signoff/pending`. Release 1.0 has not been
+made: its first whole run from a clean clone (run release-1) was stopped in the top's detailed route by the
+out-of-memory killer, and it showed that the committed flow places the top differently from run
+lepidolite_ec-route-4, whose figures the table gives (runs/release-1.rst).
 
 ![lepidolite_ec routed (run lepidolite_ec-route-4): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -26,8 +27,9 @@ runs/lepidolite_ec-closure.rst).
 | Window visit of one line (212, 8 taps) | 68,812 cycles in the bench | 67,658 cycles | bench run window |
 | Host wait states | 16 HCLK cycles | at most 9 measured, 14 by the specification's count | bench runs host and host_wait |
 | `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,209 after synthesis at HEAD_TAPS = 8 | run ec_line-eco-5 |
-| `ec_line` setup slack, SS, every mode | 0 ps | +18.3 ps routed, after the ECO | run ec_line-eco-5 (sign-off) |
-| `ec_line` hold slack, every mode and corner | 0 ps | +0.5 ps after the ECO | run ec_line-eco-5 (sign-off) |
+| `ec_line` sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run ec_line-release-2 |
+| `ec_line` setup slack, SS, every mode | 0 ps | +18.3 ps routed, after the ECO | run ec_line-release-2 (sign-off) |
+| `ec_line` hold slack, every mode and corner | 0 ps | +0.5 ps after the ECO | run ec_line-release-2 (sign-off) |
 | `ec_line` utilization | 58% of the routed core | 52.9% placed, 56.7% routed | run ec_line-eco-5 |
 | `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.6 ps (FUNC_212), 226.3 ps (FUNC_106), mean 207.0 ps | run ec_line-eco-5 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
@@ -35,59 +37,56 @@ runs/lepidolite_ec-closure.rst).
 | SLVT share of cells | at most 35% | 13.2% partition, 15.3% top, 13.7% over the eight partitions and the top (268,135 cells) | run lepidolite_ec-route-4 (`make check-targets`) |
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
 | Top router violations | 0 | 0 after six passes | run lepidolite_ec-route-4 |
-| Top setup slack routed, FUNC_212, SS | 0 ps | -9.4 ps at 5 line inputs, before the ECO | run lepidolite_ec-route-4 (sign-off) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | -29.7 ps at 176 line inputs, before the ECO | run lepidolite_ec-route-4 (sign-off) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -118.3 ps at 929 endpoints, before the ECO | run lepidolite_ec-route-4 (sign-off) |
+| Top setup slack routed, FUNC_212, SS | 0 ps | -9.4 ps at 5 line inputs (no ECO database) | run lepidolite_ec-route-4 (sign-off) |
+| Top hold slack routed, FUNC_212, FF | 0 ps | -29.7 ps at 176 line inputs (no ECO database) | run lepidolite_ec-route-4 (sign-off) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -118.3 ps at 929 endpoints (no ECO database) | run lepidolite_ec-route-4 (sign-off) |
 | Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 499.7 to 570.8 ps, CLK_LO 473.5 to 540.6 ps | run lepidolite_ec-route-4 (`make check-clocks`) |
 | Skew per domain across top and partitions, SS | 100 ps | CLK_HI 71.1 ps, CLK_LO 67.1 ps, HCLK 6.4 ps, SCAN_CLK 162.4 ps | run lepidolite_ec-route-4 (`make check-clocks`) |
 | Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 539.3 ps (FUNC_212), 496.7 ps (FUNC_106) | run lepidolite_ec-route-4 (`make check-clocks`) |
-| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -34.1 ps (FUNC_212 SS, line inputs), FUNC_106 setup +258.4 ps; hold -39.9 ps (FUNC_212 FF), -37.5 ps (FUNC_106 FF), -118.3 ps (SCAN_SHIFT FF), before the ECO | run lepidolite_ec-route-4 (`make check-flat`) |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -34.1 ps (FUNC_212 SS, line inputs), FUNC_106 setup +258.4 ps; hold -39.9 ps (FUNC_212 FF), -37.5 ps (FUNC_106 FF), -118.3 ps (SCAN_SHIFT FF), no ECO database | run lepidolite_ec-route-4 (`make check-flat`) |
 | Static IR drop summed over the levels | 2.5% | 1.51% (0.38% partition, 1.12% top on VDD, 1.08% on VSS) | runs ec_line-eco-6, lepidolite_ec-route-4 (`make check-targets`) |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- The top's hold ECO (`make lepidolite_ec-eco`, which also holds each chain to the slow corner's setup) has not run
-  on the routed top of the new outline. Before it, the top misses hold at FF by up to 29.7 ps on 176 line inputs into
-  the partitions in FUNC_212, by up to 118.3 ps on 929 endpoints in SCAN_SHIFT, and setup at SS by 9.4 ps on five
-  line inputs (run lepidolite_ec-route-4). The line inputs now carry the offset between the PHY's 590 ps and the
-  top registers' mean, which tightens their setup by about 50 ps and which the flow's two-corner session reads with
-  the slow corner's offset at the fast corner too.
+- Release 1.0. The first `make signoff` from a clean clone (commit 6a50a10, run release-1) built the partition
+  exactly as run ec_line-eco-5 did, but was stopped after 1 h 56 min in the top's detailed route, when an ECO
+  route on another build ran beside it and the two routers did not fit in 47 GB. The run also showed that run
+  lepidolite_ec-route-4 was placed before two constraint changes and cannot be rebuilt from committed files: the
+  clean run's top has 13% more wire after placement. The release run must be made again, alone on the machine,
+  and its layout then replaces that of run lepidolite_ec-route-4 in this README and the integration notes.
+- The top's hold ECO. Five attempts on run lepidolite_ec-route-4's database stopped in detailed routing with
+  `[ERROR DRT-1231] Pin u_store/g_line\[6\].u_line/read_index\[0\]$_DFF_P_/SI does not have access point`, on a
+  pin whose net the ECO does not touch (runs/lepidolite_ec-closure.rst). The next attempt removes every net's wire
+  after the edits and routes the block again in full. Without the ECO the top misses hold at FF by up to 29.7 ps on
+  176 line inputs into the partitions in FUNC_212 and by up to 118.3 ps on 929 endpoints in SCAN_SHIFT, where the
+  misses are D-pin checks of scan flops that sample SI in shift.
+- The line_sample_valid inputs miss setup at SS by up to 9.4 ps and hold at FF by up to 29.7 ps at once (run
+  lepidolite_ec-route-4): the window from the port's 40% budget, with the PHY offset, to the partition's pin is
+  shorter than the pin's setup and hold together. A delay at the top cannot mend both. It needs a shorter path
+  inside the partition or a budget that counts the PHY's later launch for hold too.
 - The clock tree meets insertion and skew in both functional modes at SS (CLK_HI 499.7 to 570.8 ps, skew 71.1 ps;
   CLK_LO 473.5 to 540.6 ps, skew 67.1 ps), but SCAN_CLK spreads over 162.4 ps in SCAN_SHIFT: the HCLK registers
   arrive 47 ps before the CLK_HI registers' mean there, and the host tap's registers spread over 127 ps in shift
   against 59 ps in FUNC_212. The lane flops' mean is 539.3 ps in FUNC_212, 0.7 ps under the 540 ps that the PHY's
-  balance asks, and 496.7 ps in FUNC_106, since the CLK_LO trunk carries no top register load and both legs get the
-  same padding. The trunk reaches the partitions' pins at 330 to 356 ps with the root mux, over its 330 ps share.
-- 42 pins exceed the 320 ps slew limit at SS. The worst is the shared SCAN_CLK gate's input (443.5 ps), which the
-  flow moved beside the roots in a larger cell and so further from the SCAN_CLK pin's buffer.
+  balance asks, and 496.7 ps in FUNC_106. The trunk reaches the partitions' pins at 330 to 356 ps with the root
+  mux, over its 330 ps share.
+- 42 pins exceed the 320 ps slew limit at SS. The worst is the shared SCAN_CLK gate's input (443.5 ps). Clock pin
+  slew at TT reaches 83.7 ps on 67 pins against 60 ps.
 - FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
-  line input misses hold by about 450 ps at SS. Sign-off now times FUNC_106 on corners of its own that carry the
-  partition's FUNC_106 view (run lepidolite_ec-func106-3 showed the provision), so only this part is a tool limit;
-  `make check-flat` stands in for it.
-- The partition's gate-level runs of bench run window failed from three of their starts in run ec_line-eco-6: the
-  learning of the visit starts stopped with two candidates left. The bench now aims each read at the start that
-  splits the candidates most evenly, and the partition's gate-level runs pass 24 of 24 with it (runs/bench-mutants.rst),
-  but no whole sign-off run of either level has run with it yet.
-- The top's whole sign-off run on the routed database (run lepidolite_ec-route-4) passes 20 checks, DRC, LVS,
-  routing, IR drop, power, mutants and crossings among them. It fails slack (the hold misses above, before the
-  ECO), the gate-level runs of bench run window (from before the bench fix; with it the top's gate-level runs pass
-  24 of 24 on the same database), a crossing bound that the FUNC_106 view exposed (the constraints now bound the
-  scan inputs, and the early check passes with them), levels (the partition's run failed the same gate-level
-  runs) and record (the figures of the new outline are not recorded yet). RTL comparison (2 of 9,207 registers,
-  a reset-less constant flop), clock slew at TT and electrical stay open under `signoff/pending`.
-- The block's timing models miss flat timing beyond 8 ps in two places (run handoff-1). HRDATA leaves its buffers
-  through up to 4.7 kOhm of wire, which write_timing_model does not charge with the external load, so its
-  clock-to-output is up to 12.2 ps early. In SCAN_SHIFT the partition's model relates every arc to both CLK_HI and
-  CLK_LO, and the line inputs' setup comes out 16 to 42 ps late.
+  line input misses hold by about 450 ps at SS. This is a tool limit; `make check-flat` stands in for it.
+- RTL comparison of the top: 2 of 9,207 registers differ (a reset-less constant flop that synthesis ties off).
+- The block's timing models missed flat timing beyond 8 ps at HRDATA and at the line inputs in SCAN_SHIFT in run
+  handoff-1. In run handoff-2 the partition's models agree within 8 ps; the block's comparison failed because a
+  loop variable in the constraints sent the SS arcs to the FF file, which is fixed (runs/handoff.rst).
 - The top's mutants are caught 29 of 30 in the whole draw and 20 of 20 in control logic, the partition's 30 of 30
-  and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. Mutants 6 and
-  107 are caught through the timing of a visit, not through a wrong coefficient. The slot-ready inversion is untried
-  in slot 0 of line 5 and slot 1 of lines 5 to 7.
-- CI took 21 min 48 s on a clean clone of commit 6a9bd20 in its last rehearsal, with the top's sign-off running beside it; the
-  window run made the mutants slower.
+  and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
+  pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
+  netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
+- CI took 21 min 33 s on a clean clone of commit b97718b in its last rehearsal, with coverage of both levels added
+  and the top's sign-off running beside it.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
   need a reason from a report, a review or a failing test.
 
