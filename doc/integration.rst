@@ -12,14 +12,13 @@ What you see at the ports and registers is given in the interface
 specification (Lepidolite-EC interface), and the design behind it in the
 specification (Lepidolite-EC specification).
 
-The block is not signed off. The partition passes every check of its own
-sign-off but the gate-level runs of one bench run (run ec_line-eco-6), and the
-top misses the items listed under Not signed off. Both levels are built on the
-revised outline of 596.16 x 298.08 um: the routed top is run
-lepidolite_ec-route-4, before its hold ECO, with the partition of run
-ec_line-eco-5. Figures that still come from the old outline of
-584.28 x 292.14 um (runs lepidolite_ec-route-3 and lepidolite_ec-eco-1) name
-those runs.
+The block is not signed off. The partition passes its whole sign-off with the
+release bars (run ec_line-release-2, on the routed database of run
+ec_line-eco-5). The top is routed with no router violation (run
+lepidolite_ec-route-4), but its hold ECO gave no routed database, and it misses
+the items listed under Not signed off. The committed flow places the top
+differently from that run (run release-1), so the release run will give the
+layout that you receive, and these notes will then be brought to its figures.
 
 The SRAM views are abstracts, with LEF and a typical-only Liberty model and no
 layout. The figures that rest on them (SRAM power, IR drop, the band size,
@@ -404,7 +403,7 @@ profiles add no paths, since lanes talk only to the top. Every line output
 comes from a flop. The constraints drive each input with a BUFx4 and load each
 output with 4 fF.
 
-.. list-table:: Worst line-port slack in ps (run lepidolite_ec-eco-1)
+.. list-table:: Worst line-port slack in ps (run lepidolite_ec-route-4)
    :header-rows: 1
    :widths: 18 18 20 16 28
 
@@ -415,37 +414,38 @@ output with 4 fF.
      - Port
    * - Input setup
      - FUNC_212, SS
-     - -24.0
-     - -30.8
+     - -9.4
+     - -34.1
      - ``line3_sample_valid``
    * - Input hold
      - FUNC_212, FF
-     - -0.2
-     - -27.2
-     - ``line6_sample_valid``
+     - -29.7
+     - -23.3
+     - ``line1_sample_valid``
    * - Input hold
      - FUNC_106, FF
      - tool limit
-     - -25.5
-     - ``line6_sample_valid``
+     - -26.1
+     - ``line1_sample_valid``
    * - Output setup
      - FUNC_212, SS
-     - +138.4
+     - +109.8
      - not listed
-     - ``line6_err_im``
+     - ``line1_err_im``
    * - Output hold
      - FUNC_212, FF
-     - +48.4
+     - +59.2
      - not listed
-     - ``line3_err_re``
+     - ``line3_rx_clean``
 
 The sign-off column times each partition by its Liberty view, and the flat
 column (``make check-flat``) by its netlist and parasitics. The flat summary
 lists the worst paths through partition pins, and no line output is among them.
-The inputs miss setup because a partition asks up to 147.5 ps of setup at its
-line pins. The input hold misses at FF are not yet explained. The sign-off
-command cannot time FUNC_106 at the top (see Not signed off), and the flat
-timing stands in for it.
+The setup misses are all at ``lineN_sample_valid``, whose paths inside the
+partition ask for more setup and hold together than the budget's window
+leaves. The hold misses at FF lie at 176 line inputs, of which the others miss
+by at most 6.9 ps and are the ECO's work. The sign-off command cannot time FUNC_106 at the top (see Not signed
+off), and the flat timing stands in for it.
 
 Profile switch
 --------------
@@ -478,9 +478,7 @@ The host port is a 32-bit AHB-Lite slave on HCLK. Its inputs (``HSEL``,
 ``HADDR[17:0]``, ``HTRANS[1:0]``, ``HWRITE``, ``HSIZE[2:0]``, ``HWDATA``,
 ``HREADY``, ``HRESETn``) and outputs (``HREADYOUT``, ``HRESP``, ``HRDATA``)
 each have 2.2 ns outside the block, counted from the mean HCLK arrival at the
-host registers, and 0 ns for hold. In run lepidolite_ec-eco-1 the inputs meet
-these budgets with +437.3 ps of setup (SS) and +4.2 ps of hold (FF), and the
-outputs with +1,150.3 ps (SS) and +86.7 ps (FF), in both functional modes.
+host registers, and 0 ns for hold.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -538,9 +536,9 @@ not timed.
 
 Chain 16 runs through the CLK_HI flops into the host's HCLK flops and ends on
 the ``HRDATA`` register. A lockup latch (``scan_lockup_16``) sits where it
-crosses, and it adds no shift cycle. A shift of each chain on the ECO's
-final netlist returns its pattern (``make check-scan-lepidolite_ec``, run
-lepidolite_ec-eco-1)::
+crosses, and it adds no shift cycle. A shift of each chain on the final
+netlist returns its pattern (``make check-scan``, run
+lepidolite_ec-route-4)::
 
    check_scan: 18 of 18 chains return their pattern
 
@@ -559,61 +557,42 @@ project's flat timing stands in.
    * - Item
      - Best figure
      - Run
-   * - Partition lane tree against its 290 ps share
-     - Latest lane flop 290.8 ps (FUNC_212) and 295.6 ps (FUNC_106) from
-       the partition pin, mean 268.7 and 273.6 ps
-     - ec_line-route-1
-   * - Insertion and skew from the block pins, 590 ps and 100 ps
-     - Routed at SS, trunk 374 to 402 ps to the partitions' pins, top
-       registers and SRAM clock pins at 593 to 723 ps. With the wire estimate
-       of the platform, lane flops 772 to 812 ps and skew 480 ps (CLK_HI) and
-       304 ps (CLK_LO)
-     - lepidolite_ec-eco-1, lepidolite_ec-cts-3
-   * - Static IR drop over both levels, 2.5%
-     - 3.93% (estimate)
-     - ec_line-eco-2, lepidolite_ec-eco-1
-   * - Static IR drop of the top grid, 1.7%
-     - 3.42% on VSS, 2.03% on VDD (estimate)
-     - lepidolite_ec-eco-1, supply pins tied
-   * - Supply pins of the top
-     - 84 trunk buffer supply pins open in the ECO database, none once tied
-     - lepidolite_ec-eco-1
-   * - Partition utilization, 58%
-     - 63.3% of the routed core, sized for 58% in the new outline
-     - ec_line-route-1, ec_line-eco-2
-   * - Setup at SS, functional modes
-     - -21.1 ps at the line inputs before the ECO, -200.8 ps after it at
-       SRAM address pins behind the ECO's hold chains (estimate)
-     - lepidolite_ec-route-3, lepidolite_ec-eco-1
-   * - Hold in FUNC_212 at FF
-     - -5.5 ps on 4 window-to-store registers, from -27.0 ps
-     - lepidolite_ec-eco-1
-   * - FUNC_106 slack at the top (tool)
-     - Line outputs -952.8 ps setup and line inputs -593.9 ps hold, timed
-       with the FUNC_212 view of the partition. Flat, hold -25.5 ps at FF
-     - lepidolite_ec-eco-1
-   * - FUNC_106 port budgets (tool)
-     - Counted from the ideal CLK_LO, as the top holds no CLK_LO register
-     - lepidolite_ec-eco-1
-   * - SCAN_SHIFT hold
-     - -603.9 ps at the host crossing, -376.8 ps at ``scan_out[16]``
-     - lepidolite_ec-route-3, lepidolite_ec-eco-1
-   * - Clock pin slew and port register skew
-     - Slew 84.3 ps at TT on three host registers (limit 60 ps), SCAN_CLK
-       port register skew 574.6 ps (limit 500 ps)
-     - lepidolite_ec-eco-1, lepidolite_ec-route-3
-   * - Slew at SS
-     - 174 pins over 320 ps, the worst 621.7 ps at the clock roots' inputs
-     - lepidolite_ec-route-3
+   * - Hold at FF, FUNC_212
+     - -29.7 ps on 176 line inputs into the partitions, before an ECO
+     - lepidolite_ec-route-4
+   * - Setup at SS, FUNC_212
+     - -9.4 ps on 5 line inputs (line_sample_valid), whose window is too
+       short for setup and hold together
+     - lepidolite_ec-route-4
+   * - Hold in SCAN_SHIFT
+     - -118.3 ps at FF on 929 endpoints, D-pin checks of scan flops that
+       sample SI in shift
+     - lepidolite_ec-route-4
+   * - FUNC_106 line budgets (tool)
+     - Counted from the ideal CLK_LO, as the top holds no CLK_LO register;
+       line inputs -449 ps hold at SS. Flat, hold -37.5 ps at FF
+     - lepidolite_ec-route-4
+   * - SCAN_CLK skew, 100 ps
+     - 162.4 ps at SS (793.3 to 955.7 ps)
+     - lepidolite_ec-route-4
+   * - Lane flops' mean, at least 540 ps
+     - 539.3 ps (FUNC_212), 496.7 ps (FUNC_106) at SS
+     - lepidolite_ec-route-4
+   * - Clock pin slew at TT, 60 ps
+     - 83.7 ps on 67 pins
+     - lepidolite_ec-route-4
+   * - Slew at SS, 320 ps
+     - 42 pins over, the worst 443.5 ps at the shared SCAN_CLK gate's input
+     - lepidolite_ec-route-4
    * - Flat timing over both levels
-     - Setup -27.6 ps at SS before the ECO. Hold -32.2 ps (FUNC_212, FF),
-       -25.5 ps (FUNC_106, FF) and -604.5 ps (SCAN_SHIFT, SS)
-     - lepidolite_ec-route-3, lepidolite_ec-eco-1
+     - Setup -34.1 ps at SS. Hold -39.9 ps (FUNC_212, FF), -37.5 ps
+       (FUNC_106, FF) and -118.3 ps (SCAN_SHIFT, FF)
+     - lepidolite_ec-route-4
    * - RTL comparison of the top
-     - 3,059 of 8,895 registers not proved, cause not found. All bench runs
-       pass on the final netlist
-     - lepidolite_ec-route-3
-
-The revised flow answers several of these rows (slew repair margins, the
-lockup latch, the matched HCLK tree, the new outline and clock plan), but no
-routed run of it exists yet.
+     - 2 of 9,207 registers, a reset-less constant flop tied off by
+       synthesis
+     - lepidolite_ec-route-4
+   * - Block models against flat timing, 8 ps
+     - HRDATA clock-to-output up to 12.2 ps early, line inputs' setup in
+       SCAN_SHIFT 16 to 42 ps late
+     - handoff-1

@@ -193,3 +193,26 @@ not compared with flat timing. The abstracts were read back but not placed in a
 chip floorplan, and the GDS was not read again. The resolved SDC files were not read into a session of their own.
 The models carry no derate, no driving cell and the latest clock-to-output only, so hold at a block output must be
 checked with the chip's own margins.
+
+
+Run handoff-2
+=============
+
+Run handoff-2 is ``make handoff`` on the databases of runs ec_line-eco-5 and
+lepidolite_ec-route-4 (the top before an ECO). Every view was written. The
+partition's models agree with flat timing within 8 ps at every line-port arc
+in all three modes at SS and FF (4,256 arcs)::
+
+   compare_liberty: PASS, every arc within 8.0 ps
+
+The block's comparison first failed because no arc list of SS had been
+written. The constraints of the top looped over the kit's corners with a
+variable named ``corner``, which overwrote the flat session's own, so the SS
+session wrote its arcs under the FF name, while ``flat_timing.tcl`` reported
+PASS. The loop variable is renamed (commit 8109297). That the flat script
+passed without its arc lists is a weakness of the script that is not yet
+mended. Run again, the block's comparison reads all 27,312 arcs and fails at
+3,547 of them, as in run handoff-1 at HRDATA (clock-to-output up to 11.6 ps
+early) and at the line inputs in SCAN_SHIFT. The differences by port were not
+broken down in this run.
+

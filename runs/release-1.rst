@@ -135,7 +135,18 @@ cells, 3.72 mW.
 The top's run with the release bars reads the routed database before the ECO
 (``-D variant=base``), because no ECO attempt gave a routed database (runs
 lepidolite_ec-route-4 and lepidolite_ec-eco-2). Every open item of the pending
-list fails under the release bars, so it cannot pass.
+list fails under the release bars, so it cannot pass. Run
+lepidolite_ec-release-1 ends::
+
+   SIGNOFF FAIL lepidolite_ec (not signed off): 24 passed; failed: rtl, slack, clocks, electrical, constrained, record
+
+Rtl, slack, clocks and electrical are the open rows of the pending list. The
+window bench's gate-level runs pass 24 of 24 and levels passes, as the
+partition's run passes. Constrained failed only because the pending row of the
+FUNC_106 crossing bound matched nothing, and the row is removed. Record fails
+because runs/signoff.csv holds the top's figures of the old outline (run
+lepidolite_ec-eco-1); it was not written again, since the release run will give
+a layout of its own.
 
 Next run
 ========
