@@ -528,3 +528,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      -
      - not read
      - :doc:`handoff`
+   * - lepidolite_ec-release-1
+     - lepidolite_ec
+     - whole sign-off with the release bars on run lepidolite_ec-route-4's database, 24 checks passed
+     - -9.4
+     - not read
+     - tool limit
+     - -29.7 (FF)
+     - 0
+     - 0 router markers
+     - 8,698.7 (top cells)
+     - :doc:`release-1`
