@@ -54,6 +54,7 @@ build-levels:
 
 # Whole build, sign-off of both levels, the project's checks and the hand-off views, which takes hours.
 # flow/signoff.sh runs every step even after a failed one and lists them in build/release/summary.txt.
+# make signoff SIGNOFF_ARGS=--release signs both levels off with the release bars.
 signoff:
 	flow/signoff.sh
 

@@ -68,9 +68,16 @@ top() {
   top_do do-finish do-gds
 
   # Hold ECO on the routed top
+  # A failed ECO leaves the routed top before it as the best layout: the mark tells make signoff to sign that off
+  # and to count the ECO as a failed step.
   stamp "top eco"
-  make --no-print-directory -j 3 lepidolite_ec-eco
-  stamp "top done"
+  if make --no-print-directory -j 3 lepidolite_ec-eco; then
+    stamp "top done"
+  else
+    rm -f build/lepidolite_ec/results/asap7/lepidolite_ec/eco/6_final.odb
+    touch "$out/lepidolite_ec_eco.failed"
+    stamp "top eco failed: the top stands before its ECO"
+  fi
 }
 
 status=0

@@ -73,7 +73,8 @@ lepidolite_ec-picture:
 # Each mode is measured at the slow and fast corners, one session each, on the base variant's final database. The
 # hold misses at the top come from clock arrival differences between the top's trees and the partitions' lanes, so
 # they grow with the slow corner's delays as well. The ECO delays each endpoint below 2 ps with a chain of buffers,
-# one for each 8 ps of the miss, routes the touched nets again and writes the eco variant.
+# one for each 8 ps of the miss, routes the whole top again from its global routes (ECO_REROUTE_ALL) and writes
+# the eco variant.
 # The partitions' own input pins are left alone in FUNC_106 only. Their misses there come from the line ports'
 # budgets, which count from the ideal CLK_LO because the top holds no CLK_LO register, so a delay chain would not
 # mend them. In FUNC_212 their misses are real (183 pins at FF, run lepidolite_ec-route-4) and get chains like any
@@ -97,7 +98,8 @@ TOP_ECO_VIEW_SS_SCAN_SHIFT := ec_line_SS.lib
 TOP_ECO_VIEW_FF_FUNC_212 := ec_line_FF.lib
 TOP_ECO_VIEW_FF_FUNC_106 := ec_line_FUNC_106_FF.lib
 TOP_ECO_VIEW_FF_SCAN_SHIFT := ec_line_FF.lib
-TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=8 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
+TOP_ECO_CORES ?= 12
+TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) ECO_REROUTE_ALL=1 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
 	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_HOLD_STEP_PS=8 \
 	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
 	ECO_HOLD_MODE_PINS='SCAN_SHIFT {}' ECO_HOLD_SKIP_PINS='*/SI' ECO_SPLIT_NETS=0
@@ -114,12 +116,12 @@ $(TOP_ECO_LIBS)/done: $(TOP_RESULTS)/6_final.odb
 	done
 	touch $@
 
-# One session for each mode and corner, with the partition's view of that mode and corner
+# One session for each mode and corner, with the partition's view of that mode and corner, on four threads (three run side by side)
 $(TOP_ECO_RESULTS)/measure/slew_%.txt: $(TOP_ECO_LIBS)/done
 	$(eval corner := $(lastword $(subst _, ,$*)))
 	$(eval mode := $(patsubst %_$(corner),%,$*))
 	$(call top_orfs,run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_measure.tcl \
-		RUN_LOG_NAME_STEM=6_eco_measure_$* ECO_MODE=$(mode) ECO_CORNER=$(corner) \
+		RUN_LOG_NAME_STEM=6_eco_measure_$* NUM_CORES=4 ECO_MODE=$(mode) ECO_CORNER=$(corner) \
 		ECO_SDC=$(CURDIR)/constraints/lepidolite_ec/$(mode).sdc \
 		ECO_LIB_FILES='$$(foreach lib,$$($(TOP_ECO_CORNER_LIBS_$(corner))),$$(if $$(findstring _SEQ_,$$(lib)),$(CURDIR)/$(TOP_ECO_LIBS)/$$(notdir $$(lib)),$$(if $$(findstring /ec_line_,$$(lib)),$$(dir $$(lib))$(TOP_ECO_VIEW_$(corner)_$(mode)),$$(lib))))')
 	test -f $@

@@ -2,7 +2,8 @@
 # Whole run from a clean checkout: both levels to GDS and the top's ECO, sign-off of both levels, the project's
 # checks and the hand-off views. Every step runs even when one before it fails, so that one run shows all that is
 # open; build/release/summary.txt lists each step with its result and duration, and the exit status is 1 when any
-# step failed. A failed build stops the run, since nothing after it has a layout to read.
+# step failed. A failed build stops the run, since nothing after it has a layout to read; a failed top ECO leaves
+# the routed top before it to be signed off. SIGNOFF_ARGS=--release gives both sign-off runs the release bars.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/release
@@ -44,12 +45,21 @@ verdict() {
 
 note "commit $(git rev-parse HEAD)"
 note "started $(date -u +%FT%TZ) on $(nproc) cores"
+# SIGNOFF_ARGS go to both levels' sign-off runs, --release for a release
+read -r -a extra <<< "${SIGNOFF_ARGS:-}"
+note "sign-off arguments: ${extra[*]:-none}"
 step build make --no-print-directory build-levels || { note "build failed: nothing to sign off"; exit 1; }
+top_variant=()
+if [ -e build/pipeline/lepidolite_ec_eco.failed ]; then
+  note "top eco: FAIL, the top is signed off before its ECO (see build/pipeline/lepidolite_ec.log)"
+  top_variant=(-D variant=base)
+  failed=1
+fi
 
 # Sign-off of both levels side by side, and the checks that read only the layouts beside them
-step signoff_ec_line signoff run signoff/ec_line.toml -j 4 --out build/signoff/ec_line &
+step signoff_ec_line signoff run signoff/ec_line.toml "${extra[@]}" -j 4 --out build/signoff/ec_line &
 line_pid=$!
-step signoff_lepidolite_ec signoff run signoff/lepidolite_ec.toml -j 8 --out build/signoff/lepidolite_ec &
+step signoff_lepidolite_ec signoff run signoff/lepidolite_ec.toml "${extra[@]}" "${top_variant[@]}" -j 8 --out build/signoff/lepidolite_ec &
 top_pid=$!
 (
   for check in check-reset check-scan check-clocks check-flat; do

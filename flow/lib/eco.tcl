@@ -271,11 +271,27 @@ foreach name [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_P
   }
 }
 foreach net $touched {
+  puts "eco: rerouting [$net getName]"
+}
+
+# With ECO_REROUTE_ALL, every wire but the supplies' is destroyed and the whole level is routed again on its global
+# routes. On the top, a route of the touched nets alone stopped five times in its second iteration with DRT-1231, on
+# a pin whose net the ECO did not touch and whose wires the router had ripped up near a new buffer (run
+# lepidolite_ec-eco-2); a route from the global routes computes the access of every pin.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend touched $net
+    }
+  }
+  puts "eco: rerouting every wired net ([llength $touched])"
+}
+foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  puts "eco: rerouting [$net getName]"
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
