@@ -149,3 +149,10 @@ check-flat-bad:
 		-sdc tests/cases/flat_bad/sdc -modes FUNC_212 -corners SS -jobs 1 -out $(CHECKS_DIR)/flat_bad_sdc \
 		> $(CHECKS_DIR)/flat_bad_sdc.log 2>&1
 	grep "^FAIL FUNC_212 SS: the SDC names objects that the flat design lacks" $(CHECKS_DIR)/flat_bad_sdc.log
+	@echo "flat_timing: bad case tests/cases/flat_bad/corner, constraints that overwrite the session's corner"
+	! tclsh scripts/flat_timing.tcl -top ec_line -level $(CHECK_LINE_FINAL)/$(FLAT_STAGE).v,$(CHECK_LINE_FINAL)/$(FLAT_STAGE).spef \
+		-sdc tests/cases/flat_bad/corner -modes FUNC_212 -corners SS -jobs 1 -out $(CHECKS_DIR)/flat_bad_corner \
+		> $(CHECKS_DIR)/flat_bad_corner.log 2>&1
+	grep "flat_timing: FAIL the constraints of FUNC_212 changed the session's mode and corner to FUNC_212 FF" \
+		$(CHECKS_DIR)/flat_bad_corner.log
+	grep "^FAIL FUNC_212 SS: the session did not finish" $(CHECKS_DIR)/flat_bad_corner.log

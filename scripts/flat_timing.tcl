@@ -159,6 +159,11 @@ if {$role eq "time"} {
   cd $::env(FLAT_ROOT)
   set ::clock_tree_built 1
   source $::env(FLAT_SDC)/$mode.sdc
+  # The constraints run in this session's scope, so a name that they set could change the mode or corner that the
+  # figures are filed under (a loop variable named corner once sent the SS arcs to the FF file)
+  if {$mode ne $::env(FLAT_MODE) || $corner ne $::env(FLAT_CORNER)} {
+    fail "the constraints of $::env(FLAT_MODE) changed the session's mode and corner to $mode $corner"
+  }
   set_propagated_clock [all_clocks]
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
@@ -583,7 +588,7 @@ foreach corner $corners {
   lappend views $library/fakeram7_2048x39.lib $library/fakeram_256x64.lib
   foreach mode $modes {
     set result $out/result_${mode}_$corner.tcl
-    file delete -force $result
+    file delete -force $result $out/arcs_${mode}_$corner.txt
     lappend sessions time_${mode}_$corner [list FLAT_ROLE time FLAT_MODE $mode FLAT_CORNER $corner FLAT_LIBERTY $views \
       FLAT_NETLISTS $netlists FLAT_TOP $top FLAT_SPEFS $annotations FLAT_COPIES $copies FLAT_SDC $sdc_dir \
       FLAT_ROOT $root FLAT_OUT $out FLAT_RESULT $result FLAT_ARCS $arcs_ports] [list sta -exit -no_splash -no_init -threads 1 $script]
@@ -648,6 +653,9 @@ foreach corner $corners {
     if {$arcs_ports ne ""} {
       if {!$arcs} {
         lappend failures "$mode $corner: no arc measured at the ports $arcs_ports"
+      }
+      if {![file exists $out/arcs_${mode}_$corner.txt]} {
+        lappend failures "$mode $corner: no arcs file $out/arcs_${mode}_$corner.txt"
       }
       continue
     }
