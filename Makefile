@@ -101,6 +101,20 @@ switch-record-bad:
 	! python3 scripts/switch_record.py --run bad ec_line=build/checks/switch_bad > /dev/null 2> build/checks/switch_bad.log
 	grep "^switch_record: FAIL .*run.test=switch_host_first.log: verdict missing" build/checks/switch_bad.log
 
+# Facts of a whole make signoff run for its record (runs/RUN-summary.rst is generated, committed with this rule)
+.PHONY: release-record release-record-bad
+RELEASE_BUILD ?= build
+release-record:
+	$(if $(RUN),,$(error RUN must name the whole run))
+	python3 scripts/release_record.py --run '$(RUN)' $(RELEASE_BUILD) > runs/$(RUN)-summary.rst
+
+release-record-bad:
+	@mkdir -p build/checks/release_bad/release
+	@echo "release_record: bad case, a build folder whose summary has no commit line"
+	echo "build: pass, 1 s" > build/checks/release_bad/release/summary.txt
+	! python3 scripts/release_record.py --run bad build/checks/release_bad > /dev/null 2> build/checks/release_bad.log
+	grep "^release_record: FAIL summary.txt has no commit or start line" build/checks/release_bad.log
+
 # Top cells and area per unit for the specification, from the latest top synthesis
 .PHONY: unit-table
 unit-table:
