@@ -2,7 +2,7 @@
 
 .PHONY: checks checks-bad check-reset check-reset-netlist check-reset-bad check-scan check-scan-ec_line check-scan-lepidolite_ec \
 	check-scan-bad check-clocks check-clocks-ec_line check-clocks-lepidolite_ec check-clocks-estimate check-clocks-bad check-targets \
-	check-targets-bad check-flat check-flat-bad check-scan-bad-lepidolite_ec clock-excerpt
+	check-targets-bad check-flat check-flat-bad check-scan-bad-lepidolite_ec clock-excerpt check-detours check-detours-bad
 
 CHECKS_DIR ?= build/checks
 CHECK_LINE := build/ec_line/results/asap7/ec_line/base
@@ -12,9 +12,9 @@ CHECK_TOP := build/lepidolite_ec/results/asap7/lepidolite_ec/base
 # The top's final netlist and database are the ECO's once it has run
 CHECK_TOP_FINAL := build/lepidolite_ec/results/asap7/lepidolite_ec/$(if $(wildcard build/lepidolite_ec/results/asap7/lepidolite_ec/eco/6_final.odb),eco,base)
 
-checks: check-reset check-scan check-clocks check-targets check-flat
+checks: check-reset check-scan check-clocks check-targets check-flat check-detours
 
-checks-bad: check-reset-bad check-scan-bad check-scan-bad-lepidolite_ec check-clocks-bad check-targets-bad check-flat-bad
+checks-bad: check-reset-bad check-scan-bad check-scan-bad-lepidolite_ec check-clocks-bad check-targets-bad check-flat-bad check-detours-bad
 
 # Four-state reset run on the RTL
 check-reset:
@@ -156,3 +156,16 @@ check-flat-bad:
 	grep "flat_timing: FAIL the constraints of FUNC_212 changed the session's mode and corner to FUNC_212 FF" \
 		$(CHECKS_DIR)/flat_bad_corner.log
 	grep "^FAIL FUNC_212 SS: the session did not finish" $(CHECKS_DIR)/flat_bad_corner.log
+
+# Line-port detours of the top's placement: each line port's chain of buffers to its partition pin, against the
+# straight distance (scripts/port_detours.tcl, limit DETOUR_LIMIT_UM)
+DETOUR_DB ?= $(CHECK_TOP)/3_place.odb
+check-detours:
+	DETOUR_DB=$(DETOUR_DB) openroad -no_splash -exit scripts/port_detours.tcl
+
+check-detours-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "port_detours: bad case tests/cases/detour_bad, one line port's buffer moved 300 um away"
+	! DETOUR_BAD_DB=$(CHECK_TOP)/3_place.odb openroad -no_splash -exit tests/cases/detour_bad/move.tcl \
+		> $(CHECKS_DIR)/detour_bad.log 2>&1
+	grep "^port_detours: FAIL 1 line ports detour by more than 50 um" $(CHECKS_DIR)/detour_bad.log

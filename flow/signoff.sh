@@ -62,7 +62,7 @@ line_pid=$!
 step signoff_lepidolite_ec signoff run signoff/lepidolite_ec.toml "${extra[@]}" "${top_variant[@]}" -j 8 --out build/signoff/lepidolite_ec &
 top_pid=$!
 (
-  for check in check-reset check-scan check-clocks check-flat; do
+  for check in check-reset check-scan check-clocks check-flat check-detours; do
     step "$check" make --no-print-directory "$check"
   done
   step handoff make --no-print-directory handoff
