@@ -164,9 +164,15 @@ IR analysis or the netlist runs.
      - The IR analysis of the top grid has no load for the partitions, so the
        top's 1.7% share would be checked without the partitions' current.
      - medium
-     - Open. The top's IR run must carry each partition's power from that
+     - The top's IR run carries each partition's power from that
        partition's own run.
-     - Pending. The first IR run of the top.
+     - Closed. In the top's sign-off run lepidolite_ec-release-1 (the
+       routed database of run lepidolite_ec-route-4), the grid solver's
+       script of the ir check (ir/VDD.tcl of that run's output) gives each of
+       u_line0 to u_line7 3.7196 mW, the power of the partition's own
+       sign-off run (ec_line-release-2, 3.72 mW), and the power check
+       notes "each ec_line counts with the 3.72 mW of its own run". With
+       that load the top drops 1.12% on VDD and 1.08% on VSS.
    * - C5
      - A crossing reset of 2 HCLK plus 2 CLK_HI cycles can end before the far
        half's synchronizer has passed it on, because an asynchronous reset may

@@ -112,12 +112,17 @@ CI runs it through `.ci/run`.
 
 Outside CI, `make signoff` runs `flow/signoff.sh`: it builds both levels from a clean checkout to GDS with the
 top's ECO (`make build-levels`), runs the sign-off command at both levels side by side, the project's own checks
-(`make check-reset check-scan check-clocks check-flat check-targets`) and `make handoff`: the four-state reset run in
-Icarus, the scan flush of every chain (18 at the top, through the eight partition copies), clock insertion and skew
-per domain, mode and placement at SS, TT and FF on the routed databases, flat timing of the top with every
-partition copy's netlist and SPEF in each mode at SS and FF, and the targets that the command does not measure
-(utilization, channels, SLVT share, the IR drop summed over the levels). Every step runs even after one has failed;
-`build/release/summary.txt` lists each step's result and duration, and the run fails when any step failed.
+(`make check-reset check-scan check-clocks check-flat check-detours check-targets`) and `make handoff`: the
+four-state reset run in Icarus, the scan flush of every chain (18 at the top, through the eight partition copies),
+clock insertion and skew per domain, mode and placement at SS, TT and FF on the routed databases, flat timing of the
+top with every partition copy's netlist and SPEF in each mode at SS and FF, each line port's buffer chain to its
+partition pin on the top's placement against the straight distance (`scripts/port_detours.tcl`, 50 um), and the
+targets that the command does not measure (utilization, channels, SLVT share, the IR drop summed over the levels).
+Every step runs even after one has failed; `build/release/summary.txt` lists each step's result and duration, and
+the run fails when any step failed. A top ECO that fails leaves the routed top before it to be signed off, and
+counts as a failed step. `make signoff SIGNOFF_ARGS=--release` gives both sign-off runs the release bars, and `make
+release-record RUN=NAME` writes the facts of such a run (steps, stage marks, each level's checks, hand-off views)
+into `runs/NAME-summary.rst` (`scripts/release_record.py`).
 `make check-clocks-estimate` measures the clock tree before routing with the flow's wire estimate, and the run record
 on clock insertion and skew gives its correlation with the routed figures.
 Each check has a bad case under `tests/cases/` that `make checks-bad` shows failing. A whole build and sign-off takes
