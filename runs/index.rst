@@ -539,3 +539,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers
      - 8,698.7 (top cells)
      - :doc:`release-1`
+   * - lepidolite_ec-grt-5
+     - lepidolite_ec
+     - floorplan to global route with the port buffers and clock roots beside their pins and 20% repair margins, beside run release-2 on its partition views (flow report, two corners)
+     - -119.1
+     - -1,377.2
+     - not read
+     - 7 endpoints (flow report)
+     - 0
+     -
+     - 116,053 (design area)
+     - :doc:`lepidolite_ec-grt-5`

@@ -45,7 +45,11 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.65
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+# Repair slew and capacitance 20% inside the limits, since routing lengthens nets beyond the placement estimate:
+# the routed top of run lepidolite_ec-route-4 left 42 pins over 320 ps at SS after repair to 290 ps
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/test_nets.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/adopt.tcl
 

@@ -274,7 +274,7 @@ proc reaches_port {net port depth} {
 }
 set scan_leg ""
 foreach iterm [$hclk_root getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches_port [$iterm getNet] SCAN_CLK 3]} {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches_port [$iterm getNet] SCAN_CLK 6]} {
     set scan_leg $iterm
   }
 }
