@@ -550,3 +550,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      -
      - 116,053 (design area)
      - :doc:`lepidolite_ec-grt-5`
+   * - lepidolite_ec-grt-6
+     - lepidolite_ec
+     - tree step and global route again on run lepidolite_ec-grt-5's placement, the constraints read again after the tree's balancing (flow report, two corners)
+     - -102.4
+     - -720.0
+     - not read
+     - 1 endpoint (flow report)
+     - 0
+     -
+     - not read
+     - :doc:`lepidolite_ec-grt-5`

@@ -1,6 +1,6 @@
-=====================================================
-lepidolite_ec-grt-5: port buffers beside their pins
-=====================================================
+==========================================================
+lepidolite_ec-grt-5 and -6: port buffers beside their pins
+==========================================================
 
 Run lepidolite_ec-grt-5 takes the top from its floorplan to global routing
 on the same synthesized netlist and the same partition views (the routed
@@ -126,10 +126,66 @@ to the partition pin through one BUFx6f, and the partition's view asks
 short one of the pending list (the line_sample_valid row). It needs the
 partition's path from that pin to be shorter, not a change at the top.
 
+Run lepidolite_ec-grt-6: the budgets read again after the tree
+================================================================
+
+The worst path of run lepidolite_ec-grt-5 showed an input external delay of
+510.1 ps at line2_sample_valid, 0.4 x 884.57 ps plus a PHY offset of 156.2 ps.
+Sign-off counted 67.2 ps of offset on run lepidolite_ec-route-4. The tree
+step (``flow/lepidolite_ec/cts_post.tcl``) read the constraints once, right
+after the trees were built, and then delayed the taps and leaves to the lane
+flops' mean, which moved the top's registers from group means of 417.4 to
+528.7 ps to 499.3 to 550.8 ps. The offset, the PHY's 590 ps less the top
+registers' mean, was thus taken from the tree before balancing, and the
+repair that follows and every later stage read the line inputs about 90 ps
+too tight (and the line outputs' hold too loose by the same offset at FF).
+
+Run lepidolite_ec-grt-6 repeats the tree step and global routing on run
+lepidolite_ec-grt-5's placement, with the constraints read a second time after
+the balancing and before the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (flow report, two corners)
+     - lepidolite_ec-grt-5
+     - lepidolite_ec-grt-6
+   * - Setup WNS after the tree's repair (ps)
+     - -142.2
+     - -142.2
+   * - Setup TNS after the tree's repair (ps)
+     - -3,475.3
+     - -2,737.8
+   * - Setup WNS at global route (ps)
+     - -119.1 (line2_sample_valid)
+     - -102.4 (u_store/uncorrectable_event[3] to
+       u_host.u_registers/uncorrectable_count[1])
+   * - Worst line input at global route (ps)
+     - -119.1
+     - -0.5 (line1_sample_valid)
+   * - Setup TNS at global route (ps)
+     - -1,377.2
+     - -720.0
+   * - Setup violations at global route
+     - 19
+     - 18
+   * - Hold violations at global route
+     - 7
+     - 1
+   * - Slew violations at global route
+     - 6
+     - 6
+
+The worst path is now one inside the top: an SRAM error event of line
+store 3, at the east end of the band, to the host's error counter at the west
+end, about 550 ps of buffered wire with input slews up to 350 ps on the way.
+It passed on run lepidolite_ec-route-4, where the two ends stood closer.
+
 Not done
 ========
 
-The run stopped at global routing. Detailed routing, the ECO and sign-off of
+Both runs stopped at global routing. Detailed routing, the ECO and sign-off of
 this placement did not run, because the release run's own routers held the
-machine's memory at the time. The change lands after the release commit, so
-the release run does not contain it.
+machine's memory at the time. The changes land after the release commit, so
+the release run does not contain them.

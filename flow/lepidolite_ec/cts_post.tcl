@@ -289,6 +289,14 @@ for {set count 0} {$count < $stages} {incr count} {
 puts [format "host clock: HCLK registers %.1f ps behind the CLK_HI registers, %d buffers on the SCAN_CLK leg of %s" \
   $gap $stages [$hclk_root getName]]
 
+# Read the constraints again, so the port budgets count from the balanced tree
+# The first reading above came before the taps and leaves were delayed to the lane flops' mean, which moved the
+# top's registers from about 420 to 511 ps: the line inputs' -max then carried a 156 ps PHY offset where sign-off
+# counted 67.2 ps (run lepidolite_ec-route-4), and repair and every later report read the line ports about 90 ps
+# too tight. Read again, the worst line input at global route went from -119.1 to -0.5 ps (runs
+# lepidolite_ec-grt-5 and lepidolite_ec-grt-6).
+read_sdc $::env(TOP_FLOW_SDC)
+
 # Repair setup and hold on the built tree
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
