@@ -56,21 +56,23 @@ if [ -e build/pipeline/lepidolite_ec_eco.failed ]; then
   failed=1
 fi
 
-# Sign-off of both levels side by side, and the checks that read only the layouts beside them
+# Sign-off of the partition, then of the top, with the checks that read only the layouts beside them
+# The top's levels check reads the partition's own run, so the top starts once that run has ended (run release-2
+# ran them side by side, and its levels check failed for that alone).
 step signoff_ec_line signoff run signoff/ec_line.toml "${extra[@]}" -j 4 --out build/signoff/ec_line &
 line_pid=$!
-step signoff_lepidolite_ec signoff run signoff/lepidolite_ec.toml "${extra[@]}" "${top_variant[@]}" -j 8 --out build/signoff/lepidolite_ec &
-top_pid=$!
 (
   for check in check-reset check-scan check-clocks check-flat check-detours; do
     step "$check" make --no-print-directory "$check"
   done
   step handoff make --no-print-directory handoff
   exit 0
-)
-# step's failure marks live in the subshell, so read them back from the summary
+) &
+checks_pid=$!
 wait $line_pid
-wait $top_pid
+step signoff_lepidolite_ec signoff run signoff/lepidolite_ec.toml "${extra[@]}" "${top_variant[@]}" -j 8 --out build/signoff/lepidolite_ec
+# step's failure marks live in the subshell, so read them back from the summary
+wait $checks_pid
 verdict ec_line
 verdict lepidolite_ec
 
