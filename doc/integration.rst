@@ -12,13 +12,14 @@ What you see at the ports and registers is given in the interface
 specification (Lepidolite-EC interface), and the design behind it in the
 specification (Lepidolite-EC specification).
 
-The block is not signed off. The partition passes its whole sign-off with the
-release bars (run ec_line-release-2, on the routed database of run
-ec_line-eco-5). The top is routed with no router violation (run
-lepidolite_ec-route-4), but its hold ECO gave no routed database, and it misses
-the items listed under Not signed off. The committed flow places the top
-differently from that run (run release-1), so the release run will give the
-layout that you receive, and these notes will then be brought to its figures.
+The block is not signed off. Release 1.0 (commit 8fa546a) was built and
+judged from a clean clone in run release-2. The partition passes its whole
+sign-off with the release bars. The top is routed with no router violation
+after its hold ECO, but it misses the items listed under Not signed off. The
+figures in these notes are those of run release-2 unless another run is
+named. The release's top placement left port buffers far from their pins,
+which the flow after the release corrects (runs lepidolite_ec-grt-5 and -6);
+that placement has not been routed.
 
 The SRAM views are abstracts, with LEF and a typical-only Liberty model and no
 layout. The figures that rest on them (SRAM power, IR drop, the band size,
@@ -41,7 +42,7 @@ Outline and orientation
    * - Core margin inside the die
      - 0.54 um
 
-The sizes are those of runs lepidolite_ec-route-4 and ec_line-eco-5.
+The sizes are those of run release-2.
 
 The block is built in R0. Lines 0 to 3 stand in the north row from west to
 east, and lines 4 to 7 in the south row, mirrored about the x axis (MX), with
@@ -86,7 +87,7 @@ cells empty, and the chip must merge the SRAM layouts into them.
      - M4
      - 0.576 um pitch
 
-The counts are those of run lepidolite_ec-route-4, and the block pin order
+The counts are those of run release-2, and the block pin order
 (``make handoff``) lists every pin with its edge, layer and position. Each line's pins
 run from west to east in the PHY order (``phy_lo``, ``sample_valid``,
 ``tx_ref``, ``rx_sample``, ``clean_valid``, ``rx_clean``, ``tone_valid``,
@@ -128,8 +129,8 @@ Routing layers
        and M7
      - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh
 
-The routed top of run lepidolite_ec-route-4 has 875,859 um of signal wire on
-M2 to M7 and none on M8 or M9.
+The routed top of run release-2 has 1,059,930 um of signal wire on M2 to M7
+and none on M8 or M9.
 
 
 Power
@@ -176,7 +177,8 @@ between them.
    * - ``lepidolite_ec`` grid
      - 1.7%
      - 1.12% on VDD, 1.08% on VSS
-     - lepidolite_ec-route-4
+     - lepidolite_ec-route-4 (release-2: 0.95% and 0.98%, without the
+       partitions' load)
    * - Both levels
      - 2.5%
      - 1.51%
@@ -217,6 +219,11 @@ likely to draw more.
      - 23.3
    * - Block (estimate)
      - 156.6
+
+The table is that of run lepidolite_ec-route-4, whose sign-off counted each
+partition at its own run's power. The top's sign-off of run release-2 ran
+beside the partition's and read none of it, so its 127.5 mW leaves out the
+partitions' 29.8 mW.
 
 The command adds the specification's SRAM figures to what the Liberty model
 states. Each SRAM is therefore counted at about 6.2 mW, and the SRAM share is
@@ -267,7 +274,7 @@ figure. The sign-off command reports the mean arrival at the top registers,
 and the sign-off run of the partition the mean at its lane flops, counted from
 its clock pin.
 
-.. list-table:: Clock arrival at SS in ps, routed and extracted (run lepidolite_ec-route-4, make check-clocks)
+.. list-table:: Clock arrival at SS in ps, routed and extracted (run release-2, make check-clocks)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -276,34 +283,36 @@ its clock pin.
      - Mean
      - Latest
    * - Lane flops of the eight partitions, CLK_HI (FUNC_212)
-     - 516.8
-     - 539.3
-     - 570.8
+     - 514.4
+     - 544.9
+     - 583.8
    * - Top registers, CLK_HI (FUNC_212)
-     - 499.7
-     - 522.8
-     - 569.7
+     - 481.8
+     - 508.9
+     - 550.3
    * - SRAM clock pins, CLK_HI
-     - 514.6
-     - 536.2
-     - 556.1
+     - 512.2
+     - 525.9
+     - 544.6
    * - Lane flops of the eight partitions, CLK_LO (FUNC_106)
-     - 473.5
-     - 496.7
-     - 540.6
+     - 476.6
+     - 505.2
+     - 543.8
    * - Host registers, HCLK
-     - 89.8
-     - 93.5
-     - 96.2
+     - 97.2
+     - 101.4
+     - 105.4
    * - Every sink, SCAN_CLK (SCAN_SHIFT)
-     - 793.3
+     - 771.0
      -
-     - 955.7
+     - 879.0
 
-At TT the lane flops' mean is 443.7 ps and at FF 393.7 ps (FUNC_212). Both
-functional modes meet the 590 ps limit and the 100 ps skew rule at SS (CLK_HI
-71.1 ps, CLK_LO 67.1 ps). SCAN_CLK spreads over 162.4 ps in SCAN_SHIFT, which
-is open (see Not signed off).
+At TT the lane flops' mean is 449.0 ps and at FF 398.7 ps (FUNC_212). Every
+sink is within the 590 ps limit in both functional modes. CLK_LO spreads over
+67.2 ps in FUNC_106 and passes the 100 ps skew rule; CLK_HI spreads over
+102.0 ps in FUNC_212 and SCAN_CLK over 108.0 ps in SCAN_SHIFT, both open (see
+Not signed off). Insertion and skew for each of the eight placements, each
+mode and corner are in runs/lepidolite_ec-clock-placements.txt.
 
 Balance with the PHY
 --------------------
@@ -320,8 +329,8 @@ of the block and carry an offset, the PHY's latency less that mean. The input
 (specification, section Clock tree). The specification keeps the mean at
 540 ps or more, so the offset is at most 50 ps. It never loosens a budget:
 with the registers later than the PHY the budgets stay at 40% of the period.
-In run lepidolite_ec-route-4 the top registers' mean is 522.8 ps at SS, so the
-line inputs' budget is 354 ps plus 67.2 ps.
+In run release-2 the top registers' mean is 508.9 ps at SS, so the line
+inputs' budget is 354 ps plus 81.1 ps.
 
 CLK_LO alignment
 ----------------
@@ -403,7 +412,7 @@ profiles add no paths, since lanes talk only to the top. Every line output
 comes from a flop. The constraints drive each input with a BUFx4 and load each
 output with 4 fF.
 
-.. list-table:: Worst line-port slack in ps (run lepidolite_ec-route-4)
+.. list-table:: Worst line-port slack in ps (run release-2, after the ECO)
    :header-rows: 1
    :widths: 18 18 20 16 28
 
@@ -414,29 +423,35 @@ output with 4 fF.
      - Port
    * - Input setup
      - FUNC_212, SS
-     - -9.4
-     - -34.1
-     - ``line3_sample_valid``
+     - -237.7
+     - -316.8
+     - ``line0_tone_rx_re[12]``
    * - Input hold
      - FUNC_212, FF
-     - -29.7
-     - -23.3
+     - -51.8
+     - -35.9
      - ``line1_sample_valid``
    * - Input hold
      - FUNC_106, FF
      - tool limit
-     - -26.1
+     - -20.3
      - ``line1_sample_valid``
    * - Output setup
      - FUNC_212, SS
-     - +109.8
+     - -115.6
      - not listed
-     - ``line1_err_im``
+     - ``line2_err_im[1]``
    * - Output hold
      - FUNC_212, FF
-     - +59.2
+     - +52.2
      - not listed
-     - ``line3_rx_clean``
+     - ``line3_tone_ready``
+
+The input setup misses come from the release's placement, which reached 103
+line ports' partition pins through buffer chains that detour by more than
+50 um. On the earlier placement of run lepidolite_ec-route-4, whose port
+buffers stood beside their pins, the input setup was -9.4 ps (5 line
+inputs, ``line3_sample_valid``) and the output setup +109.8 ps.
 
 The sign-off column times each partition by its Liberty view, and the flat
 column (``make check-flat``) by its netlist and parasitics. The flat summary
@@ -523,7 +538,7 @@ All chains shift on SCAN_CLK with ``test_mode`` and ``scan_en`` at 1. Hold
    * - 16 and 17
      - the top
      - 4,525
-     - lepidolite_ec-route-4
+     - release-2
 
 The flow stitches the chains at global placement, and the ECO runs keep them.
 The block has 29,514 scan flops, and a load of the longest chain takes 4,525
@@ -538,7 +553,7 @@ Chain 16 runs through the CLK_HI flops into the host's HCLK flops and ends on
 the ``HRDATA`` register. A lockup latch (``scan_lockup_16``) sits where it
 crosses, and it adds no shift cycle. A shift of each chain on the final
 netlist returns its pattern (``make check-scan``, run
-lepidolite_ec-route-4)::
+release-2)::
 
    check_scan: 18 of 18 chains return their pattern
 
@@ -546,53 +561,63 @@ lepidolite_ec-route-4)::
 Not signed off
 ==============
 
-Each row of the pending list is given with its best figure and the run that
-gave it. Rows marked tool are limits of the sign-off command, for which the
-project's flat timing stands in.
+Each row of the pending list is given with the figure of the release run and
+the best figure of any run where that differs. Rows marked tool are limits of
+the sign-off command, for which the project's flat timing stands in.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 48 22
+   :widths: 26 40 34
 
    * - Item
-     - Best figure
-     - Run
-   * - Hold at FF, FUNC_212
-     - -29.7 ps on 176 line inputs into the partitions, before an ECO
-     - lepidolite_ec-route-4
+     - Run release-2
+     - Best, run
    * - Setup at SS, FUNC_212
-     - -9.4 ps on 5 line inputs (line_sample_valid), whose window is too
-       short for setup and hold together
-     - lepidolite_ec-route-4
+     - -237.7 ps on 368 endpoints, line inputs behind detouring port buffers
+     - -9.4 ps on 5 line inputs (line_sample_valid), lepidolite_ec-route-4
+   * - Output setup at SS, FUNC_212
+     - -115.6 ps on 3 line outputs
+     - +109.8 ps, lepidolite_ec-route-4
+   * - Setup at SS106, FUNC_106
+     - -231.2 ps on 52 endpoints, SRAM write enables behind hold chains
+     - +3.7 ps, lepidolite_ec-route-4
+   * - Hold at FF, FUNC_212
+     - -51.8 ps on 24 endpoints after the ECO (line_sample_valid), whose
+       window is too short for setup and hold together
+     - the same
    * - Hold in SCAN_SHIFT
-     - -118.3 ps at FF on 929 endpoints, D-pin checks of scan flops that
+     - -93.4 ps at FF on 440 endpoints, D-pin checks of scan flops that
        sample SI in shift
-     - lepidolite_ec-route-4
+     - the same
    * - FUNC_106 line budgets (tool)
      - Counted from the ideal CLK_LO, as the top holds no CLK_LO register;
-       line inputs -449 ps hold at SS. Flat, hold -37.5 ps at FF
-     - lepidolite_ec-route-4
+       line inputs -452.1 ps hold at SS. Flat, hold -20.8 ps at FF
+     - the same
+   * - CLK_HI skew, 100 ps
+     - 102.0 ps at SS (481.8 to 583.8 ps)
+     - 71.1 ps, lepidolite_ec-route-4
    * - SCAN_CLK skew, 100 ps
-     - 162.4 ps at SS (793.3 to 955.7 ps)
-     - lepidolite_ec-route-4
-   * - Lane flops' mean, at least 540 ps
-     - 539.3 ps (FUNC_212), 496.7 ps (FUNC_106) at SS
-     - lepidolite_ec-route-4
+     - 108.0 ps at SS (771.0 to 879.0 ps)
+     - the same
    * - Clock pin slew at TT, 60 ps
-     - 83.7 ps on 67 pins
-     - lepidolite_ec-route-4
+     - 105.3 ps on 123 pins
+     - 83.7 ps on 67 pins, lepidolite_ec-route-4
    * - Slew at SS, 320 ps
-     - 42 pins over, the worst 443.5 ps at the shared SCAN_CLK gate's input
-     - lepidolite_ec-route-4
+     - 115 pins over, the worst 1,193 ps
+     - 42 pins, 443.5 ps, lepidolite_ec-route-4
    * - Flat timing over both levels
-     - Setup -34.1 ps at SS. Hold -39.9 ps (FUNC_212, FF), -37.5 ps
-       (FUNC_106, FF) and -118.3 ps (SCAN_SHIFT, FF)
-     - lepidolite_ec-route-4
+     - Setup -316.8 ps (FUNC_212, SS), -231.2 ps (FUNC_106, SS). Hold
+       -37.0 ps (FUNC_212, FF), -20.8 ps (FUNC_106, FF) and -93.4 ps
+       (SCAN_SHIFT, FF)
+     - Setup -34.1 ps, lepidolite_ec-route-4
+   * - Scan chain 16's end
+     - An HCLK register before scan_out[16], read as an unlisted crossing
+     - none
    * - RTL comparison of the top
      - 2 of 9,207 registers, a reset-less constant flop tied off by
        synthesis
-     - lepidolite_ec-route-4
+     - the same
    * - Block models against flat timing, 8 ps
-     - HRDATA clock-to-output up to 12.2 ps early, line inputs' setup in
-       SCAN_SHIFT 16 to 42 ps late
-     - handoff-1
+     - not read on this run
+     - HRDATA clock-to-output up to 13.6 ps early, line inputs' setup in
+       SCAN_SHIFT 48 to 56 ps late, handoff-2

@@ -6,16 +6,16 @@ hardened partition, `ec_line`, with an 8-tap time-domain head (sign-error LMS) a
 keeps those coefficients free of the head's taps, and gives a host access through a 32-bit AHB-Lite slave. Each line runs
 in the 212 or the 106 profile, on CLK_HI or CLK_LO, chosen per line.
 
-The design is not signed off. The partition is: its whole sign-off run with the release bars gives SIGNOFF PASS
-(run ec_line-release-2, on the routed database of run ec_line-eco-5, 137.16 x 46.98 um, 56.7% of its core in cells).
-The block, 596.16 x 298.08 um, is routed with no router violation and has a GDS with the eight partitions (run
-lepidolite_ec-route-4), but its hold ECO stopped in detailed routing in five attempts (run lepidolite_ec-eco-2), and
-its sign-off runs end in SIGNOFF FAIL with the items listed below and in `signoff/pending`. Release 1.0 has not been
-made: its first whole run from a clean clone (run release-1) was stopped in the top's detailed route by the
-out-of-memory killer, and it showed that the committed flow places the top differently from run
-lepidolite_ec-route-4, whose figures the table gives (runs/release-1.rst).
+The design is not signed off. Release 1.0 is commit 8fa546a: `make signoff SIGNOFF_ARGS=--release` from a clean
+clone of it ran for about six hours (run release-2, runs/release-2.rst). The partition passes its whole sign-off
+with the release bars (SIGNOFF PASS, 29 checks passed, 137.16 x 46.98 um, 57.1% of its core in cells). The block,
+596.16 x 298.08 um, is routed, its hold ECO routed clean for the first time, and it has a GDS with the eight
+partitions, but its sign-off with the release bars ends in SIGNOFF FAIL, 23 passed (rtl, crossings, slack, clocks,
+electrical, levels, record), with the items listed below and in `signoff/pending`. The release's top placement
+left port buffers far from their pins, which costs the line ports up to 237.7 ps of setup; the flow after the
+release places them beside their pins (runs lepidolite_ec-grt-5 and -6, judged at global route, not yet routed).
 
-![lepidolite_ec routed (run lepidolite_ec-route-4): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
+![lepidolite_ec routed after its ECO (run release-2): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
 ## Targets and results
 
@@ -27,66 +27,75 @@ lepidolite_ec-route-4, whose figures the table gives (runs/release-1.rst).
 | Window visit of one line (212, 8 taps) | 68,812 cycles in the bench | 67,658 cycles | bench run window |
 | Host wait states | 16 HCLK cycles | at most 9 measured, 14 by the specification's count | bench runs host and host_wait |
 | `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,209 after synthesis at HEAD_TAPS = 8 | run ec_line-eco-5 |
-| `ec_line` sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run ec_line-release-2 |
-| `ec_line` setup slack, SS, every mode | 0 ps | +18.3 ps routed, after the ECO | run ec_line-release-2 (sign-off) |
-| `ec_line` hold slack, every mode and corner | 0 ps | +0.5 ps after the ECO | run ec_line-release-2 (sign-off) |
-| `ec_line` utilization | 58% of the routed core | 52.9% placed, 56.7% routed | run ec_line-eco-5 |
+| `ec_line` sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run release-2 (and ec_line-release-2) |
+| `ec_line` setup slack, SS, every mode | 0 ps | +18.3 ps routed, after the ECO | run release-2 (sign-off) |
+| `ec_line` hold slack, every mode and corner | 0 ps | +0.5 ps after the ECO | run release-2 (sign-off) |
+| `ec_line` utilization | 58% of the routed core | 52.9% placed, 57.1% routed (sign-off) | runs ec_line-eco-5, release-2 |
 | `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.6 ps (FUNC_212), 226.3 ps (FUNC_106), mean 207.0 ps | run ec_line-eco-5 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
-| Block die | at most 179,000 um2 | 177,700 um2 (596.16 x 298.08 um) | run lepidolite_ec-route-4 |
+| Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
 | SLVT share of cells | at most 35% | 13.2% partition, 15.3% top, 13.7% over the eight partitions and the top (268,135 cells) | run lepidolite_ec-route-4 (`make check-targets`) |
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
-| Top router violations | 0 | 0 after six passes | run lepidolite_ec-route-4 |
-| Top setup slack routed, FUNC_212, SS | 0 ps | -9.4 ps at 5 line inputs (no ECO database) | run lepidolite_ec-route-4 (sign-off) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | -29.7 ps at 176 line inputs (no ECO database) | run lepidolite_ec-route-4 (sign-off) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -118.3 ps at 929 endpoints (no ECO database) | run lepidolite_ec-route-4 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 499.7 to 570.8 ps, CLK_LO 473.5 to 540.6 ps | run lepidolite_ec-route-4 (`make check-clocks`) |
-| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 71.1 ps, CLK_LO 67.1 ps, HCLK 6.4 ps, SCAN_CLK 162.4 ps | run lepidolite_ec-route-4 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 539.3 ps (FUNC_212), 496.7 ps (FUNC_106) | run lepidolite_ec-route-4 (`make check-clocks`) |
-| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -34.1 ps (FUNC_212 SS, line inputs), FUNC_106 setup +258.4 ps; hold -39.9 ps (FUNC_212 FF), -37.5 ps (FUNC_106 FF), -118.3 ps (SCAN_SHIFT FF), no ECO database | run lepidolite_ec-route-4 (`make check-flat`) |
-| Static IR drop summed over the levels | 2.5% | 1.51% (0.38% partition, 1.12% top on VDD, 1.08% on VSS) | runs ec_line-eco-6, lepidolite_ec-route-4 (`make check-targets`) |
+| Top router violations | 0 | 0, after the ECO routed the whole top again | run release-2 (sign-off) |
+| Top setup slack routed, FUNC_212, SS | 0 ps | -237.7 ps at 368 endpoints, line inputs behind stranded port buffers (-9.4 ps on the earlier placement of run lepidolite_ec-route-4) | run release-2 (sign-off) |
+| Top hold slack routed, FUNC_212, FF | 0 ps | -51.8 ps at 24 endpoints after the ECO's 519 chains (486 endpoints, -50.1 ps before it) | run release-2 (sign-off) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -93.4 ps at 440 endpoints (the ECO leaves shift alone) | run release-2 (sign-off) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 481.8 to 583.8 ps, CLK_LO 476.6 to 543.8 ps | run release-2 (`make check-clocks`) |
+| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 102.0 ps, CLK_LO 67.2 ps, HCLK 8.2 ps, SCAN_CLK 108.0 ps | run release-2 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 544.9 ps (FUNC_212), 505.2 ps (FUNC_106) | run release-2 (`make check-clocks`) |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -316.8 ps (FUNC_212 SS, line inputs), -231.2 ps (FUNC_106 SS, SRAM write enables behind hold chains); hold -37.0 ps (FUNC_212 FF), -20.8 ps (FUNC_106 FF), -93.4 ps (SCAN_SHIFT FF) | run release-2 (`make check-flat`) |
+| Static IR drop summed over the levels | 2.5% | 1.51% (0.38% partition, 1.12% top on VDD, 1.08% on VSS, the top carrying each partition's power); release-2's top read 0.95% and 0.98% without the partitions' power, since its sign-off ran before the partition's had ended | runs ec_line-eco-6, lepidolite_ec-route-4 (`make check-targets`), release-2 |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- Release 1.0. The first `make signoff` from a clean clone (commit 6a50a10, run release-1) built the partition
-  exactly as run ec_line-eco-5 did, but was stopped after 1 h 56 min in the top's detailed route, when an ECO
-  route on another build ran beside it and the two routers did not fit in 47 GB. The run also showed that run
-  lepidolite_ec-route-4 was placed before two constraint changes and cannot be rebuilt from committed files: the
-  clean run's top has 13% more wire after placement. The release run must be made again, alone on the machine,
-  and its layout then replaces that of run lepidolite_ec-route-4 in this README and the integration notes.
-- The top's hold ECO. Five attempts on run lepidolite_ec-route-4's database stopped in detailed routing with
-  `[ERROR DRT-1231] Pin u_store/g_line\[6\].u_line/read_index\[0\]$_DFF_P_/SI does not have access point`, on a
-  pin whose net the ECO does not touch (runs/lepidolite_ec-closure.rst). The next attempt removes every net's wire
-  after the edits and routes the block again in full. Without the ECO the top misses hold at FF by up to 29.7 ps on
-  176 line inputs into the partitions in FUNC_212 and by up to 118.3 ps on 929 endpoints in SCAN_SHIFT, where the
-  misses are D-pin checks of scan flops that sample SI in shift.
-- The line_sample_valid inputs miss setup at SS by up to 9.4 ps and hold at FF by up to 29.7 ps at once (run
-  lepidolite_ec-route-4): the window from the port's 40% budget, with the PHY offset, to the partition's pin is
-  shorter than the pin's setup and hold together. A delay at the top cannot mend both. It needs a shorter path
-  inside the partition or a budget that counts the PHY's later launch for hold too.
-- The clock tree meets insertion and skew in both functional modes at SS (CLK_HI 499.7 to 570.8 ps, skew 71.1 ps;
-  CLK_LO 473.5 to 540.6 ps, skew 67.1 ps), but SCAN_CLK spreads over 162.4 ps in SCAN_SHIFT: the HCLK registers
-  arrive 47 ps before the CLK_HI registers' mean there, and the host tap's registers spread over 127 ps in shift
-  against 59 ps in FUNC_212. The lane flops' mean is 539.3 ps in FUNC_212, 0.7 ps under the 540 ps that the PHY's
-  balance asks, and 496.7 ps in FUNC_106. The trunk reaches the partitions' pins at 330 to 356 ps with the root
-  mux, over its 330 ps share.
-- 42 pins exceed the 320 ps slew limit at SS. The worst is the shared SCAN_CLK gate's input (443.5 ps). Clock pin
-  slew at TT reaches 83.7 ps on 67 pins against 60 ps.
+- The top's placement after the release. Global placement left port buffers anywhere on the path to their cells,
+  and the clock and test port buffers where they started: in the release's top 103 line ports reach their
+  partition pins through chains that detour by more than 50 um (668.5 um the worst), which costs up to 237.7 ps
+  of setup at SS on 368 endpoints. After the release commit the flow puts every port buffer, and the clock roots
+  with their select gates, beside their pins right after global placement, repairs 20% inside the slew and
+  capacitance limits, and reads the port budgets again once the tree is balanced (the PHY offset had been taken
+  from the tree before balancing, 156.2 ps where sign-off counts about 67). On the release's inputs that moved
+  the global-route WNS from -324.2 to -102.4 ps, the worst line input to -0.5 ps and the slew violations from
+  65 to 6 (runs lepidolite_ec-grt-5 and -6, runs/lepidolite_ec-grt-5.rst). It has not been routed or signed off.
+- The top's hold ECO now routes the whole top again after its edits and routed clean (519 chains, no DRT-1231,
+  run release-2). It leaves 24 endpoints at FF in FUNC_212 (-51.8 ps, line_sample_valid) and SCAN_SHIFT alone
+  (-93.4 ps at FF on 440 endpoints, most of them D-pin checks of scan flops, which sample SI in shift; the HCLK
+  scan leg's buffer chain is matched to the CLK_HI tree at SS and falls 180 ps short at FF, where the trunk's
+  wire delay scales less than the chain's cells). Its chains before the line-store SRAMs' write enables cost
+  231.2 ps of setup in FUNC_106 at SS.
+- The line_sample_valid inputs miss setup and hold at once: the partition's path from that pin to its head's
+  sign registers is 363 ps through eight cells, with 84 ps to spare at the partition's own budget, which lacks
+  the top's PHY offset (67 ps). The partition's line-input budget must carry the offset, so that its repair
+  shortens that path.
+- Clock tree (run release-2, `make check-clocks`): every sink within 590 ps, lane flops' mean 544.9 ps in
+  FUNC_212, but CLK_HI spreads over 102.0 ps (the top's earliest registers at 481.8 ps) and SCAN_CLK over
+  108.0 ps, against 100 ps; CLK_LO 67.2 ps passes. Clock pin slew at TT reaches 105.3 ps on 123 pins against
+  60 ps: leaf nets of small gated groups span over 100 um, and the stock wire repair of the tree step stops at
+  the do-not-touch trunks (RSZ-3006).
+- 115 pins exceed the 320 ps slew limit at SS (the worst 1.193 ns at u_store/host_word_far[11]); the flow after
+  the release repairs 20% inside the limit.
+- The placement-ordered scan chain 16 ends on an HCLK register before scan_out[16], which sign-off reads as an
+  unlisted crossing (run release-2).
+- The top's sign-off of run release-2 ran beside the partition's, so its levels check and its power (127.5 mW,
+  and the IR drop of 0.95% and 0.98%) missed the partition's own run; `make signoff` now starts the top once the
+  partition has ended. runs/signoff.csv still holds the old outline's top figures, since `--record` cannot run
+  with the release bars.
 - FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
-  line input misses hold by about 450 ps at SS. This is a tool limit; `make check-flat` stands in for it.
+  line input misses hold by about 450 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
+  release-2; `make check-flat` stands in for it.
 - RTL comparison of the top: 2 of 9,207 registers differ (a reset-less constant flop that synthesis ties off).
-- The block's timing models missed flat timing beyond 8 ps at HRDATA and at the line inputs in SCAN_SHIFT in run
-  handoff-1. In run handoff-2 the partition's models agree within 8 ps; the block's comparison failed because a
-  loop variable in the constraints sent the SS arcs to the FF file, which is fixed (runs/handoff.rst).
+- The block's timing models miss flat timing beyond 8 ps on 3,584 of 27,312 arcs in run handoff-2: every line
+  input's setup in SCAN_SHIFT (the model 48 to 56 ps late) and HRDATA's clock-to-output (up to 13.6 ps early, a
+  port buffer up to 181 um from its pin). The partition's models agree within 8 ps (runs/handoff.rst).
 - The top's mutants are caught 29 of 30 in the whole draw and 20 of 20 in control logic, the partition's 30 of 30
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI took 21 min 33 s on a clean clone of commit b97718b in its last rehearsal, with coverage of both levels added
-  and the top's sign-off running beside it.
+- CI passed in 29 min 19 s in its last rehearsal, with an empty HOME on a clean clone of commit 9e5c4a8, at low
+  priority beside the release run's top ECO (21 min 33 s alone on commit b97718b).
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
   need a reason from a report, a review or a failing test.
 
