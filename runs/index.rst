@@ -561,3 +561,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      -
      - not read
      - :doc:`lepidolite_ec-grt-5`
+   * - release-2
+     - both
+     - release 1.0: make signoff SIGNOFF_ARGS=--release from a clean clone of commit 8fa546a, both levels to GDS with both ECOs, sign-off with the release bars, project checks and hand-off views; partition SIGNOFF PASS, top SIGNOFF FAIL (23 passed)
+     - -237.7 (top)
+     - -24,630 (top, setup/FUNC_212/SS)
+     - tool limit (top)
+     - -51.8 (top, FF)
+     - 0
+     - 0 router markers
+     - 8,959.7 (top cells)
+     - :doc:`release-2`

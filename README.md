@@ -34,7 +34,7 @@ release places them beside their pins (runs lepidolite_ec-grt-5 and -6, judged a
 | `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.6 ps (FUNC_212), 226.3 ps (FUNC_106), mean 207.0 ps | run ec_line-eco-5 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
-| SLVT share of cells | at most 35% | 13.2% partition, 15.3% top, 13.7% over the eight partitions and the top (268,135 cells) | run lepidolite_ec-route-4 (`make check-targets`) |
+| SLVT share of cells | at most 35% | 13.2% partition, 15.9% top, 13.8% over the eight partitions and the top (270,212 cells) | run release-2 (`make check-targets`) |
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
 | Top router violations | 0 | 0, after the ECO routed the whole top again | run release-2 (sign-off) |
 | Top setup slack routed, FUNC_212, SS | 0 ps | -237.7 ps at 368 endpoints, line inputs behind stranded port buffers (-9.4 ps on the earlier placement of run lepidolite_ec-route-4) | run release-2 (sign-off) |
@@ -87,9 +87,10 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   line input misses hold by about 450 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
   release-2; `make check-flat` stands in for it.
 - RTL comparison of the top: 2 of 9,207 registers differ (a reset-less constant flop that synthesis ties off).
-- The block's timing models miss flat timing beyond 8 ps on 3,584 of 27,312 arcs in run handoff-2: every line
-  input's setup in SCAN_SHIFT (the model 48 to 56 ps late) and HRDATA's clock-to-output (up to 13.6 ps early, a
-  port buffer up to 181 um from its pin). The partition's models agree within 8 ps (runs/handoff.rst).
+- The block's timing models miss flat timing beyond 8 ps on 11,889 of 27,312 arcs in run release-2 (3,584 in run
+  handoff-2 on the earlier placement): line inputs' setup and hold by up to 125 ps where the port buffers detour,
+  every line input's setup in SCAN_SHIFT, and HRDATA's clock-to-output (up to 13.0 ps early). Every view is built
+  and reads back into OpenROAD, and the partition's models agree within 8 ps (runs/release-2.rst).
 - The top's mutants are caught 29 of 30 in the whole draw and 20 of 20 in control logic, the partition's 30 of 30
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
@@ -176,10 +177,9 @@ budget's reference register and the driving cells.
 `make handoff` then reads every abstract and model back into OpenROAD (`make handoff-read`) and compares the models'
 line and AHB-Lite port arcs with flat timing of the hand-off netlists and parasitics at SS and FF (`make
 check-liberty`, 8 ps tolerance). The pin lists hold the line pins to the PHY's order. `make handoff-bad` shows each of
-these checks failing on a bad case under `tests/cases/`. In run handoff-1 (runs/handoff.rst) the partition's models
-agree with flat timing within 1.4 ps, and the block's at the line ports in FUNC_212 and FUNC_106 within 5 ps. The
-block's check fails at HRDATA, whose clock-to-output the model gives up to 12.2 ps early, and at every line input
-in SCAN_SHIFT, whose setup it gives 16 to 42 ps late.
+these checks failing on a bad case under `tests/cases/`. In the release run release-2 (runs/release-2.rst) the
+partition's models agree with flat timing within 8 ps on all 4,256 arcs; the block's differ by more than 8 ps on
+11,889 of 27,312 arcs, at the line ports whose buffers detour, at every line input in SCAN_SHIFT and at HRDATA.
 
 ## Layout of the repository
 
