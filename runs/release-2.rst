@@ -4,8 +4,10 @@ Release 1.0: the whole run (run release-2)
 
 Run release-2 is ``make signoff SIGNOFF_ARGS=--release`` (``flow/signoff.sh``)
 on a clean clone of commit 8fa546a, the release commit, started at 15:03:47
-UTC with an empty build folder on the 15 cores and 47 GB of the build machine.
-No other router ran on the machine while it did. The facts of the run, each
+UTC with an empty build folder and finished at 21:26:27 UTC (382 min), on
+the 15 cores and 47 GB of the build machine. No other detailed route ran
+beside it; runs lepidolite_ec-grt-5 and -6 (six threads, to global route) and
+a CI rehearsal at low priority shared the cores for part of it. The facts of the run, each
 step with its result and duration, the stage marks of the build, both levels'
 checks and the hand-off views, are in :doc:`release-2-summary`, which
 ``make release-record RUN=release-2`` wrote from the run's build folder.
@@ -199,7 +201,7 @@ Project checks
        static IR drop 1.36% over both levels (0.38 + 0.98, the top's figure
        without the partitions' load)
    * - ``make checks-bad``
-     - __BAD__
+     - pass
      - each own check on its bad case
 
 Hand-off views
