@@ -618,6 +618,8 @@ the sign-off command, for which the project's flat timing stands in.
        synthesis
      - the same
    * - Block models against flat timing, 8 ps
-     - not read on this run
-     - HRDATA clock-to-output up to 13.6 ps early, line inputs' setup in
-       SCAN_SHIFT 48 to 56 ps late, handoff-2
+     - 11,889 of 27,312 arcs over 8 ps: line inputs' setup and hold by up
+       to 125 ps at the detouring ports, every line input in SCAN_SHIFT,
+       HRDATA clock-to-output up to 13.0 ps early
+     - 3,584 arcs (SCAN_SHIFT line inputs 48 to 56 ps late, HRDATA up to
+       13.6 ps early), handoff-2
