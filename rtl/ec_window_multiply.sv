@@ -22,6 +22,7 @@ module ec_window_multiply (
   logic [8:0][31:0]   rows;
   logic [5:0][31:0]   compressed;
   logic [5:0][31:0]   compressed_rows;
+  logic [5:0][31:0]   reduce_rows;
   logic [31:0]        reduced_sum;
   logic [31:0]        reduced_carry;
   logic [31:0]        partial_sum;
@@ -90,12 +91,20 @@ module ec_window_multiply (
     compressed_rows <= compressed;
   end
 
+  // Bit 31 of the third group's sum is a constant 1: rows 6 and 7 end below it, and the offset row holds a 1 there.
+  // The reduction reads the constant, not its register, so that the netlist, where synthesis drops a register with
+  // a constant input, computes the same next states as the RTL from any start state.
+  always_comb begin
+    reduce_rows = compressed_rows;
+    reduce_rows[4][31] = 1'b1;
+  end
+
   // Reduce the six rows to sum and carry
   ec_carry_save #(
     .WIDTH (32),
     .ROWS  (6)
   ) u_reduce (
-    .rows  (compressed_rows),
+    .rows  (reduce_rows),
     .sum   (reduced_sum),
     .carry (reduced_carry)
   );

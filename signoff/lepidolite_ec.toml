@@ -163,7 +163,7 @@ reason = "scan_en is 0 in the functional modes, so no scan input is selected"
 
 [[crossing]]
 scheme = "static"
-from = ["u_host.u_ahb.HRDATA"]
+from = ["u_host.*"]
 to = ["scan_out"]
 modes = ["FUNC_212", "FUNC_106"]
-reason = "chain 16 ends on the host's read data register, and scan_out is read only in SCAN_SHIFT"
+reason = "chain 16 ends on one of the host's HCLK registers, which one follows the placement (run release-2: u_host.u_ahb.request_data[22]), and scan_out is read only in SCAN_SHIFT"
