@@ -48,7 +48,29 @@ note "started $(date -u +%FT%TZ) on $(nproc) cores"
 # SIGNOFF_ARGS go to both levels' sign-off runs, --release for a release
 read -r -a extra <<< "${SIGNOFF_ARGS:-}"
 note "sign-off arguments: ${extra[*]:-none}"
-step build make --no-print-directory build-levels || { note "build failed: nothing to sign off"; exit 1; }
+
+# Sign-off of the partition as soon as its flow has ended, beside the top's build
+# build/pipeline holds the marks of the build that starts here, so none is left from an earlier run.
+rm -rf build/pipeline
+step build make --no-print-directory build-levels &
+build_pid=$!
+(
+  while [ ! -e build/pipeline/ec_line_eco.done ]; do
+    if [ -e build/pipeline/ec_line.failed ] || ! kill -0 "$build_pid" 2>/dev/null; then
+      note "signoff_ec_line: FAIL, the partition's flow ended without its ECO"
+      exit 1
+    fi
+    sleep 30
+  done
+  step signoff_ec_line signoff run signoff/ec_line.toml "${extra[@]}" -j 4 --out build/signoff/ec_line
+  exit 0
+) &
+line_pid=$!
+if ! wait "$build_pid"; then
+  wait "$line_pid"
+  note "build failed: nothing more to sign off"
+  exit 1
+fi
 top_variant=()
 if [ -e build/pipeline/lepidolite_ec_eco.failed ]; then
   note "top eco: FAIL, the top is signed off before its ECO (see build/pipeline/lepidolite_ec.log)"
@@ -56,11 +78,9 @@ if [ -e build/pipeline/lepidolite_ec_eco.failed ]; then
   failed=1
 fi
 
-# Sign-off of the partition, then of the top, with the checks that read only the layouts beside them
+# The project's checks that read only the layouts, and their bad cases, beside the top's sign-off
 # The top's levels check reads the partition's own run, so the top starts once that run has ended (run release-2
 # ran them side by side, and its levels check failed for that alone).
-step signoff_ec_line signoff run signoff/ec_line.toml "${extra[@]}" -j 4 --out build/signoff/ec_line &
-line_pid=$!
 (
   for check in check-reset check-scan check-clocks check-flat check-detours; do
     step "$check" make --no-print-directory "$check"
@@ -69,16 +89,19 @@ line_pid=$!
   exit 0
 ) &
 checks_pid=$!
-wait $line_pid
+# The bad cases show each own check failing once
+step checks-bad make --no-print-directory checks-bad &
+bad_pid=$!
+wait "$line_pid"
 step signoff_lepidolite_ec signoff run signoff/lepidolite_ec.toml "${extra[@]}" "${top_variant[@]}" -j 8 --out build/signoff/lepidolite_ec
-# step's failure marks live in the subshell, so read them back from the summary
-wait $checks_pid
+# step's failure marks live in the subshells, so the summary is read back below
+wait "$checks_pid"
+wait "$bad_pid"
 verdict ec_line
 verdict lepidolite_ec
 
-# The targets read the sign-off reports; the bad cases show each own check failing once
+# The targets read the sign-off reports
 step check-targets make --no-print-directory check-targets
-step checks-bad make --no-print-directory checks-bad
 
 grep -q ": FAIL" "$summary" && failed=1
 note "finished $(date -u +%FT%TZ), $(( ($(date +%s) - started) / 60 )) min"
