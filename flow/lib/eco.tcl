@@ -141,9 +141,17 @@ dict for {name hold} $hold_pins {
     puts "eco: left $name ($hold ps), a pin of [[$inst getMaster] getName]"
     continue
   }
-  set location [$inst getLocation]
-  set x [ord::dbu_to_microns [lindex $location 0]]
-  set y [ord::dbu_to_microns [lindex $location 1]]
+  # Put the chain at the pin itself
+  # A hardened block's origin lies up to its whole width from the pin, and chains placed there before the
+  # partitions' line pins in run lepidolite_ec-route-5 drove 0.3 ns slews over the wire back and cost 230.8 ps
+  # of setup at SS; a cell's origin is within a few um of its pins.
+  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found pin_x pin_y
+  if {!$found} {
+    set location [$inst getLocation]
+    lassign $location pin_x pin_y
+  }
+  set x [ord::dbu_to_microns $pin_x]
+  set y [ord::dbu_to_microns $pin_y]
   set length [expr {max(1, int(ceil(($::env(ECO_HOLD_FIX_PS) - $hold) / $step)))}]
   if {[dict exists $slow_setup $name]} {
     set cost [expr {$length * $::env(ECO_HOLD_STEP_SLOW_PS) + $::env(ECO_SETUP_KEEP_PS)}]
