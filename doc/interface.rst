@@ -547,7 +547,9 @@ uncorrectable one.
 ECC_CORRECTED and ECC_UNCORRECTABLE count the decoded reads of every requester,
 lanes, window engine and host, the read of an increment included. Banks that
 decode in the same cycle add their counts together. The counters stop at
-0xFFFF.
+0xFFFF. A decoded read reaches its counter three CLK_HI cycles after the
+line store flags it: the host registers take the flags into a register of
+their own, count them, and add the count.
 
 
 Requests that meet

@@ -96,6 +96,8 @@ module ec_host_registers
   logic [38:0]     inject_mask;
   logic [6:0]      check;
 
+  logic [7:0]      corrected_seen;
+  logic [7:0]      uncorrectable_seen;
   logic [3:0]      corrected_count;
   logic [3:0]      uncorrectable_count;
   logic [15:0]     corrected_total;
@@ -331,7 +333,9 @@ module ec_host_registers
   end
 
   // Count ECC events
-  // A write in the same cycle as a count clears the counter and the count is then added.
+  // The events come from the line stores across the die, so they are registered here before they are counted: the
+  // wire from the store's register took most of the cycle, and the count behind it missed setup by 51.5 ps at SS
+  // (run lepidolite_ec-route-5). A write in the same cycle as a count clears the counter and the count is then added.
   function automatic logic [3:0] count_ones(logic [7:0] events);
     logic [3:0] total;
     total = 4'd0;
@@ -352,13 +356,17 @@ module ec_host_registers
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      corrected_seen <= 8'd0;
+      uncorrectable_seen <= 8'd0;
       corrected_count <= 4'd0;
       uncorrectable_count <= 4'd0;
       corrected_total <= 16'd0;
       uncorrectable_total <= 16'd0;
     end else begin
-      corrected_count <= count_ones(corrected_event);
-      uncorrectable_count <= count_ones(uncorrectable_event);
+      corrected_seen <= corrected_event;
+      uncorrectable_seen <= uncorrectable_event;
+      corrected_count <= count_ones(corrected_seen);
+      uncorrectable_count <= count_ones(uncorrectable_seen);
       corrected_total <= saturating_count(corrected_clear ? 16'd0 : corrected_total, corrected_count);
       uncorrectable_total <= saturating_count(uncorrectable_clear ? 16'd0 : uncorrectable_total, uncorrectable_count);
     end
