@@ -562,7 +562,9 @@ Not signed off
 ==============
 
 Each row of the pending list is given with the figure of the release run and
-the best figure of any run where that differs. Rows marked tool are limits of
+the best figure of any run where that differs. Run lepidolite_ec-route-5 is
+the top placed again after the release, with its port buffers beside their
+pins and its ECO chains at their pins (runs/lepidolite_ec-route-5.rst). Rows marked tool are limits of
 the sign-off command, for which the project's flat timing stands in.
 
 .. list-table::
@@ -574,49 +576,55 @@ the sign-off command, for which the project's flat timing stands in.
      - Best, run
    * - Setup at SS, FUNC_212
      - -237.7 ps on 368 endpoints, line inputs behind detouring port buffers
-     - -9.4 ps on 5 line inputs (line_sample_valid), lepidolite_ec-route-4
+       and ECO chains placed at the partitions' origins
+     - -9.4 ps on 5 line inputs (line_sample_valid), lepidolite_ec-route-4;
+       -36.9 ps on 13, lepidolite_ec-route-5
    * - Output setup at SS, FUNC_212
      - -115.6 ps on 3 line outputs
-     - +109.8 ps, lepidolite_ec-route-4
+     - +109.8 ps, lepidolite_ec-route-4; passes, lepidolite_ec-route-5
    * - Setup at SS106, FUNC_106
      - -231.2 ps on 52 endpoints, SRAM write enables behind hold chains
-     - +3.7 ps, lepidolite_ec-route-4
+     - +3.7 ps, lepidolite_ec-route-4; -36.9 ps on 5 (host_word path),
+       lepidolite_ec-route-5
    * - Hold at FF, FUNC_212
      - -51.8 ps on 24 endpoints after the ECO (line_sample_valid), whose
        window is too short for setup and hold together
-     - the same
+     - -33.2 ps on 16, lepidolite_ec-route-5
    * - Hold in SCAN_SHIFT
      - -93.4 ps at FF on 440 endpoints, D-pin checks of scan flops that
        sample SI in shift
-     - the same
+     - -75.1 ps on 147, lepidolite_ec-route-5
    * - FUNC_106 line budgets (tool)
      - Counted from the ideal CLK_LO, as the top holds no CLK_LO register;
        line inputs -452.1 ps hold at SS. Flat, hold -20.8 ps at FF
      - the same
    * - CLK_HI skew, 100 ps
      - 102.0 ps at SS (481.8 to 583.8 ps)
-     - 71.1 ps, lepidolite_ec-route-4
+     - 71.1 ps, lepidolite_ec-route-4; 85.8 ps, lepidolite_ec-route-5
    * - SCAN_CLK skew, 100 ps
      - 108.0 ps at SS (771.0 to 879.0 ps)
-     - the same
+     - 95.3 ps (144.5 ps at FF), lepidolite_ec-route-5
    * - Clock pin slew at TT, 60 ps
      - 105.3 ps on 123 pins
      - 83.7 ps on 67 pins, lepidolite_ec-route-4
    * - Slew at SS, 320 ps
      - 115 pins over, the worst 1,193 ps
-     - 42 pins, 443.5 ps, lepidolite_ec-route-4
+     - 42 pins, 443.5 ps, lepidolite_ec-route-4; 10 pins, 466.6 ps,
+       lepidolite_ec-route-5
    * - Flat timing over both levels
      - Setup -316.8 ps (FUNC_212, SS), -231.2 ps (FUNC_106, SS). Hold
        -37.0 ps (FUNC_212, FF), -20.8 ps (FUNC_106, FF) and -93.4 ps
        (SCAN_SHIFT, FF)
-     - Setup -34.1 ps, lepidolite_ec-route-4
+     - Setup -34.1 ps, lepidolite_ec-route-4; setup -62.4 ps, hold
+       -25.3 ps (FUNC_212, FF) and -75.1 ps (SCAN_SHIFT, FF),
+       lepidolite_ec-route-5
    * - Scan chain 16's end
      - An HCLK register before scan_out[16], read as an unlisted crossing
-     - none
+     - passes with the entry naming any host register, lepidolite_ec-route-5
    * - RTL comparison of the top
      - 2 of 9,207 registers, a reset-less constant flop tied off by
        synthesis
-     - the same
+     - passes, lepidolite_ec-route-5 (the RTL takes the bit as a constant)
    * - Block models against flat timing, 8 ps
      - 11,889 of 27,312 arcs over 8 ps: line inputs' setup and hold by up
        to 125 ps at the detouring ports, every line input in SCAN_SHIFT,

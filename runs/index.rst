@@ -572,3 +572,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers
      - 8,959.7 (top cells)
      - :doc:`release-2`
+   * - lepidolite_ec-route-5
+     - lepidolite_ec
+     - run lepidolite_ec-grt-6's top routed (12 threads), filled, two ECOs (chains at the cells' origins, then at the pins; whole top routed again each time), sign-off with --record on release-2's partition; SIGNOFF FAIL, 25 passed: slack fails, record fails on a pending row left over, clocks, electrical and levels are open under their pending rows
+     - -36.9
+     - -328.7 (setup/FUNC_212/SS)
+     - -36.9 (SS106)
+     - -33.2 (FF)
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`lepidolite_ec-route-5`

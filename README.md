@@ -11,11 +11,13 @@ clone of it ran for about six hours (run release-2, runs/release-2.rst). The par
 with the release bars (SIGNOFF PASS, 29 checks passed, 137.16 x 46.98 um, 57.1% of its core in cells). The block,
 596.16 x 298.08 um, is routed, its hold ECO routed clean for the first time, and it has a GDS with the eight
 partitions, but its sign-off with the release bars ends in SIGNOFF FAIL, 23 passed (rtl, crossings, slack, clocks,
-electrical, levels, record), with the items listed below and in `signoff/pending`. The release's top placement
-left port buffers far from their pins, which costs the line ports up to 237.7 ps of setup; the flow after the
-release places them beside their pins (runs lepidolite_ec-grt-5 and -6, judged at global route, not yet routed).
+electrical, levels, record), with the items listed below and in `signoff/pending`. After the release the top was
+placed again with its port buffers beside their pins, routed, mended by an ECO that puts its chains at the pins,
+and signed off (run lepidolite_ec-route-5, runs/lepidolite_ec-route-5.rst): SIGNOFF FAIL, 25 passed: slack fails, record fails on a pending row left over, clocks, electrical and levels are open under their pending rows, setup -36.9 ps
+at SS on 13 endpoints against -237.7 ps on 368, rtl, crossings and `make check-clocks` passing. That layout
+predates the host registers' event register of commit f932486, so a build of the present commit differs from it.
 
-![lepidolite_ec routed after its ECO (run release-2): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
+![lepidolite_ec routed after its ECO (run lepidolite_ec-route-5): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
 ## Targets and results
 
@@ -37,56 +39,50 @@ release places them beside their pins (runs lepidolite_ec-grt-5 and -6, judged a
 | SLVT share of cells | at most 35% | 13.2% partition, 15.9% top, 13.8% over the eight partitions and the top (270,212 cells) | run release-2 (`make check-targets`) |
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
 | Top router violations | 0 | 0, after the ECO routed the whole top again | run release-2 (sign-off) |
-| Top setup slack routed, FUNC_212, SS | 0 ps | -237.7 ps at 368 endpoints, line inputs behind stranded port buffers (-9.4 ps on the earlier placement of run lepidolite_ec-route-4) | run release-2 (sign-off) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | -51.8 ps at 24 endpoints after the ECO's 519 chains (486 endpoints, -50.1 ps before it) | run release-2 (sign-off) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -93.4 ps at 440 endpoints (the ECO leaves shift alone) | run release-2 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 481.8 to 583.8 ps, CLK_LO 476.6 to 543.8 ps | run release-2 (`make check-clocks`) |
-| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 102.0 ps, CLK_LO 67.2 ps, HCLK 8.2 ps, SCAN_CLK 108.0 ps | run release-2 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 544.9 ps (FUNC_212), 505.2 ps (FUNC_106) | run release-2 (`make check-clocks`) |
-| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -316.8 ps (FUNC_212 SS, line inputs), -231.2 ps (FUNC_106 SS, SRAM write enables behind hold chains); hold -37.0 ps (FUNC_212 FF), -20.8 ps (FUNC_106 FF), -93.4 ps (SCAN_SHIFT FF) | run release-2 (`make check-flat`) |
+| Top setup slack routed, FUNC_212, SS | 0 ps | -36.9 ps at 13 endpoints (host_word_far[11], line_sample_valid, the error counter); release-2: -237.7 ps at 368 | run lepidolite_ec-route-5 (sign-off) |
+| Top hold slack routed, FUNC_212, FF | 0 ps | -33.2 ps at 16 endpoints after the ECO's 393 chains (line_sample_valid); release-2: -51.8 ps at 24 | run lepidolite_ec-route-5 (sign-off) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -75.1 ps at 147 endpoints (the ECO leaves shift alone); release-2: -93.4 ps at 440 | run lepidolite_ec-route-5 (sign-off) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 460.3 to 546.1 ps, CLK_LO 456.9 to 522.9 ps | run lepidolite_ec-route-5 (`make check-clocks`) |
+| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 85.8 ps, CLK_LO 66.0 ps, HCLK 6.1 ps, SCAN_CLK 95.3 ps (144.5 ps at FF) | run lepidolite_ec-route-5 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 506.5 ps (FUNC_212), 484.6 ps (FUNC_106), reported and not judged by the check; release-2: 544.9 ps | run lepidolite_ec-route-5 (`make check-clocks`) |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -62.4 ps (FUNC_212 SS, line_sample_valid), -36.9 ps (FUNC_106 SS); hold -25.3 ps (FUNC_212 FF), -23.0 ps (FUNC_106 FF), -75.1 ps (SCAN_SHIFT FF), -23.7 ps (SCAN_SHIFT SS) | run lepidolite_ec-route-5 (`make check-flat`) |
 | Static IR drop summed over the levels | 2.5% | 1.51% (0.38% partition, 1.12% top on VDD, 1.08% on VSS, the top carrying each partition's power); release-2's top read 0.95% and 0.98% without the partitions' power, since its sign-off ran before the partition's had ended | runs ec_line-eco-6, lepidolite_ec-route-4 (`make check-targets`), release-2 |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- The top's placement after the release. Global placement left port buffers anywhere on the path to their cells,
-  and the clock and test port buffers where they started: in the release's top 103 line ports reach their
-  partition pins through chains that detour by more than 50 um (668.5 um the worst), which costs up to 237.7 ps
-  of setup at SS on 368 endpoints. After the release commit the flow puts every port buffer, and the clock roots
-  with their select gates, beside their pins right after global placement, repairs 20% inside the slew and
-  capacitance limits, and reads the port budgets again once the tree is balanced (the PHY offset had been taken
-  from the tree before balancing, 156.2 ps where sign-off counts about 67). On the release's inputs that moved
-  the global-route WNS from -324.2 to -102.4 ps, the worst line input to -0.5 ps and the slew violations from
-  65 to 6 (runs lepidolite_ec-grt-5 and -6, runs/lepidolite_ec-grt-5.rst). It has not been routed or signed off.
-- The top's hold ECO now routes the whole top again after its edits and routed clean (519 chains, no DRT-1231,
-  run release-2). It leaves 24 endpoints at FF in FUNC_212 (-51.8 ps, line_sample_valid) and SCAN_SHIFT alone
-  (-93.4 ps at FF on 440 endpoints, most of them D-pin checks of scan flops, which sample SI in shift; the HCLK
-  scan leg's buffer chain is matched to the CLK_HI tree at SS and falls 180 ps short at FF, where the trunk's
-  wire delay scales less than the chain's cells). Its chains before the line-store SRAMs' write enables cost
-  231.2 ps of setup in FUNC_106 at SS.
-- The line_sample_valid inputs miss setup and hold at once: the partition's path from that pin to its head's
-  sign registers is 363 ps through eight cells, with 84 ps to spare at the partition's own budget, which lacks
-  the top's PHY offset (67 ps). The partition's line-input budget must carry the offset, so that its repair
-  shortens that path.
-- Clock tree (run release-2, `make check-clocks`): every sink within 590 ps, lane flops' mean 544.9 ps in
-  FUNC_212, but CLK_HI spreads over 102.0 ps (the top's earliest registers at 481.8 ps) and SCAN_CLK over
-  108.0 ps, against 100 ps; CLK_LO 67.2 ps passes. Clock pin slew at TT reaches 105.3 ps on 123 pins against
-  60 ps: leaf nets of small gated groups span over 100 um, and the stock wire repair of the tree step stops at
-  the do-not-touch trunks (RSZ-3006).
-- 115 pins exceed the 320 ps slew limit at SS (the worst 1.193 ns at u_store/host_word_far[11]); the flow after
-  the release repairs 20% inside the limit.
-- The placement-ordered scan chain 16 ends on an HCLK register before scan_out[16], which sign-off reads as an
-  unlisted crossing (run release-2).
-- The top's sign-off of run release-2 ran beside the partition's, so its levels check and its power (127.5 mW,
-  and the IR drop of 0.95% and 0.98%) missed the partition's own run; `make signoff` now starts the top once the
-  partition has ended. runs/signoff.csv still holds the old outline's top figures, since `--record` cannot run
-  with the release bars.
+- The top's placement and ECO after the release (run lepidolite_ec-route-5, runs/lepidolite_ec-route-5.rst). The
+  flow now puts every port buffer, and the clock roots with their select gates, beside their pins after global
+  placement, and the ECO puts each delay chain at its endpoint's pin. Release-2's ECO had put its chains at the
+  partitions' and SRAMs' origins, up to 136 um from the pins, and the wires back cost most of its -237.7 ps of
+  setup. Routed with 0 violations in 66 minutes, 393 chains routed clean; all line ports within 0.3 um of their
+  straight distance (`make check-detours`).
+- Setup at SS: -36.9 ps on 13 endpoints in FUNC_212 and on 5 in FUNC_106: u_store/host_word_far[11], whose D pin
+  sees 466.6 ps of slew from a wire across the die (the ECO lists slow nets but splits none), the line_sample_valid
+  pins, and the store-to-host error counter (-33.9 ps; the host registers now register the events before counting,
+  commit f932486, not yet laid out).
+- line_sample_valid misses setup and hold at once: -62.4 ps setup flat, -33.2 ps hold at FF at the top. The
+  partition's path from that pin to its head's sign registers is 363 ps through eight cells, with 84 ps to spare at
+  the partition's own budget, which lacks the top's PHY offset (83.5 ps on run lepidolite_ec-route-5). The
+  partition's line-input budget must carry the offset, so that its repair shortens that path.
+- SCAN_SHIFT hold, which the ECO leaves alone: -75.1 ps at FF on 147 endpoints, most of them D-pin checks of the
+  host's scan flops behind the HCLK scan leg, whose buffer chain is matched to the CLK_HI tree at SS and falls short
+  at FF; the partitions' line pins, SI pins (-12.5 ps) and SRAM write data (-9.9 ps) make up the rest.
+- Clock tree (`make check-clocks` passes on run lepidolite_ec-route-5): every functional sink within 590 ps, skew
+  CLK_HI 85.8 ps, CLK_LO 66.0 ps, SCAN_CLK 95.3 ps at SS. The lane flops' mean is 506.5 ps in FUNC_212, short of
+  the 540 ps of the clock plan (the check reports it and does not judge it). Clock pin slew at TT reaches 103.5 ps
+  on 221 pins against 60 ps: leaf nets of small gated groups span over 100 um, and the stock wire repair of the tree
+  step stops at the do-not-touch trunks (RSZ-3006).
+- 10 pins exceed the 320 ps slew limit at SS (115 in release-2), the worst the host_word wire above.
 - FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
-  line input misses hold by about 450 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
-  release-2; `make check-flat` stands in for it.
-- RTL comparison of the top: 2 of 9,207 registers differ (a reset-less constant flop that synthesis ties off).
+  line input misses hold by about 430 ps at SS. This is a tool limit, tried again with signoff 1.6d; `make
+  check-flat` stands in for it.
+- The RTL comparison and the crossings check pass on run lepidolite_ec-route-5: the window multiplier takes the
+  constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
+  the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
+  the placement.
 - The block's timing models miss flat timing beyond 8 ps on 11,889 of 27,312 arcs in run release-2 (3,584 in run
   handoff-2 on the earlier placement): line inputs' setup and hold by up to 125 ps where the port buffers detour,
   every line input's setup in SCAN_SHIFT, and HRDATA's clock-to-output (up to 13.0 ps early). Every view is built
@@ -95,10 +91,11 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in 29 min 19 s in its last rehearsal, with an empty HOME on a clean clone of commit 9e5c4a8, at low
-  priority beside the release run's top ECO (21 min 33 s alone on commit b97718b).
+- CI passed in 48 min 35 s in its last rehearsal, with an empty HOME on a clean clone of commit f932486, at low
+  priority beside the top's ECO route of run lepidolite_ec-route-5 (21 min 33 s alone on commit b97718b).
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
-  need a reason from a report, a review or a failing test.
+  need a reason from a report, a review or a failing test: commit f9e4159 (the window multiplier's constant bit, from
+  the rtl check of run release-2) and commit f932486 (the host's event register, from the routed top's worst path).
 
 ## Tools
 
@@ -121,7 +118,8 @@ the keep-out halos in place of the placed cells; `make lepidolite_ec-check` judg
 CI runs it through `.ci/run`.
 
 Outside CI, `make signoff` runs `flow/signoff.sh`: it builds both levels from a clean checkout to GDS with the
-top's ECO (`make build-levels`), runs the sign-off command at both levels side by side, the project's own checks
+top's ECO (`make build-levels`), runs the sign-off command on the partition as soon as its flow has ended, beside
+the top's build, and on the top once both have ended, with the project's own checks
 (`make check-reset check-scan check-clocks check-flat check-detours check-targets`) and `make handoff`: the
 four-state reset run in Icarus, the scan flush of every chain (18 at the top, through the eight partition copies),
 clock insertion and skew per domain, mode and placement at SS, TT and FF on the routed databases, flat timing of the
@@ -135,8 +133,10 @@ release-record RUN=NAME` writes the facts of such a run (steps, stage marks, eac
 into `runs/NAME-summary.rst` (`scripts/release_record.py`).
 `make check-clocks-estimate` measures the clock tree before routing with the flow's wire estimate, and the run record
 on clock insertion and skew gives its correlation with the routed figures.
-Each check has a bad case under `tests/cases/` that `make checks-bad` shows failing. A whole build and sign-off takes
-about six hours on 15 cores.
+Each check has a bad case under `tests/cases/` that `make checks-bad` shows failing; `make signoff` runs them beside
+the top's sign-off. A whole build and sign-off took 382 minutes on 15 cores in run release-2, when the partition's
+sign-off and the bad cases still waited for the top's build and sign-off; the present order has been tried only
+with stand-in commands, not in a whole run.
 
 `make build-levels` runs `flow/build.sh`, which takes the partition through its whole flow, ECO included, and
 synthesizes the top once the partition is globally placed. Each top stage reads the partition's timing views from
