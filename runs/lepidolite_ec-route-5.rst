@@ -22,7 +22,7 @@ The top after the second ECO, default bars, ``--record``::
    SIGNOFF FAIL lepidolite_ec (not signed off): 25 passed; failed: slack, record; open: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
 
 record fails only on its pending row, which this run's figures (written to
-runs/signoff.csv) make obsolete. levels stays open because the partition's
+runs/signoff.csv) make obsolete. levels was open because the partition's
 sign-off record, release-2's, predates commit f9e4159: the command counts
 rtl/ec_window_multiply.sv among the partition run's inputs. A new sign-off of
 the partition on the present RTL follows in the section Partition. drc, lvs, routing, grid, ir,
@@ -154,6 +154,21 @@ path report (timing/FUNC_212/SS/setup.rpt) are u_store/host_word_far[11]
 u_line5 (-34.0 ps) and the host's uncorrectable_count[1] and [2] (-33.9 ps,
 the store-to-host error-counter path).
 
+
+Partition
+=========
+
+The partition's own sign-off run of release-2 predated commit f9e4159, so the
+top's levels check found it stale. The partition was signed off again on the
+same layout with the present RTL (``signoff run signoff/ec_line.toml``, 12
+threads, 17 min)::
+
+   SIGNOFF PASS ec_line: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+Setup +18.3 ps and hold +0.5 ps, as in release-2; its record check matched
+runs/signoff.csv on 22 of 22 figures. The top's levels check, run alone after
+it (``--only levels``), passes its item on the partition. A later change of any
+RTL file, such as commit f932486, makes that record stale again for the command.
 
 Checks of the project
 =====================

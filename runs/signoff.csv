@@ -20,21 +20,22 @@ ec_line,synth_cells,25209
 ec_line,timed_endpoints,15779
 ec_line,wire_length_um,97844.1
 lepidolite_ec,bench_head_latency_cycles,9
+lepidolite_ec,bench_host_wait_states,9
 lepidolite_ec,bench_tone_interval_cycles,4
 lepidolite_ec,bench_tone_latency_cycles,11
 lepidolite_ec,bench_traffic_end_ns,13153.5
 lepidolite_ec,bench_traffic_start_ns,9177.5
 lepidolite_ec,bench_window_visit_cycles,67658
-lepidolite_ec,cell_area_um2,8509.31
-lepidolite_ec,core_area_um2,169746
-lepidolite_ec,die_area_um2,170692
-lepidolite_ec,excepted_endpoints,560
-lepidolite_ec,exceptions,16
-lepidolite_ec,hold_slack_ns,-0.604547
-lepidolite_ec,max_delays_ns,5.73827
+lepidolite_ec,cell_area_um2,8953.52
+lepidolite_ec,core_area_um2,176739
+lepidolite_ec,die_area_um2,177703
+lepidolite_ec,excepted_endpoints,604
+lepidolite_ec,exceptions,19
+lepidolite_ec,hold_slack_ns,-0.430047
+lepidolite_ec,max_delays_ns,15.7383
 lepidolite_ec,period_ns,0.884567
-lepidolite_ec,power_mw,157.327
-lepidolite_ec,setup_slack_ns,-0.95283
-lepidolite_ec,synth_cells,45310
-lepidolite_ec,timed_endpoints,61566
-lepidolite_ec,wire_length_um,842378
+lepidolite_ec,power_mw,156.882
+lepidolite_ec,setup_slack_ns,-0.036919
+lepidolite_ec,synth_cells,45487
+lepidolite_ec,timed_endpoints,62373
+lepidolite_ec,wire_length_um,948118

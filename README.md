@@ -13,7 +13,7 @@ with the release bars (SIGNOFF PASS, 29 checks passed, 137.16 x 46.98 um, 57.1% 
 partitions, but its sign-off with the release bars ends in SIGNOFF FAIL, 23 passed (rtl, crossings, slack, clocks,
 electrical, levels, record), with the items listed below and in `signoff/pending`. After the release the top was
 placed again with its port buffers beside their pins, routed, mended by an ECO that puts its chains at the pins,
-and signed off (run lepidolite_ec-route-5, runs/lepidolite_ec-route-5.rst): SIGNOFF FAIL, 25 passed: slack fails, record fails on a pending row left over, clocks, electrical and levels are open under their pending rows, setup -36.9 ps
+and signed off (run lepidolite_ec-route-5, runs/lepidolite_ec-route-5.rst): SIGNOFF FAIL, 25 passed: slack fails, record fails on a pending row left over, clocks, electrical and levels are open under their pending rows (levels then passed, once the partition was signed off again on the present RTL, SIGNOFF PASS), setup -36.9 ps
 at SS on 13 endpoints against -237.7 ps on 368, rtl, crossings and `make check-clocks` passing. That layout
 predates the host registers' event register of commit f932486, so a build of the present commit differs from it.
 
