@@ -206,7 +206,8 @@ What stays open
   slow nets but splits none (``ECO_SPLIT_NETS=0``).
 - SCAN_SHIFT hold, which the ECO leaves alone: D-pin checks of the host's
   registers behind the HCLK scan leg (-75.1 ps at FF), the partitions' line
-  pins (-22 to -39 ps), SI pins (-12.5 ps) and SRAM write data (-9.9 ps).
+  pins, SI pins and SRAM write data (-22 to -39 ps, -12.5 ps and -9.9 ps in
+  the ECO's measurement before its edits).
 - Clock pin slew at TT on leaf nets of small gated groups, and the lane
   flops' mean below 540 ps.
 - The store-to-host error-counter path: -102.4 ps at global route, -51.5 ps

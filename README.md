@@ -13,8 +13,10 @@ with the release bars (SIGNOFF PASS, 29 checks passed, 137.16 x 46.98 um, 57.1% 
 partitions, but its sign-off with the release bars ends in SIGNOFF FAIL, 23 passed (rtl, crossings, slack, clocks,
 electrical, levels, record), with the items listed below and in `signoff/pending`. After the release the top was
 placed again with its port buffers beside their pins, routed, mended by an ECO that puts its chains at the pins,
-and signed off (run lepidolite_ec-route-5, runs/lepidolite_ec-route-5.rst): SIGNOFF FAIL, 25 passed: slack fails, record fails on a pending row left over, clocks, electrical and levels are open under their pending rows (levels then passed, once the partition was signed off again on the present RTL, SIGNOFF PASS), setup -36.9 ps
-at SS on 13 endpoints against -237.7 ps on 368, rtl, crossings and `make check-clocks` passing. That layout
+and signed off (run lepidolite_ec-route-5, runs/lepidolite_ec-route-5.rst): SIGNOFF FAIL, 25 passed. slack fails,
+record fails on a pending row left over, clocks, electrical and levels are open under their pending rows (levels
+then passed, once the partition was signed off again on the present RTL, SIGNOFF PASS). Setup is -36.9 ps at SS
+on 13 endpoints against -237.7 ps on 368; rtl, crossings and `make check-clocks` pass. That layout
 predates the host registers' event register of commit f932486, so a build of the present commit differs from it.
 
 ![lepidolite_ec routed after its ECO (run lepidolite_ec-route-5): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
@@ -68,7 +70,8 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   partition's line-input budget must carry the offset, so that its repair shortens that path.
 - SCAN_SHIFT hold, which the ECO leaves alone: -75.1 ps at FF on 147 endpoints, most of them D-pin checks of the
   host's scan flops behind the HCLK scan leg, whose buffer chain is matched to the CLK_HI tree at SS and falls short
-  at FF; the partitions' line pins, SI pins (-12.5 ps) and SRAM write data (-9.9 ps) make up the rest.
+  at FF; the partitions' line pins, SI pins and SRAM write data make up the rest (-12.5 ps and -9.9 ps in the ECO's
+  measurement before its edits).
 - Clock tree (`make check-clocks` passes on run lepidolite_ec-route-5): every functional sink within 590 ps, skew
   CLK_HI 85.8 ps, CLK_LO 66.0 ps, SCAN_CLK 95.3 ps at SS. The lane flops' mean is 506.5 ps in FUNC_212, short of
   the 540 ps of the clock plan (the check reports it and does not judge it). Clock pin slew at TT reaches 103.5 ps
