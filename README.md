@@ -94,8 +94,8 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in 48 min 35 s in its last rehearsal, with an empty HOME on a clean clone of commit f932486, at low
-  priority beside the top's ECO route of run lepidolite_ec-route-5 (21 min 33 s alone on commit b97718b).
+- CI passed in 25 min 35 s in its last rehearsal, alone with an empty HOME on a clean clone of commit d1a91c9 (48 min
+  35 s on commit f932486, at low priority beside the top's ECO route of run lepidolite_ec-route-5).
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
   need a reason from a report, a review or a failing test: commit f9e4159 (the window multiplier's constant bit, from
   the rtl check of run release-2) and commit f932486 (the host's event register, from the routed top's worst path).
