@@ -16,11 +16,21 @@ set lane_period [get_property [get_clocks $lane_clock] period]
 set link_period [get_property [get_clocks $link_clock] period]
 
 # Line side
-# The PHY sits across the edge and is balanced to the same insertion delay, so it takes 40% of the lane period each way.
+# The PHY sits across the edge and takes 40% of the lane period each way. At the top, each line input reaches this
+# partition later than that budget: the top's line budgets carry the PHY's offset from the lane flops' mean (at most
+# 50 ps, since the mean is at least 540 ps against the PHY's 590 ps), the port buffer and its wire to this pin take
+# about 20 ps, and the top counts from a register on another branch of the trunk, late-derated, while this
+# partition's flops are early-derated behind about 300 ps of trunk (about 30 ps, and up to 20 ps more where a line's
+# lanes sit early). The input -max therefore carries 115 ps more than the 40%: line_sample_valid missed setup by
+# 62.4 ps in flat timing at SS with the partition's own slack at +84.0 ps at the 40% alone (run
+# lepidolite_ec-route-5, offset 83.5 ps). The same differences, fast-derated, leave the top's hold on these pins up
+# to 25.3 ps short of the partition's own (flat timing at FF, same run), so the input -min is -30 ps.
+set line_top_share 115.0
+set line_top_hold 30.0
 set line_inputs [get_ports -filter "direction == input" line_*]
 set line_outputs [get_ports -filter "direction == output" line_*]
-set_input_delay {*}$lane -max [expr {0.4 * $lane_period}] $line_inputs
-set_input_delay {*}$lane -min 0 $line_inputs
+set_input_delay {*}$lane -max [expr {0.4 * $lane_period + $line_top_share}] $line_inputs
+set_input_delay {*}$lane -min [expr {-$line_top_hold}] $line_inputs
 set_output_delay {*}$lane -max [expr {0.4 * $lane_period}] $line_outputs
 set_output_delay {*}$lane -min 0 $line_outputs
 
