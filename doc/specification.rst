@@ -1117,6 +1117,19 @@ each such path has one CLK_HI period in both modes. Line ports leave the lane
 60% of the lane period (531 ps at CLK_HI, 1061 ps at CLK_LO) after the 40% that
 the PHY side takes.
 
+The partition's own constraints give its line inputs less than that 60%, since
+at the top each line input reaches the partition's pin later than the PHY's
+40%. The top's line budgets carry the PHY's offset from the lane flops' mean,
+at most 50 ps once the mean is at least 540 ps; the port buffer and its wire to
+the partition's pin take about 20 ps; and the top counts from a register on
+another branch of the trunk, late-derated, while the partition's flops are
+early-derated behind about 300 ps of trunk, which costs about 30 ps and up to
+20 ps more on a line whose lanes sit early. The partition's line inputs
+therefore have an input -max 115 ps above the 40% and an input -min of -30 ps.
+In run lepidolite_ec-route-5, built with the 40% alone, line_sample_valid had
++84.0 ps at the partition and -62.4 ps in flat timing at SS, and its hold at
+the top fell 25.3 ps short at FF.
+
 
 Estimates
 =========

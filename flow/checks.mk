@@ -120,6 +120,11 @@ check-clocks-bad:
 		-block ec_line=$(CHECKS_DIR)/clocks_bad/missing.odb -out $(CHECKS_DIR)/clocks_bad_missing \
 		> $(CHECKS_DIR)/clocks_bad_missing.log 2>&1
 	grep "^clock_insertion: FAIL ec_line: .* is missing" $(CHECKS_DIR)/clocks_bad_missing.log
+	@echo "check_clocks: bad case, the routed top held to a lane flops' mean above its own"
+	! tclsh scripts/clock_insertion.tcl -top lepidolite_ec -level $(CHECK_TOP_FINAL)/$(CLOCK_STAGE).odb \
+		-block ec_line=$(CHECK_LINE_FINAL)/$(CLOCK_STAGE).odb -copies 8 -modes FUNC_212 -corners SS -lane-mean 600 \
+		-out $(CHECKS_DIR)/clocks_bad_mean > $(CHECKS_DIR)/clocks_bad_mean.log 2>&1
+	grep "^FAIL FUNC_212 SS CLK_HI lane flops mean: .* at least 600.0 ps" $(CHECKS_DIR)/clocks_bad_mean.log
 
 # Targets of the final databases and sign-off reports
 check-targets:

@@ -80,16 +80,18 @@ lepidolite_ec-picture:
 # mend them. In FUNC_212 their misses are real (183 pins at FF, run lepidolite_ec-route-4) and get chains like any
 # other endpoint where setup allows. The line_sample_valid pins cannot take one: they miss hold at FF by up to
 # 29.7 ps and setup at SS by up to 9.4 ps, so the window from the port's budget to the partition's pin is short.
-# SCAN_SHIFT gets no chain, and no SI pin gets one in any mode. The D-pin misses in shift are timing checks of scan
-# flops that sample SI there. Chains on the SI pins were tried on run lepidolite_ec-route-4's database, and twice
-# the detailed route then found no access point on a scan flop's SI pin (DRT-1231). Those buffers go into nets that
-# cross the top's hierarchy.
+# SCAN_SHIFT and the SI pins get chains like the functional modes. Sign-off checks hold at every D pin in shift, as
+# the scan flops' Liberty has an unconditional D hold arc beside the SI ones: the host's flops missed by up to
+# 75.1 ps at FF there, behind the HCLK scan leg's delay chain, which is matched to the CLK_HI tree at SS and falls
+# short at FF (run lepidolite_ec-route-5). Chains on the SI pins stopped the route of the touched nets alone twice
+# with DRT-1231 (run lepidolite_ec-route-4); the whole top is now routed again from its global routes. A chain on a
+# D pin is still held to the functional setup at SS by the rules below.
 # Each chain leaves at least 40 ps of setup at the corner that listed the miss, at 8 ps a buffer there, and is
 # also held to the slow corner's setup slack, at 20 ps a buffer there. A flat 60 ps left three line_sample_valid
 # pins and five SRAM address pins unmended in run lepidolite_ec-route-4's first ECO attempt. Run lepidolite_ec-eco-1
 # checked setup only at the corner that listed the miss, and its chains before SRAM address pins cost 200 ps at SS.
-# Slow nets are listed but not split here: many are driven by partition pins or logic gates, which a copy of the
-# driver cannot relieve.
+# Each slow net gets a strong buffer: at the centre of its farther loads, or halfway to a single load. The clock
+# nets that FUNC_212 lists at TT get a larger driver.
 TOP_ECO_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/eco
 TOP_ECO_LIBS := build/lepidolite_ec/eco_libs
 TOP_ECO_VIEW_SS_FUNC_212 := ec_line_SS.lib
@@ -101,11 +103,15 @@ TOP_ECO_VIEW_FF_SCAN_SHIFT := ec_line_FF.lib
 TOP_ECO_CORES ?= 12
 TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) ECO_REROUTE_ALL=1 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
 	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_HOLD_STEP_PS=8 \
-	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
-	ECO_HOLD_MODE_PINS='SCAN_SHIFT {}' ECO_HOLD_SKIP_PINS='*/SI' ECO_SPLIT_NETS=0
+	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20
+TOP_ECO_VIEW_TT_FUNC_212 := ec_line_TT.lib
 TOP_ECO_CORNER_LIBS_SS := SLOW_LIB_FILES
 TOP_ECO_CORNER_LIBS_FF := FAST_LIB_FILES
-TOP_ECO_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_ECO_RESULTS)/measure/slew_$(mode)_$(corner).txt))
+TOP_ECO_CORNER_LIBS_TT := TOP_TYPICAL_LIB_FILES
+# FUNC_212 at TT lists the clock nets whose pins see more than 55 ps, 5 ps inside sign-off's 60 ps at TT
+TOP_ECO_CLOCK_SLEW_PS := 55
+TOP_ECO_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_ECO_RESULTS)/measure/slew_$(mode)_$(corner).txt)) \
+	$(TOP_ECO_RESULTS)/measure/slew_FUNC_212_TT.txt
 
 # Sequential views without the clock gates' 'when' condition, as for the partition's ECO
 $(TOP_ECO_LIBS)/done: $(TOP_RESULTS)/6_final.odb
@@ -122,7 +128,7 @@ $(TOP_ECO_RESULTS)/measure/slew_%.txt: $(TOP_ECO_LIBS)/done
 	$(eval mode := $(patsubst %_$(corner),%,$*))
 	$(call top_orfs,run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_measure.tcl \
 		RUN_LOG_NAME_STEM=6_eco_measure_$* NUM_CORES=4 ECO_MODE=$(mode) ECO_CORNER=$(corner) \
-		ECO_SDC=$(CURDIR)/constraints/lepidolite_ec/$(mode).sdc \
+		ECO_SDC=$(CURDIR)/constraints/lepidolite_ec/$(mode).sdc $(if $(filter TT,$(corner)),ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS)) \
 		ECO_LIB_FILES='$$(foreach lib,$$($(TOP_ECO_CORNER_LIBS_$(corner))),$$(if $$(findstring _SEQ_,$$(lib)),$(CURDIR)/$(TOP_ECO_LIBS)/$$(notdir $$(lib)),$$(if $$(findstring /ec_line_,$$(lib)),$$(dir $$(lib))$(TOP_ECO_VIEW_$(corner)_$(mode)),$$(lib))))')
 	test -f $@
 

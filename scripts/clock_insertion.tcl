@@ -206,7 +206,7 @@ if {$role eq "measure"} {
 # Take the levels, the modes and the limits
 set usage "usage: tclsh scripts/clock_insertion.tcl -top MODULE -level TOP.odb|TOP.v,TOP.spef
   \[-block MODULE=BLOCK.odb|BLOCK.v,BLOCK.spef\] \[-copies N\] \[-modes LIST\] \[-corners LIST\] \[-judge CORNER\]
-  \[-insertion PS\] \[-skew PS\] \[-estimate\] \[-compare DIR\] \[-jobs N\] \[-out DIR\]"
+  \[-insertion PS\] \[-skew PS\] \[-lane-mean PS\] \[-estimate\] \[-compare DIR\] \[-jobs N\] \[-out DIR\]"
 set top ""
 set level ""
 set blocks {}
@@ -215,6 +215,9 @@ set corners {SS TT FF}
 set judged SS
 set insertion_limit 590.0
 set skew_limit 100.0
+# The PHY blocks are balanced to 590 ps, so the lane flops' mean in each functional mode is at least 540 ps
+# (specification, Clock tree, Insertion and skew)
+set lane_mean_limit 540.0
 set estimate 0
 set compare ""
 set jobs 2
@@ -233,6 +236,7 @@ for {set at 0} {$at < [llength $argv]} {incr at} {
     -judge { set judged $value; incr at }
     -insertion { set insertion_limit $value; incr at }
     -skew { set skew_limit $value; incr at }
+    -lane-mean { set lane_mean_limit $value; incr at }
     -estimate { set estimate 1 }
     -compare { set compare [file normalize $value]; incr at }
     -jobs { set jobs $value; incr at }
@@ -502,8 +506,14 @@ foreach mode $modes {
     }
     if {[llength $copies] && [llength $all_lanes] && $lane_clock ne "SCAN_CLK"} {
       lassign [spread $all_lanes] count low mean high
-      lappend summary [format "%-10s %-3s %-8s lane flops mean %.1f ps, %+.1f ps from the %.0f ps balance point" \
-                         $mode $corner $lane_clock $mean [expr {$mean - $insertion_limit}] $insertion_limit]
+      set ok [expr {!$judge || $mean >= $lane_mean_limit}]
+      if {!$ok} {
+        lappend failures [format "%s %s %s lane flops mean: %.1f ps over %d sinks, at least %.1f ps" \
+                            $mode $corner $lane_clock $mean $count $lane_mean_limit]
+      }
+      lappend summary [format "%-10s %-3s %-8s lane flops mean %.1f ps, %+.1f ps from the %.0f ps balance point%s" \
+                         $mode $corner $lane_clock $mean [expr {$mean - $insertion_limit}] $insertion_limit \
+                         [expr {$ok ? "" : ", below $lane_mean_limit ps"}]]
     }
 
     # Trunk, partition tree and top register leaves

@@ -21,6 +21,9 @@ export ADDITIONAL_LEFS = $(EC_LINE_LEF) $(foreach ram,$(RAM_NAMES),$(PLATFORM_DI
 export ADDITIONAL_LIBS = $(EC_LINE_SLOW_LIB) $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 export SLOW_LIB_FILES += $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES += $(EC_LINE_FAST_LIB) $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+# The typical corner, for the ECO's measurement of clock pin slew, which sign-off holds at TT
+EC_LINE_TYPICAL_LIB ?= $(PROJECT_ROOT)/build/ec_line/views/ec_line_TT.lib
+export TOP_TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(EC_LINE_TYPICAL_LIB) $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
 # Synthesis
 # The partition is a hard macro here: its Liberty view stands in for its RTL.

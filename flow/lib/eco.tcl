@@ -72,6 +72,17 @@ foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/slew_*.txt]] {
   }
   close $channel
 }
+set clock_nets {}
+foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/clock_slew_*.txt]] {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    set net [lindex $line 0]
+    if {$net ne "" && $net ni $clock_nets} {
+      lappend clock_nets $net
+    }
+  }
+  close $channel
+}
 if {[info exists ::env(ECO_SPLIT_NETS)] && !$::env(ECO_SPLIT_NETS)} {
   puts "eco: [llength $slow_nets] slow nets listed, none split"
   set slow_nets {}
@@ -82,7 +93,8 @@ if {[llength [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] == 0} {
 dict for {key count} $skipped_in_mode {
   puts "eco: left $count pins in [lindex $key 0]: [lrange $key 1 end]"
 }
-puts "eco: [dict size $hold_pins] hold endpoints below $::env(ECO_HOLD_FIX_PS) ps, [llength $slow_nets] slow nets"
+puts "eco: [dict size $hold_pins] hold endpoints below $::env(ECO_HOLD_FIX_PS) ps, [llength $slow_nets] slow nets,\
+  [llength $clock_nets] clock nets with a slow pin"
 
 # Free the filler sites and snapshot the global routes
 remove_fillers
@@ -171,7 +183,12 @@ dict for {name hold} $hold_pins {
   puts "eco: delayed $name ($hold ps) with $length $::env(ECO_HOLD_BUFFER)"
 }
 
-# Split each slow net, giving its farther half of the loads a buffer of the driver's own size at their centre
+# Give each slow net a repeater
+# A net with several loads gets an ECO_SPLIT_BUFFER at the centre of its farther half of the loads, which that
+# buffer then drives. A net with one load, such as a register's output across the die to another register
+# (u_store/host_word_far[11], 466.6 ps at SS in run lepidolite_ec-route-5), gets the buffer halfway between its
+# driver and that load. The driver may be a cell, a hardened block's pin or an input port: flow repair leaves a port
+# under case analysis (test_mode) unbuffered.
 set count 0
 foreach name $slow_nets {
   set net [get_nets $name]
@@ -179,67 +196,118 @@ foreach name $slow_nets {
   set port [get_ports -quiet -of_objects $net]
   if {[llength $driver] == 1} {
     set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set origin [$driver_inst getLocation]
-    set master [[$driver_inst getMaster] getName]
+    lassign [[$driver_inst findITerm [get_property $driver lib_pin_name]] getAvgXY] found x0 y0
+    set origin [expr {$found ? [list $x0 $y0] : [$driver_inst getLocation]}]
   } elseif {[llength $port] == 1 && [get_property $port direction] eq "input"} {
-    # Split a net that an input port drives behind a strong buffer, since flow repair leaves a port under case
-    # analysis (test_mode) unbuffered
-    set driver_inst ""
     set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
     set origin [list [$box xMin] [$box yMin]]
-    set master $::env(ECO_SPLIT_BUFFER)
   } else {
     puts "eco: left $name, with no single cell or input port driving it"
     continue
   }
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [[$load_inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found lx ly
+    set location [expr {$found ? [list $lx $ly] : [$load_inst getLocation]}]
     set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
     lappend loads [list $distance $pin {*}$location]
   }
-  # Leave a net that a macro drives or that has one cell load, which a split cannot help
-  if {($driver_inst ne "" && [[$driver_inst getMaster] isBlock]) || [llength $loads] < 2} {
-    puts "eco: left $name, [llength $loads] cell loads, driver [get_full_name $driver]"
+  if {[llength $loads] == 0} {
+    puts "eco: left $name, with no cell load"
     continue
   }
   set loads [lsort -real -index 0 $loads]
-  set far [lrange $loads [expr {[llength $loads] / 2}] end]
-  set x 0
-  set y 0
-  foreach load $far {
-    set x [expr {$x + [lindex $load 2]}]
-    set y [expr {$y + [lindex $load 3]}]
+  if {[llength $loads] == 1} {
+    set far $loads
+    set load [lindex $loads 0]
+    set x [ord::dbu_to_microns [expr {([lindex $load 2] + [lindex $origin 0]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([lindex $load 3] + [lindex $origin 1]) / 2}]]
+  } else {
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
+    foreach load $far {
+      set x [expr {$x + [lindex $load 2]}]
+      set y [expr {$y + [lindex $load 3]}]
+    }
+    set x [ord::dbu_to_microns [expr {$x / [llength $far]}]]
+    set y [ord::dbu_to_microns [expr {$y / [llength $far]}]]
   }
-  set x [ord::dbu_to_microns [expr {$x / [llength $far]}]]
-  set y [ord::dbu_to_microns [expr {$y / [llength $far]}]]
   set before [$block getInsts]
-  insert_buffer -buffer_cell $master -net $net -load_pins [lmap load $far {lindex $load 1}] -location [list $x $y] \
-    -buffer_name eco_split_$count -net_name eco_split_net_$count
+  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $net -load_pins [lmap load $far {lindex $load 1}] \
+    -location [list $x $y] -buffer_name eco_split_$count -net_name eco_split_net_$count
   lappend buffers {*}[new_insts $before]
-  puts "eco: split $name, [llength $far] of [llength $loads] loads behind a $master"
+  puts [format "eco: split %s, %d of %d loads behind a %s at %.1f %.1f um, the farthest %.1f um from the driver" \
+    $name [llength $far] [llength $loads] $::env(ECO_SPLIT_BUFFER) $x $y [ord::dbu_to_microns [lindex $loads end 0]]]
   incr count
+}
+
+# Strengthen the driver of each clock net with a slow pin
+# Sign-off holds clock pins to 60 ps at TT, and leaf nets of small gated groups that span over 100 um reached
+# 103.5 ps (221 pins, run lepidolite_ec-route-5). A buffer that drives such a net takes the size four steps up its
+# family at the same threshold (BUFx4 to BUFx8), a clock gate two; a do-not-touch cell (the trunks and taps) and a
+# cell already at the largest size are left and listed. A stronger driver shortens the leaf's delay by a few ps.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set resized {}
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set dbnet [sta::sta_to_db_net [get_nets -quiet $name]]
+    set net $dbnet
+  }
+  set driver_inst ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_inst [$iterm getInst]
+    }
+  }
+  if {$driver_inst eq "" || [$driver_inst isDoNotTouch] || [[$driver_inst getMaster] isBlock]} {
+    puts "eco: left clock net $name, driven by [expr {$driver_inst eq "" ? "a port" : [$driver_inst getName]}]"
+    continue
+  }
+  set master [[$driver_inst getMaster] getName]
+  if {![regexp {^((BUF|ICG)x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size family suffix]} {
+    puts "eco: left clock net $name, driven by a $master"
+    continue
+  }
+  set sizes [expr {$family eq "BUF" ? $buffer_sizes : $gate_sizes}]
+  set at [lsearch $sizes $size]
+  set next [lindex $sizes [expr {min([llength $sizes] - 1, $at + ($family eq "BUF" ? 4 : 2))}]]
+  if {$at < 0 || $next eq $size} {
+    puts "eco: left clock net $name, its driver already a $master"
+    continue
+  }
+  set new_master [[ord::get_db] findMaster $next$suffix]
+  if {$new_master eq "NULL" || ![$driver_inst swapMaster $new_master]} {
+    puts "eco: left clock net $name, no swap from $master to $next$suffix"
+    continue
+  }
+  lappend resized $driver_inst
+  puts "eco: resized [$driver_inst getName] from $master to $next$suffix for clock net $name"
 }
 
 # Legalize the new cells alone
 # Every cell of the start database is locked, so only the buffers move into free sites. Two sites of padding on
 # each side keep the neighbours' pins reachable; without it the router found no access point on a flop beside the
 # split buffer (DRT-1231).
-set padded [get_cells -quiet [lmap inst $buffers {$inst getName}]]
+set moved [concat $buffers $resized]
+set padded [get_cells -quiet [lmap inst $moved {$inst getName}]]
 set_placement_padding -instances $padded -left 2 -right 2
 
 # Pad by master where a new cell's name does not resolve
 # A buffer that insert_buffer puts inside a hierarchical instance of the top has an escaped name that get_cells
 # does not find, and without padding the router found no access point on a flop's SI pin beside one (DRT-1231,
 # first ECO attempt on run lepidolite_ec-route-4).
-if {[llength $padded] < [llength $buffers]} {
-  set padded_masters [lsort -unique [lmap inst $buffers {[$inst getMaster] getName}]]
-  puts "eco: [expr {[llength $buffers] - [llength $padded]}] new cells not found by name, padding every $padded_masters"
+if {[llength $padded] < [llength $moved]} {
+  set padded_masters [lsort -unique [lmap inst $moved {[$inst getMaster] getName}]]
+  puts "eco: [expr {[llength $moved] - [llength $padded]}] new or resized cells not found by name, padding every $padded_masters"
   set_placement_padding -masters $padded_masters -left 2 -right 2
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
     $inst setPlacementStatus FIRM
     lappend locked $inst
   }
@@ -258,7 +326,7 @@ check_placement -verbose
 # Reroute the nets on both sides of every new buffer, and the nets of the pins listed for it
 # insert_buffer ignores the net name it is given for a single load, so the nets are taken from the buffers' pins.
 set touched {}
-foreach inst $buffers {
+foreach inst $moved {
   lassign [$inst getLocation] x y
   puts "eco: new cell [$inst getName] ([[$inst getMaster] getName]) at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
   foreach iterm [$inst getITerms] {
@@ -280,6 +348,10 @@ foreach name [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_P
 }
 foreach net $touched {
   puts "eco: rerouting [$net getName]"
+}
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  puts "eco: stopped before routing, as ECO_STOP_BEFORE_ROUTE asks; nothing written"
+  exit
 }
 
 # With ECO_REROUTE_ALL, every wire but the supplies' is destroyed and the whole level is routed again on its global

@@ -58,3 +58,33 @@ foreach line [split $report "\n"] {
 }
 close $slew_out
 puts "eco: $mode $corner [llength $nets] nets with a load slew above $::env(ECO_MAX_SLEW_PS) ps"
+
+# List the clock nets whose sinks see a slew above the clock limit, where one is asked for
+# Sign-off holds the registers' clock pins to 60 ps at TT, and reads each pin's slew from its timing vertex, as this
+# does. The Liberty limits that report_check_types uses are far above that on clock pins.
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)]} {
+  set clock_out [open $::env(ECO_OUT)/clock_slew_${mode}_$corner.txt w]
+  set worst [dict create]
+  set pins 0
+  foreach pin [all_registers -clock_pins] {
+    # Sign-off's limit is on the registers' pins; the SRAMs' clock pins are left to their Liberty limit
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
+    if {$slew <= $::env(ECO_CLOCK_SLEW_PS)} {
+      continue
+    }
+    incr pins
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $worst $net] || $slew > [dict get $worst $net]} {
+      dict set worst $net $slew
+    }
+  }
+  dict for {net slew} $worst {
+    puts $clock_out [format "%s %.2f %.2f" $net $slew $::env(ECO_CLOCK_SLEW_PS)]
+  }
+  close $clock_out
+  puts "eco: $mode $corner $pins clock pins on [dict size $worst] nets with a slew above $::env(ECO_CLOCK_SLEW_PS) ps"
+}
