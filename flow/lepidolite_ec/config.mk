@@ -47,7 +47,11 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.65
+# The window engine fills the west part of its region beside the twiddle SRAM. At 0.65 its densest 25 um column
+# reached 62 to 66% of cell area, and after eleven passes of the detailed route 319 violations were left, nearly
+# all in u_window's cells there (run lepidolite_ec-route-6, stopped); the same column at 56 to 61% routed clean
+# (run lepidolite_ec-route-5). Nowhere else does a 25 um square hold more than 50%.
+export PLACE_DENSITY = 0.60
 # Repair slew and capacitance 20% inside the limits, since routing lengthens nets beyond the placement estimate:
 # the routed top of run lepidolite_ec-route-4 left 42 pins over 320 ps at SS after repair to 290 ps
 export SLEW_MARGIN = 20
