@@ -257,7 +257,12 @@ IR analysis or the netlist runs.
        PHY's latency at TT and FF.
      - The line-port lines of the top's constraints. The lane flops' mean is
        539.3 ps in FUNC_212 and 496.7 ps in FUNC_106 (run
-       lepidolite_ec-route-4), so the 540 ps is missed, by 0.7 and 43.3 ps.
+       lepidolite_ec-route-4), so the 540 ps is missed, by 0.7 and 43.3 ps;
+       506.5 ps in FUNC_212 on run lepidolite_ec-route-5. ``make
+       check-clocks`` now fails a mean under 540 ps (its bad case, run on run
+       lepidolite_ec-route-5's databases against 600 ps, fails at 506.5 ps),
+       and the partition's own line inputs carry the top's share, with the
+       offset at its bound of 50 ps (run ec_line-eco-7).
    * - B4
      - A core sized from the routed cell area puts placement near 53%, while
        the floorplan setting and the CI check judge utilization at

@@ -940,7 +940,8 @@ its block pin, and the latest sink minus the earliest is at most 100 ps. The
 sinks are the top's registers, the SRAM clock pins, the lane mux's leg flops
 and the lane flops of all eight partitions. HCLK, and SCAN_CLK in SCAN_SHIFT,
 get the same skew rule. The figures are judged on the routed database with
-extracted parasitics at SS and reported at TT and FF (``make check-clocks``).
+extracted parasitics at SS and reported at TT and FF (``make check-clocks``),
+which also judges the lane flops' mean in each functional mode against 540 ps.
 
 The PHY blocks are balanced to 590 ps, so the lane flops' mean arrival is at
 least 540 ps. The line-port constraints count from that mean and carry its

@@ -583,3 +583,36 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers
      - not read
      - :doc:`lepidolite_ec-route-5`
+   * - ec_line-eco-7
+     - ec_line
+     - rebuilt from synthesis with the top's share of the line budget, routed, ECO, views; sign-off SIGNOFF PASS, 29 passed
+     - +14.8
+     - 0.0
+     - +347.1
+     - +1.4
+     - 0
+     - 0 router markers
+     - 3,567.8
+     - :doc:`lepidolite_ec-route-6`
+   * - lepidolite_ec-route-6
+     - lepidolite_ec
+     - present RTL, lane-mean target 570 ps, placement density 0.65; detailed route stopped after eleven passes (319 violations in the window engine's column)
+     - -43.3 (global route)
+     - -172.4 (global route)
+     - not read
+     - -18.5 (global route)
+     - 0
+     - 319 router markers, stopped
+     - not read
+     - :doc:`lepidolite_ec-route-6`
+   * - lepidolite_ec-grt-7
+     - lepidolite_ec
+     - placed again at density 0.60 on run ec_line-eco-7's views, to global route
+     - +0.5 (global route)
+     - 0.0
+     - not read
+     - +6.0 (global route)
+     - 0
+     -
+     - not read
+     - :doc:`lepidolite_ec-route-6`

@@ -61,28 +61,23 @@ foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/hold_*.txt]] {
   }
   close $channel
 }
-set slow_nets {}
-foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/slew_*.txt]] {
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    set net [lindex $line 0]
-    if {$net ne "" && $net ni $slow_nets} {
-      lappend slow_nets $net
+# The nets that the measurement files of a kind list, each once, in the order of the files
+proc listed_nets {kind} {
+  set nets {}
+  foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/${kind}_*.txt]] {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      set net [lindex $line 0]
+      if {$net ne "" && $net ni $nets} {
+        lappend nets $net
+      }
     }
+    close $channel
   }
-  close $channel
+  return $nets
 }
-set clock_nets {}
-foreach file [lsort [glob -nocomplain $::env(ECO_OUT)/clock_slew_*.txt]] {
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    set net [lindex $line 0]
-    if {$net ne "" && $net ni $clock_nets} {
-      lappend clock_nets $net
-    }
-  }
-  close $channel
-}
+set slow_nets [listed_nets slew]
+set clock_nets [listed_nets clock_slew]
 if {[info exists ::env(ECO_SPLIT_NETS)] && !$::env(ECO_SPLIT_NETS)} {
   puts "eco: [llength $slow_nets] slow nets listed, none split"
   set slow_nets {}

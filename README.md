@@ -18,6 +18,12 @@ record fails on a pending row left over, clocks, electrical and levels are open 
 then passed, once the partition was signed off again on the present RTL, SIGNOFF PASS). Setup is -36.9 ps at SS
 on 13 endpoints against -237.7 ps on 368; rtl, crossings and `make check-clocks` pass. That layout
 predates the host registers' event register of commit f932486, so a build of the present commit differs from it.
+Since then the partition's line inputs carry the top's share of the line budget and the partition was built again
+(run ec_line-eco-7, SIGNOFF PASS, 29 passed), the clock tree aims the lane flops' mean at 540 ps or more, and the ECO
+takes shift, slow nets and slow clock nets (runs/lepidolite_ec-route-6.rst). The top built on them (run
+lepidolite_ec-route-6) did not finish its detailed route in the window engine's overfull column and was stopped; placed
+again at a density of 0.60 it meets setup and hold at global route for the first time (run lepidolite_ec-grt-7). That
+top has not been routed, mended by the ECO or signed off.
 
 ![lepidolite_ec routed after its ECO (run lepidolite_ec-route-5): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -32,9 +38,10 @@ predates the host registers' event register of commit f932486, so a build of the
 | Host wait states | 16 HCLK cycles | at most 9 measured, 14 by the specification's count | bench runs host and host_wait |
 | `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,209 after synthesis at HEAD_TAPS = 8 | run ec_line-eco-5 |
 | `ec_line` sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run release-2 (and ec_line-release-2) |
-| `ec_line` setup slack, SS, every mode | 0 ps | +18.3 ps routed, after the ECO | run release-2 (sign-off) |
-| `ec_line` hold slack, every mode and corner | 0 ps | +0.5 ps after the ECO | run release-2 (sign-off) |
-| `ec_line` utilization | 58% of the routed core | 52.9% placed, 57.1% routed (sign-off) | runs ec_line-eco-5, release-2 |
+| `ec_line` sign-off, rebuilt with the top's share of the line budget | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run ec_line-eco-7 |
+| `ec_line` setup slack, SS, every mode | 0 ps | +14.8 ps routed, after the ECO (release-2: +18.3 ps) | run ec_line-eco-7 (sign-off) |
+| `ec_line` hold slack, every mode and corner | 0 ps | +1.4 ps after the ECO (release-2: +0.5 ps) | run ec_line-eco-7 (sign-off) |
+| `ec_line` utilization | 58% of the routed core | 52.9% placed, 57.5% routed (sign-off; release-2: 57.1%) | runs ec_line-eco-5, ec_line-eco-7 |
 | `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.6 ps (FUNC_212), 226.3 ps (FUNC_106), mean 207.0 ps | run ec_line-eco-5 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
@@ -42,11 +49,12 @@ predates the host registers' event register of commit f932486, so a build of the
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
 | Top router violations | 0 | 0, after the ECO routed the whole top again | run release-2 (sign-off) |
 | Top setup slack routed, FUNC_212, SS | 0 ps | -36.9 ps at 13 endpoints (host_word_far[11], line_sample_valid, the error counter); release-2: -237.7 ps at 368 | run lepidolite_ec-route-5 (sign-off) |
+| Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
 | Top hold slack routed, FUNC_212, FF | 0 ps | -33.2 ps at 16 endpoints after the ECO's 393 chains (line_sample_valid); release-2: -51.8 ps at 24 | run lepidolite_ec-route-5 (sign-off) |
 | Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -75.1 ps at 147 endpoints (the ECO leaves shift alone); release-2: -93.4 ps at 440 | run lepidolite_ec-route-5 (sign-off) |
 | Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 460.3 to 546.1 ps, CLK_LO 456.9 to 522.9 ps | run lepidolite_ec-route-5 (`make check-clocks`) |
 | Skew per domain across top and partitions, SS | 100 ps | CLK_HI 85.8 ps, CLK_LO 66.0 ps, HCLK 6.1 ps, SCAN_CLK 95.3 ps (144.5 ps at FF) | run lepidolite_ec-route-5 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 506.5 ps (FUNC_212), 484.6 ps (FUNC_106), reported and not judged by the check; release-2: 544.9 ps | run lepidolite_ec-route-5 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 506.5 ps (FUNC_212), 484.6 ps (FUNC_106), which the check now fails; release-2: 544.9 ps; the tree step's estimate of run lepidolite_ec-grt-7 is 568.8 ps against 531.3 ps for run lepidolite_ec-route-5 | run lepidolite_ec-route-5 (`make check-clocks`) |
 | Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -62.4 ps (FUNC_212 SS, line_sample_valid), -36.9 ps (FUNC_106 SS); hold -25.3 ps (FUNC_212 FF), -23.0 ps (FUNC_106 FF), -75.1 ps (SCAN_SHIFT FF), -23.7 ps (SCAN_SHIFT SS) | run lepidolite_ec-route-5 (`make check-flat`) |
 | Static IR drop summed over the levels | 2.5% | 1.51% (0.38% partition, 1.12% top on VDD, 1.08% on VSS, the top carrying each partition's power); release-2's top read 0.95% and 0.98% without the partitions' power, since its sign-off ran before the partition's had ended | runs ec_line-eco-6, lepidolite_ec-route-4 (`make check-targets`), release-2 |
 
@@ -54,29 +62,40 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
 
 ## What is open
 
+- The top on the present commit (runs/lepidolite_ec-route-6.rst). Run lepidolite_ec-route-6 built it on the rebuilt
+  partition's abstract and a lane-mean target of 570 ps; its detailed route was stopped after eleven passes with 319
+  violations left, nearly all in one 25 um column of the window engine beside the twiddle SRAM, which held 62 to 66%
+  of cell area at a placement density of 0.65 (56 to 61% in run lepidolite_ec-route-5, which routed clean). At 0.60
+  (run lepidolite_ec-grt-7) that column holds 55 to 61%, and setup (+0.5 ps) and hold (+6.0 ps) are met at global
+  route. Its detailed route, ECO and sign-off have not run to an end.
 - The top's placement and ECO after the release (run lepidolite_ec-route-5, runs/lepidolite_ec-route-5.rst). The
   flow now puts every port buffer, and the clock roots with their select gates, beside their pins after global
   placement, and the ECO puts each delay chain at its endpoint's pin. Release-2's ECO had put its chains at the
   partitions' and SRAMs' origins, up to 136 um from the pins, and the wires back cost most of its -237.7 ps of
   setup. Routed with 0 violations in 66 minutes, 393 chains routed clean; all line ports within 0.3 um of their
   straight distance (`make check-detours`).
-- Setup at SS: -36.9 ps on 13 endpoints in FUNC_212 and on 5 in FUNC_106: u_store/host_word_far[11], whose D pin
-  sees 466.6 ps of slew from a wire across the die (the ECO lists slow nets but splits none), the line_sample_valid
-  pins, and the store-to-host error counter (-33.9 ps; the host registers now register the events before counting,
-  commit f932486, not yet laid out).
-- line_sample_valid misses setup and hold at once: -62.4 ps setup flat, -33.2 ps hold at FF at the top. The
-  partition's path from that pin to its head's sign registers is 363 ps through eight cells, with 84 ps to spare at
-  the partition's own budget, which lacks the top's PHY offset (83.5 ps on run lepidolite_ec-route-5). The
-  partition's line-input budget must carry the offset, so that its repair shortens that path.
-- SCAN_SHIFT hold, which the ECO leaves alone: -75.1 ps at FF on 147 endpoints, most of them D-pin checks of the
-  host's scan flops behind the HCLK scan leg, whose buffer chain is matched to the CLK_HI tree at SS and falls short
-  at FF; the partitions' line pins, SI pins and SRAM write data make up the rest (-12.5 ps and -9.9 ps in the ECO's
-  measurement before its edits).
+- Setup at SS on run lepidolite_ec-route-5: -36.9 ps on 13 endpoints in FUNC_212 and on 5 in FUNC_106:
+  u_store/host_word_far[11], whose D pin sees 466.6 ps of slew from a wire across the die, the line_sample_valid
+  pins, and the store-to-host error counter (-33.9 ps). The ECO now gives each slow net a repeater, the host
+  registers register the events before counting (commit f932486), and the partition's path from line_sample_valid
+  is 66 ps shorter (run ec_line-eco-7); none of it is in a routed top yet.
+- line_sample_valid missed setup and hold at once on run lepidolite_ec-route-5: -62.4 ps setup flat, -33.2 ps hold at
+  FF at the top, with 84 ps to spare at the partition's own budget. The partition's line inputs now carry the top's
+  share (input -max 115 ps above the 40%, input -min -30 ps; specification, section Timing budget): rebuilt, it
+  passes its sign-off with that path at +150.2 ps against the 40% alone and its hold delayed inside (run
+  ec_line-eco-7). Flat timing on a routed top with it has not run.
+- SCAN_SHIFT hold on run lepidolite_ec-route-5, whose ECO left shift alone: -75.1 ps at FF on 147 endpoints, most of
+  them D-pin checks of the host's scan flops behind the HCLK scan leg, whose buffer chain is matched to the CLK_HI
+  tree at SS and falls short at FF; the partitions' line pins, SI pins and SRAM write data make up the rest. The ECO
+  now chains shift endpoints and SI pins under the same setup rules; stopped before routing on that run's database it
+  chains 760 endpoints with 1,556 buffers, the host's D pins among them. It has not run on a routed top.
 - Clock tree (`make check-clocks` passes on run lepidolite_ec-route-5): every functional sink within 590 ps, skew
   CLK_HI 85.8 ps, CLK_LO 66.0 ps, SCAN_CLK 95.3 ps at SS. The lane flops' mean is 506.5 ps in FUNC_212, short of
-  the 540 ps of the clock plan (the check reports it and does not judge it). Clock pin slew at TT reaches 103.5 ps
-  on 221 pins against 60 ps: leaf nets of small gated groups span over 100 um, and the stock wire repair of the tree
-  step stops at the do-not-touch trunks (RSZ-3006).
+  the 540 ps of the clock plan; the check now judges the mean and would fail that layout. The tree step aims at
+  570 ps from that run's correlation (568.8 ps estimated in run lepidolite_ec-grt-7). Clock pin slew at TT reaches
+  103.5 ps on 221 pins against 60 ps: leaf nets of small gated groups span over 100 um, and the stock wire repair of
+  the tree step stops at the do-not-touch trunks (RSZ-3006). The ECO now strengthens the drivers of the clock nets
+  whose register pins pass 55 ps at TT (42 nets on that run's database).
 - 10 pins exceed the 320 ps slew limit at SS (115 in release-2), the worst the host_word wire above.
 - FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
@@ -94,8 +113,8 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in 25 min 35 s in its last rehearsal, alone with an empty HOME on a clean clone of commit d1a91c9 (48 min
-  35 s on commit f932486, at low priority beside the top's ECO route of run lepidolite_ec-route-5).
+- CI passed in 21 min 16 s in its last rehearsal, with an empty HOME on a clean clone of commit 18e63d4, at low
+  priority beside the top's placement of run lepidolite_ec-grt-7.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
   need a reason from a report, a review or a failing test: commit f9e4159 (the window multiplier's constant bit, from
   the rtl check of run release-2) and commit f932486 (the host's event register, from the routed top's worst path).
@@ -125,7 +144,7 @@ top's ECO (`make build-levels`), runs the sign-off command on the partition as s
 the top's build, and on the top once both have ended, with the project's own checks
 (`make check-reset check-scan check-clocks check-flat check-detours check-targets`) and `make handoff`: the
 four-state reset run in Icarus, the scan flush of every chain (18 at the top, through the eight partition copies),
-clock insertion and skew per domain, mode and placement at SS, TT and FF on the routed databases, flat timing of the
+clock insertion and skew per domain, mode and placement at SS, TT and FF on the routed databases, and the lane flops' mean at SS, flat timing of the
 top with every partition copy's netlist and SPEF in each mode at SS and FF, each line port's buffer chain to its
 partition pin on the top's placement against the straight distance (`scripts/port_detours.tcl`, 50 um), and the
 targets that the command does not measure (utilization, channels, SLVT share, the IR drop summed over the levels).
