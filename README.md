@@ -99,8 +99,9 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
 - 10 pins exceed the 320 ps slew limit at SS (115 in release-2), the worst the host_word wire above.
 - FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
-  line input misses hold by about 430 ps at SS. This is a tool limit, tried again with signoff 1.6d; `make
-  check-flat` stands in for it.
+  line input misses hold by about 430 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
+  lepidolite_ec-route-5's database (`--only slack`, -430.05 ps on 856 endpoints, as before); `make check-flat` stands in
+  for it.
 - The RTL comparison and the crossings check pass on run lepidolite_ec-route-5: the window multiplier takes the
   constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
   the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
