@@ -616,3 +616,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      -
      - not read
      - :doc:`lepidolite_ec-route-6`
+   * - lepidolite_ec-route-7
+     - lepidolite_ec
+     - run lepidolite_ec-grt-7 routed (14 threads), filled; before its ECO, sign-off's slack, clocks and electrical checks alone
+     - -12.6
+     - -82.4 (flow report)
+     - -12.6 (SS106)
+     - -8.8 (FF)
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`lepidolite_ec-route-6`

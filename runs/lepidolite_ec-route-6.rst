@@ -208,3 +208,76 @@ The window engine's densest column now holds 55.1 to 61.3% of cell area in
 25 um squares (x 275 to 300 um, y 100 to 200 um), against 61.6 to 66.4% in run
 lepidolite_ec-route-6 and 55.9 to 65.6% in run lepidolite_ec-route-5, which
 routed clean.
+
+Top, run lepidolite_ec-route-7: run lepidolite_ec-grt-7 routed
+=============================================================
+
+The top of run lepidolite_ec-grt-7 was routed on 14 threads (commit 18e63d4
+for the flow files that it used; 64 min, peak 26.9 GB): 16,150 violations
+after the first pass, 2,675 after the second, 0 after the ninth, 860,150 um
+of wire. Fill, final report and GDS took 8 min, with the rebuilt partition's
+GDS. The ECO has not run on it, so its figures are those before the ECO.
+
+Flow report (6_finish.rpt): setup -12.65 ps with TNS -82.4 ps on 12
+endpoints, 143 hold and 11 slew violations (run lepidolite_ec-route-5 before
+its ECO: -51.5 ps, TNS -232.9 ps, 350 hold and 19 slew).
+
+Sign-off's timing and electrical checks alone, on the routed top before the
+ECO (``signoff run signoff/lepidolite_ec.toml -D variant=base --only
+slack,clocks,electrical``, 10 threads; no sign-off):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - lepidolite_ec-route-5, after its ECO
+     - lepidolite_ec-route-7, before the ECO
+   * - Setup, FUNC_212 and FUNC_106 at SS
+     - -36.9 ps, 13 endpoints
+     - -12.6 ps, 12 endpoints (u_store/g_line[3].u_line encode_select to a
+       check bit, inside a line store)
+   * - Hold, FUNC_212 at FF
+     - -33.2 ps, 16 endpoints (line_sample_valid)
+     - -8.8 ps, 56 endpoints (SRAM write data); no line_sample_valid pin
+   * - Hold, SCAN_SHIFT at FF
+     - -75.1 ps, 147 endpoints
+     - -92.2 ps, 212 endpoints (command_address D), before the ECO that
+       now takes shift
+   * - Hold, SCAN_SHIFT at SS
+     - -36.6 ps, 12 endpoints
+     - -34.2 ps, 8 endpoints (HRESETn to the reset synchronizer)
+   * - Output hold, SCAN_SHIFT at FF
+     - pass
+     - -20.7 ps on scan_out[16]
+   * - Hold, FUNC_106 (tool row)
+     - -430.1 ps (SS106)
+     - -449.2 ps (SS106), 856 endpoints
+   * - Slew over 320 ps at SS
+     - 10 pins, worst 466.6 ps
+     - 7 pins, worst 387.7 ps (u_store/g_line[6].u_line/read_index[6] D)
+
+``make check-clocks`` on this routed top before the ECO (the partition of run
+ec_line-eco-7): FAIL, on one item. The lane flops' mean at SS is 546.3 ps in
+FUNC_212 (run lepidolite_ec-route-5: 506.5 ps) and 535.0 ps in FUNC_106,
+which misses 540 ps by 5.0 ps. Every functional sink is within 590 ps
+(CLK_HI 499.6 to 581.0 ps, skew 81.4 ps; CLK_LO 512.5 to 584.5 ps, skew
+72.0 ps in FUNC_106); HCLK 6.1 ps, SCAN_CLK 90.3 ps. The trunks reach the
+partition pins at 339.2 to 360.2 ps on CLK_HI and 319.9 to 363.9 ps on CLK_LO:
+the twin trunks get the same root padding, and CLK_LO's lines spread 23 ps
+more. The per-placement excerpt is runs/lepidolite_ec-clock-placements.txt
+(``make clock-excerpt``), and the floorplan picture in the README is this
+routed top's (``make lepidolite_ec-floorplan-picture``).
+
+What stays open
+===============
+
+- The ECO of commit a8af78c, then the whole sign-off, flat timing, the scan
+  flush, ``make check-targets`` and the hand-off views on the routed top of
+  run lepidolite_ec-route-7.
+- The lane flops' mean in FUNC_106 (535.0 ps): the CLK_LO trunk needs a pad
+  of its own, or its lines balanced to CLK_HI's.
+- SCAN_SHIFT hold at FF behind the HCLK scan leg: the ECO's chains stand in
+  for a leg that tracks the CLK_HI trunk across corners.
+- Setup inside line store 3 (-12.6 ps) and 7 slew pins on store 6's read
+  index, for the ECO's repeaters or the flow's repair.

@@ -22,10 +22,12 @@ Since then the partition's line inputs carry the top's share of the line budget 
 (run ec_line-eco-7, SIGNOFF PASS, 29 passed), the clock tree aims the lane flops' mean at 540 ps or more, and the ECO
 takes shift, slow nets and slow clock nets (runs/lepidolite_ec-route-6.rst). The top built on them (run
 lepidolite_ec-route-6) did not finish its detailed route in the window engine's overfull column and was stopped; placed
-again at a density of 0.60 it meets setup and hold at global route for the first time (run lepidolite_ec-grt-7). That
-top has not been routed, mended by the ECO or signed off.
+again at a density of 0.60 it meets setup and hold at global route for the first time (run lepidolite_ec-grt-7), and
+it routed with 0 violations (run lepidolite_ec-route-7). Before its ECO, sign-off's timing checks read -12.6 ps of
+setup at SS and -8.8 ps of hold at FF in FUNC_212, and the lane flops' mean is 546.3 ps in FUNC_212 and 535.0 ps in
+FUNC_106. That top has not been mended by the ECO or signed off whole.
 
-![lepidolite_ec routed after its ECO (run lepidolite_ec-route-5): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
+![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
 ## Targets and results
 
@@ -50,11 +52,12 @@ top has not been routed, mended by the ECO or signed off.
 | Top router violations | 0 | 0, after the ECO routed the whole top again | run release-2 (sign-off) |
 | Top setup slack routed, FUNC_212, SS | 0 ps | -36.9 ps at 13 endpoints (host_word_far[11], line_sample_valid, the error counter); release-2: -237.7 ps at 368 | run lepidolite_ec-route-5 (sign-off) |
 | Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
+| Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
 | Top hold slack routed, FUNC_212, FF | 0 ps | -33.2 ps at 16 endpoints after the ECO's 393 chains (line_sample_valid); release-2: -51.8 ps at 24 | run lepidolite_ec-route-5 (sign-off) |
 | Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -75.1 ps at 147 endpoints (the ECO leaves shift alone); release-2: -93.4 ps at 440 | run lepidolite_ec-route-5 (sign-off) |
 | Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 460.3 to 546.1 ps, CLK_LO 456.9 to 522.9 ps | run lepidolite_ec-route-5 (`make check-clocks`) |
 | Skew per domain across top and partitions, SS | 100 ps | CLK_HI 85.8 ps, CLK_LO 66.0 ps, HCLK 6.1 ps, SCAN_CLK 95.3 ps (144.5 ps at FF) | run lepidolite_ec-route-5 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 506.5 ps (FUNC_212), 484.6 ps (FUNC_106), which the check now fails; release-2: 544.9 ps; the tree step's estimate of run lepidolite_ec-grt-7 is 568.8 ps against 531.3 ps for run lepidolite_ec-route-5 | run lepidolite_ec-route-5 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 506.5 ps (FUNC_212), 484.6 ps (FUNC_106), which the check now fails; release-2: 544.9 ps. Routed before its ECO, run lepidolite_ec-route-7: 546.3 ps (FUNC_212), 535.0 ps (FUNC_106) | runs lepidolite_ec-route-5, -route-7 (`make check-clocks`) |
 | Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -62.4 ps (FUNC_212 SS, line_sample_valid), -36.9 ps (FUNC_106 SS); hold -25.3 ps (FUNC_212 FF), -23.0 ps (FUNC_106 FF), -75.1 ps (SCAN_SHIFT FF), -23.7 ps (SCAN_SHIFT SS) | run lepidolite_ec-route-5 (`make check-flat`) |
 | Static IR drop summed over the levels | 2.5% | 1.51% (0.38% partition, 1.12% top on VDD, 1.08% on VSS, the top carrying each partition's power); release-2's top read 0.95% and 0.98% without the partitions' power, since its sign-off ran before the partition's had ended | runs ec_line-eco-6, lepidolite_ec-route-4 (`make check-targets`), release-2 |
 
@@ -67,7 +70,7 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   violations left, nearly all in one 25 um column of the window engine beside the twiddle SRAM, which held 62 to 66%
   of cell area at a placement density of 0.65 (56 to 61% in run lepidolite_ec-route-5, which routed clean). At 0.60
   (run lepidolite_ec-grt-7) that column holds 55 to 61%, and setup (+0.5 ps) and hold (+6.0 ps) are met at global
-  route. Its detailed route, ECO and sign-off have not run to an end.
+  route, and it routed clean in 64 minutes (run lepidolite_ec-route-7). Its ECO and whole sign-off have not run.
 - The top's placement and ECO after the release (run lepidolite_ec-route-5, runs/lepidolite_ec-route-5.rst). The
   flow now puts every port buffer, and the clock roots with their select gates, beside their pins after global
   placement, and the ECO puts each delay chain at its endpoint's pin. Release-2's ECO had put its chains at the
@@ -95,7 +98,10 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   570 ps from that run's correlation (568.8 ps estimated in run lepidolite_ec-grt-7). Clock pin slew at TT reaches
   103.5 ps on 221 pins against 60 ps: leaf nets of small gated groups span over 100 um, and the stock wire repair of
   the tree step stops at the do-not-touch trunks (RSZ-3006). The ECO now strengthens the drivers of the clock nets
-  whose register pins pass 55 ps at TT (42 nets on that run's database).
+  whose register pins pass 55 ps at TT (42 nets on that run's database). On run lepidolite_ec-route-7, before its ECO,
+  the mean is 546.3 ps in FUNC_212 and 535.0 ps in FUNC_106 (CLK_LO's trunk lines spread 44 ps, CLK_HI's 21 ps), every
+  functional sink within 590 ps, skew CLK_HI 81.4 ps, CLK_LO 72.0 ps, SCAN_CLK 90.3 ps: `make check-clocks` fails on
+  FUNC_106's mean alone.
 - 10 pins exceed the 320 ps slew limit at SS (115 in release-2), the worst the host_word wire above.
 - FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
@@ -114,8 +120,8 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in 21 min 16 s in its last rehearsal, with an empty HOME on a clean clone of commit 18e63d4, at low
-  priority beside the top's placement of run lepidolite_ec-grt-7.
+- CI passed in 29 min 35 s in its last rehearsal, with an empty HOME on a clean clone of commit e49d4b8, at low
+  priority beside the top's detailed route and finish of run lepidolite_ec-route-7 (21 min 16 s on commit 18e63d4).
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
   need a reason from a report, a review or a failing test: commit f9e4159 (the window multiplier's constant bit, from
   the rtl check of run release-2) and commit f932486 (the host's event register, from the routed top's worst path).
