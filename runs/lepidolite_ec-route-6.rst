@@ -256,6 +256,10 @@ slack,clocks,electrical``, 10 threads; no sign-off):
    * - Slew over 320 ps at SS
      - 10 pins, worst 466.6 ps
      - 7 pins, worst 387.7 ps (u_store/g_line[6].u_line/read_index[6] D)
+   * - Clock pin slew at TT, 60 ps
+     - 103.5 ps, 221 of 9,051 pins
+     - 100.0 ps, 82 of 9,067 pins (u_store/window_data_column[56]), before
+       the ECO that now resizes those drivers; port skew passes in every mode
 
 ``make check-clocks`` on this routed top before the ECO (the partition of run
 ec_line-eco-7): FAIL, on one item. The lane flops' mean at SS is 546.3 ps in
