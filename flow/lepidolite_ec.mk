@@ -91,7 +91,9 @@ lepidolite_ec-picture:
 # pins and five SRAM address pins unmended in run lepidolite_ec-route-4's first ECO attempt. Run lepidolite_ec-eco-1
 # checked setup only at the corner that listed the miss, and its chains before SRAM address pins cost 200 ps at SS.
 # Each slow net gets a strong buffer: at the centre of its farther loads, or halfway to a single load. The clock
-# nets that FUNC_212 lists at TT get a larger driver.
+# nets that FUNC_212 lists at TT get a larger driver. Before those edits the ECO pads each partition's CLK_LO pin to
+# its CLK_HI pin (flow/lepidolite_ec/lane_pad.tcl, 22 ps a BUFx4 at SS) and sizes up the weak buffers and inverters
+# of the paths within 10 ps of setup at SS, those whose output slew passes 80 ps.
 TOP_ECO_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/eco
 TOP_ECO_LIBS := build/lepidolite_ec/eco_libs
 TOP_ECO_VIEW_SS_FUNC_212 := ec_line_SS.lib
@@ -102,8 +104,9 @@ TOP_ECO_VIEW_FF_FUNC_106 := ec_line_FUNC_106_FF.lib
 TOP_ECO_VIEW_FF_SCAN_SHIFT := ec_line_FF.lib
 TOP_ECO_CORES ?= 12
 TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) ECO_REROUTE_ALL=1 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
-	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_HOLD_STEP_PS=8 \
-	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20
+	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=10 ECO_HOLD_FIX_PS=6 ECO_HOLD_STEP_PS=8 \
+	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
+	ECO_EXTRA_SCRIPT=$(CURDIR)/flow/lepidolite_ec/lane_pad.tcl ECO_LANE_PAD_STEP_PS=22 ECO_SETUP_SIZE_PS=25 ECO_SETUP_SLEW_PS=80
 TOP_ECO_VIEW_TT_FUNC_212 := ec_line_TT.lib
 TOP_ECO_CORNER_LIBS_SS := SLOW_LIB_FILES
 TOP_ECO_CORNER_LIBS_FF := FAST_LIB_FILES

@@ -129,6 +129,9 @@ if {[info exists ::env(ECO_HOLD_STEP_SLOW_PS)]} {
   dict for {name hold} $hold_pins {
     set endpoint [get_pins -quiet $name]
     if {[llength $endpoint] == 0} {
+      set endpoint [get_ports -quiet $name]
+    }
+    if {[llength $endpoint] == 0} {
       continue
     }
     set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
@@ -137,38 +140,148 @@ if {[info exists ::env(ECO_HOLD_STEP_SLOW_PS)]} {
     }
   }
 }
+
+# A level's own step on the timed database, such as the top's clock pads, which adds its cells to the buffers
+if {[info exists ::env(ECO_EXTRA_SCRIPT)]} {
+  if {![info exists ::env(ECO_HOLD_STEP_SLOW_PS)]} {
+    error "eco: ECO_EXTRA_SCRIPT needs the slow corner's parasitics (ECO_HOLD_STEP_SLOW_PS)"
+  }
+  source $::env(ECO_EXTRA_SCRIPT)
+}
+
+# The sizes of each family that the ECO swaps a cell through, smallest first
+set family_sizes {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+
+# Swap a cell to the size some steps up its family at the same threshold, for a reason that the log names
+# Returns the new master's name, or an empty string where the cell is left, with the reason printed.
+proc size_up {inst steps what} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(([A-Z]+)x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size family suffix]
+      || ![dict exists $::family_sizes $family]} {
+    puts "eco: left $what, driven by a $master"
+    return ""
+  }
+  set sizes [dict get $::family_sizes $family]
+  set at [lsearch $sizes $size]
+  set next [lindex $sizes [expr {min([llength $sizes] - 1, $at + $steps)}]]
+  if {$at < 0 || $next eq $size} {
+    puts "eco: left $what, its driver already a $master"
+    return ""
+  }
+  set new_master [[ord::get_db] findMaster $next$suffix]
+  if {$new_master eq "NULL" || ![$inst swapMaster $new_master]} {
+    puts "eco: left $what, no swap from $master to $next$suffix"
+    return ""
+  }
+  return $next$suffix
+}
+
+# Strengthen the weak drivers on the slow corner's closest setup paths
+# A path within ECO_SETUP_SIZE_PS of its setup limit gets each buffer or inverter on it whose slew at the path's
+# next pin passes ECO_SETUP_SLEW_PS two sizes up its family. In run lepidolite_ec-route-7 twelve endpoints in line
+# store 3 missed by up to 12.6 ps behind a scan flop's output, a BUFx2 with 20 loads (183 ps of slew), an INVx2 with
+# 7 (152 ps) and a BUFx2 with 13 (100 ps). After that run's ECO, which routed every net again, a phasor path missed
+# by 9.4 ps behind an INVx5 whose wire reached its next buffer at 134 ps. A larger cell is wider, so it is legalized
+# with the ECO's buffers.
+set sized {}
+if {[info exists ::env(ECO_SETUP_SIZE_PS)]} {
+  if {![info exists ::env(ECO_HOLD_STEP_SLOW_PS)]} {
+    error "eco: ECO_SETUP_SIZE_PS needs the slow corner's parasitics (ECO_HOLD_STEP_SLOW_PS)"
+  }
+  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_SIZE_PS)]
+  set weak {}
+  foreach path $paths {
+    set driver ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_hierarchical]} continue
+      if {[get_property $pin is_port]} {
+        set driver ""
+        continue
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+        continue
+      }
+      # The slew at the path's next pin, where a long wire shows as well as a heavy load
+      if {$driver eq ""} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $::env(ECO_SETUP_SLEW_PS)} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+      if {$inst ni $weak} {
+        lappend weak $inst
+      }
+    }
+  }
+  foreach inst $weak {
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV)x} $master]} {
+      continue
+    }
+    set new_master [size_up $inst 2 [$inst getName]]
+    if {$new_master ne ""} {
+      lappend sized $inst
+      puts "eco: sized [$inst getName] from $master to $new_master"
+    }
+  }
+  puts "eco: [llength $paths] setup endpoints within $::env(ECO_SETUP_SIZE_PS) ps at SS, [llength $sized] drivers sized"
+}
 dict for {name hold} $hold_pins {
   set pin [get_pins -quiet $name]
+  set bterm NULL
   if {[llength $pin] == 0} {
-    puts "eco: left $name ($hold ps), a port"
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$inst getMaster] getName] in $skip_masters} {
-    puts "eco: left $name ($hold ps), a pin of [[$inst getMaster] getName]"
-    continue
-  }
-  # Put the chain at the pin itself
-  # A hardened block's origin lies up to its whole width from the pin, and chains placed there before the
-  # partitions' line pins in run lepidolite_ec-route-5 drove 0.3 ns slews over the wire back and cost 230.8 ps
-  # of setup at SS; a cell's origin is within a few um of its pins.
-  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found pin_x pin_y
-  if {!$found} {
-    set location [$inst getLocation]
-    lassign $location pin_x pin_y
+    # An output port, such as a scan chain's last output in shift, gets its chain ahead of the port, at its pin
+    set pin [get_ports -quiet $name]
+    set bterm [$block findBTerm $name]
+    if {[llength $pin] != 1 || $bterm eq "NULL" || [get_property $pin direction] ne "output"} {
+      puts "eco: left $name ($hold ps), not a cell pin or an output port"
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getName] in $skip_masters} {
+      puts "eco: left $name ($hold ps), a pin of [[$inst getMaster] getName]"
+      continue
+    }
+    # Put the chain at the pin itself
+    # A hardened block's origin lies up to its whole width from the pin, and chains placed there before the
+    # partitions' line pins in run lepidolite_ec-route-5 drove 0.3 ns slews over the wire back and cost 230.8 ps
+    # of setup at SS; a cell's origin is within a few um of its pins.
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found pin_x pin_y
+    if {!$found} {
+      set location [$inst getLocation]
+      lassign $location pin_x pin_y
+    }
   }
   set x [ord::dbu_to_microns $pin_x]
   set y [ord::dbu_to_microns $pin_y]
   set length [expr {max(1, int(ceil(($::env(ECO_HOLD_FIX_PS) - $hold) / $step)))}]
+  # A chain that the slow corner's setup cannot take whole is shortened to what it can take
+  # u_line0/line_sample_valid missed hold by 6.3 ps in SCAN_SHIFT at FF and 1.1 ps in FUNC_212 at FF with 79.2 ps of
+  # setup at SS, 0.8 ps short of its two buffers, and was left whole (run lepidolite_ec-route-7's ECO).
   if {[dict exists $slow_setup $name]} {
-    set cost [expr {$length * $::env(ECO_HOLD_STEP_SLOW_PS) + $::env(ECO_SETUP_KEEP_PS)}]
-    if {[dict get $slow_setup $name] < $cost} {
-      puts "eco: left $name ($hold ps), slow setup [format %.1f [dict get $slow_setup $name]] ps below $cost ps"
+    set room [expr {int(floor(([dict get $slow_setup $name] - $::env(ECO_SETUP_KEEP_PS)) / $::env(ECO_HOLD_STEP_SLOW_PS)))}]
+    if {$room < 1} {
+      puts "eco: left $name ($hold ps), slow setup [format %.1f [dict get $slow_setup $name]] ps leaves no buffer"
       continue
+    }
+    if {$room < $length} {
+      puts "eco: shortened the chain of $name ($hold ps) from $length to $room, slow setup [format %.1f [dict get $slow_setup $name]] ps"
+      set length $room
     }
   }
   for {set link 0} {$link < $length} {incr link} {
-    set net [get_nets -of_objects $pin]
+    set net [expr {$bterm eq "NULL" ? [get_nets -of_objects $pin] : [get_nets [[$bterm getNet] getName]]}]
     set before [$block getInsts]
     insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net $net -load_pins $pin -location [list $x $y] \
       -buffer_name eco_hold_$count -net_name eco_hold_net_$count
@@ -243,8 +356,6 @@ foreach name $slow_nets {
 # 103.5 ps (221 pins, run lepidolite_ec-route-5). A buffer that drives such a net takes the size four steps up its
 # family at the same threshold (BUFx4 to BUFx8), a clock gate two; a do-not-touch cell (the trunks and taps) and a
 # cell already at the largest size are left and listed. A stronger driver shortens the leaf's delay by a few ps.
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set resized {}
 foreach name $clock_nets {
   set net [$block findNet $name]
@@ -263,31 +374,18 @@ foreach name $clock_nets {
     continue
   }
   set master [[$driver_inst getMaster] getName]
-  if {![regexp {^((BUF|ICG)x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size family suffix]} {
-    puts "eco: left clock net $name, driven by a $master"
-    continue
+  set new_master [size_up $driver_inst [expr {[string match ICG* $master] ? 2 : 4}] "clock net $name"]
+  if {$new_master ne ""} {
+    lappend resized $driver_inst
+    puts "eco: resized [$driver_inst getName] from $master to $new_master for clock net $name"
   }
-  set sizes [expr {$family eq "BUF" ? $buffer_sizes : $gate_sizes}]
-  set at [lsearch $sizes $size]
-  set next [lindex $sizes [expr {min([llength $sizes] - 1, $at + ($family eq "BUF" ? 4 : 2))}]]
-  if {$at < 0 || $next eq $size} {
-    puts "eco: left clock net $name, its driver already a $master"
-    continue
-  }
-  set new_master [[ord::get_db] findMaster $next$suffix]
-  if {$new_master eq "NULL" || ![$driver_inst swapMaster $new_master]} {
-    puts "eco: left clock net $name, no swap from $master to $next$suffix"
-    continue
-  }
-  lappend resized $driver_inst
-  puts "eco: resized [$driver_inst getName] from $master to $next$suffix for clock net $name"
 }
 
 # Legalize the new cells alone
 # Every cell of the start database is locked, so only the buffers move into free sites. Two sites of padding on
 # each side keep the neighbours' pins reachable; without it the router found no access point on a flop beside the
 # split buffer (DRT-1231).
-set moved [concat $buffers $resized]
+set moved [concat $buffers $resized $sized]
 set padded [get_cells -quiet [lmap inst $moved {$inst getName}]]
 set_placement_padding -instances $padded -left 2 -right 2
 
@@ -302,7 +400,8 @@ if {[llength $padded] < [llength $moved]} {
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+  if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $resized
+      && $inst ni $sized} {
     $inst setPlacementStatus FIRM
     lappend locked $inst
   }
