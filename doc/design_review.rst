@@ -262,7 +262,10 @@ IR analysis or the netlist runs.
        check-clocks`` now fails a mean under 540 ps (its bad case, run on run
        lepidolite_ec-route-5's databases against 600 ps, fails at 506.5 ps),
        and the partition's own line inputs carry the top's share, with the
-       offset at its bound of 50 ps (run ec_line-eco-7).
+       offset at its bound of 50 ps (run ec_line-eco-7). Met on run
+       lepidolite_ec-eco-3: 554.2 ps in FUNC_212 and 552.6 ps in FUNC_106,
+       after the ECO's pads bring each partition's CLK_LO pin level with its
+       CLK_HI pin (``make check-clocks`` passes).
    * - B4
      - A core sized from the routed cell area puts placement near 53%, while
        the floorplan setting and the CI check judge utilization at

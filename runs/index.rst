@@ -627,3 +627,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers
      - not read
      - :doc:`lepidolite_ec-route-6`
+   * - lepidolite_ec-eco-3
+     - lepidolite_ec
+     - ECO on run lepidolite_ec-route-7 (CLK_LO pads, setup sizing, shift chains), whole top routed again; whole sign-off with --record: SIGNOFF FAIL, 26 passed (slack and clocks open, electrical fails on its stale pending row alone)
+     - -9.4
+     - -34.2
+     - -9.4 (SS106)
+     - -3.0 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 8,694.0
+     - :doc:`lepidolite_ec-eco-3`

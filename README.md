@@ -19,13 +19,16 @@ then passed, once the partition was signed off again on the present RTL, SIGNOFF
 on 13 endpoints against -237.7 ps on 368; rtl, crossings and `make check-clocks` pass. That layout
 predates the host registers' event register of commit f932486, so a build of the present commit differs from it.
 Since then the partition's line inputs carry the top's share of the line budget and the partition was built again
-(run ec_line-eco-7, SIGNOFF PASS, 29 passed), the clock tree aims the lane flops' mean at 540 ps or more, and the ECO
-takes shift, slow nets and slow clock nets (runs/lepidolite_ec-route-6.rst). The top built on them (run
-lepidolite_ec-route-6) did not finish its detailed route in the window engine's overfull column and was stopped; placed
-again at a density of 0.60 it meets setup and hold at global route for the first time (run lepidolite_ec-grt-7), and
-it routed with 0 violations (run lepidolite_ec-route-7). Before its ECO, sign-off's timing checks read -12.6 ps of
-setup at SS and -8.8 ps of hold at FF in FUNC_212, and the lane flops' mean is 546.3 ps in FUNC_212 and 535.0 ps in
-FUNC_106. That top has not been mended by the ECO or signed off whole.
+(run ec_line-eco-7, SIGNOFF PASS, 29 passed), and the top was placed again at a density of 0.60 and routed with 0
+violations (runs lepidolite_ec-grt-7 and -route-7, runs/lepidolite_ec-route-6.rst). Its ECO pads each partition's
+CLK_LO pin level with its CLK_HI pin, sizes up weak drivers on near-critical setup paths, chains hold endpoints in
+every mode, shift included, splits slow nets and strengthens slow clock leaves (runs/lepidolite_ec-eco-3.rst). Signed
+off whole after that ECO (run lepidolite_ec-eco-3): SIGNOFF FAIL, 26 passed; slack and clocks are open and electrical
+fails only on its pending row, which is now removed. Setup is -9.4 ps at SS on 8 endpoints, hold -3.0 ps at FF on 18
+in FUNC_212 and -7.2 ps on 19 in SCAN_SHIFT, scan_out[16]'s output hold -26.6 ps, and 3 clock pins reach 73.4 ps at
+TT against 60 ps; rtl, grid, ir, drc, lvs, gatesim, mutants and sdc pass. `make check-clocks`, `make check-scan`,
+`make check-reset` and `make check-targets` pass on it, and `make check-flat` fails (-9.4 ps setup, -13.1 ps hold in
+FUNC_106 at FF inside the partitions, -43.0 ps at scan_out[16] in SCAN_SHIFT at FF).
 
 ![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -47,68 +50,49 @@ FUNC_106. That top has not been mended by the ECO or signed off whole.
 | `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.6 ps (FUNC_212), 226.3 ps (FUNC_106), mean 207.0 ps | run ec_line-eco-5 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
-| SLVT share of cells | at most 35% | 13.2% partition, 15.9% top, 13.8% over the eight partitions and the top (270,212 cells) | run release-2 (`make check-targets`) |
+| SLVT share of cells | at most 35% | 12.9% partition, 15.9% top, 13.6% over the eight partitions and the top (270,112 cells) | run lepidolite_ec-eco-3 (`make check-targets`) |
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
-| Top router violations | 0 | 0, after the ECO routed the whole top again | run release-2 (sign-off) |
-| Top setup slack routed, FUNC_212, SS | 0 ps | -36.9 ps at 13 endpoints (host_word_far[11], line_sample_valid, the error counter); release-2: -237.7 ps at 368 | run lepidolite_ec-route-5 (sign-off) |
+| Top router violations | 0 | 0, after the ECO routed the whole top again | run lepidolite_ec-eco-3 (sign-off) |
+| Top setup slack routed, FUNC_212, SS | 0 ps | -9.4 ps at 8 endpoints (a phasor path in the window engine); run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-eco-3 (sign-off) |
 | Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
 | Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | -33.2 ps at 16 endpoints after the ECO's 393 chains (line_sample_valid); release-2: -51.8 ps at 24 | run lepidolite_ec-route-5 (sign-off) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -75.1 ps at 147 endpoints (the ECO leaves shift alone); release-2: -93.4 ps at 440 | run lepidolite_ec-route-5 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 460.3 to 546.1 ps, CLK_LO 456.9 to 522.9 ps | run lepidolite_ec-route-5 (`make check-clocks`) |
-| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 85.8 ps, CLK_LO 66.0 ps, HCLK 6.1 ps, SCAN_CLK 95.3 ps (144.5 ps at FF) | run lepidolite_ec-route-5 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 506.5 ps (FUNC_212), 484.6 ps (FUNC_106), which the check now fails; release-2: 544.9 ps. Routed before its ECO, run lepidolite_ec-route-7: 546.3 ps (FUNC_212), 535.0 ps (FUNC_106) | runs lepidolite_ec-route-5, -route-7 (`make check-clocks`) |
-| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -62.4 ps (FUNC_212 SS, line_sample_valid), -36.9 ps (FUNC_106 SS); hold -25.3 ps (FUNC_212 FF), -23.0 ps (FUNC_106 FF), -75.1 ps (SCAN_SHIFT FF), -23.7 ps (SCAN_SHIFT SS) | run lepidolite_ec-route-5 (`make check-flat`) |
-| Static IR drop summed over the levels | 2.5% | 1.51% (0.38% partition, 1.12% top on VDD, 1.08% on VSS, the top carrying each partition's power); release-2's top read 0.95% and 0.98% without the partitions' power, since its sign-off ran before the partition's had ended | runs ec_line-eco-6, lepidolite_ec-route-4 (`make check-targets`), release-2 |
+| Top hold slack routed, FUNC_212, FF | 0 ps | -3.0 ps at 18 endpoints after the ECO's 387 chains; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-eco-3 (sign-off) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -7.2 ps at 19 endpoints (u_line0/line_sample_valid), output hold -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-eco-3 (sign-off) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 508.6 to 590.0 ps, CLK_LO 535.4 to 588.2 ps | run lepidolite_ec-eco-3 (`make check-clocks`) |
+| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 81.4 ps, CLK_LO 52.8 ps, HCLK 5.3 ps, SCAN_CLK 91.1 ps | run lepidolite_ec-eco-3 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 554.2 ps (FUNC_212), 552.6 ps (FUNC_106); before the ECO's CLK_LO pads 546.3 ps and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-eco-3 (`make check-clocks`) |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -9.4 ps (FUNC_212 and FUNC_106 SS, the phasor path); hold -3.0 ps (FUNC_212 FF), -13.1 ps (FUNC_106 FF, inside the partitions), -43.0 ps (SCAN_SHIFT FF, scan_out[16]) | run lepidolite_ec-eco-3 (`make check-flat`) |
+| Static IR drop summed over the levels | 2.5% | 1.53% (0.45% partition, 1.08% top on VSS, 1.01% on VDD, the top carrying each partition's power) | runs ec_line-eco-7, lepidolite_ec-eco-3 (`make check-targets`) |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- The top on the present commit (runs/lepidolite_ec-route-6.rst). Run lepidolite_ec-route-6 built it on the rebuilt
-  partition's abstract and a lane-mean target of 570 ps; its detailed route was stopped after eleven passes with 319
-  violations left, nearly all in one 25 um column of the window engine beside the twiddle SRAM, which held 62 to 66%
-  of cell area at a placement density of 0.65 (56 to 61% in run lepidolite_ec-route-5, which routed clean). At 0.60
-  (run lepidolite_ec-grt-7) that column holds 55 to 61%, and setup (+0.5 ps) and hold (+6.0 ps) are met at global
-  route, and it routed clean in 64 minutes (run lepidolite_ec-route-7). Its ECO and whole sign-off have not run.
-- The top's placement and ECO after the release (run lepidolite_ec-route-5, runs/lepidolite_ec-route-5.rst). The
-  flow now puts every port buffer, and the clock roots with their select gates, beside their pins after global
-  placement, and the ECO puts each delay chain at its endpoint's pin. Release-2's ECO had put its chains at the
-  partitions' and SRAMs' origins, up to 136 um from the pins, and the wires back cost most of its -237.7 ps of
-  setup. Routed with 0 violations in 66 minutes, 393 chains routed clean; all line ports within 0.3 um of their
-  straight distance (`make check-detours`).
-- Setup at SS on run lepidolite_ec-route-5: -36.9 ps on 13 endpoints in FUNC_212 and on 5 in FUNC_106:
-  u_store/host_word_far[11], whose D pin sees 466.6 ps of slew from a wire across the die, the line_sample_valid
-  pins, and the store-to-host error counter (-33.9 ps). The ECO now gives each slow net a repeater, the host
-  registers register the events before counting (commit f932486), and the partition's path from line_sample_valid
-  is 66 ps shorter (run ec_line-eco-7); none of it is in a routed top yet.
-- line_sample_valid missed setup and hold at once on run lepidolite_ec-route-5: -62.4 ps setup flat, -33.2 ps hold at
-  FF at the top, with 84 ps to spare at the partition's own budget. The partition's line inputs now carry the top's
-  share (input -max 115 ps above the 40%, input -min -30 ps; specification, section Timing budget): rebuilt, it
-  passes its sign-off with that path at +150.2 ps against the 40% alone and its hold delayed inside (run
-  ec_line-eco-7). Flat timing on a routed top with it has not run.
-- SCAN_SHIFT hold on run lepidolite_ec-route-5, whose ECO left shift alone: -75.1 ps at FF on 147 endpoints, most of
-  them D-pin checks of the host's scan flops behind the HCLK scan leg, whose buffer chain is matched to the CLK_HI
-  tree at SS and falls short at FF; the partitions' line pins, SI pins and SRAM write data make up the rest. The ECO
-  now chains shift endpoints and SI pins under the same setup rules; stopped before routing on that run's database it
-  chains 760 endpoints with 1,556 buffers, the host's D pins among them. It has not run on a routed top.
-- Clock tree (`make check-clocks` passes on run lepidolite_ec-route-5): every functional sink within 590 ps, skew
-  CLK_HI 85.8 ps, CLK_LO 66.0 ps, SCAN_CLK 95.3 ps at SS. The lane flops' mean is 506.5 ps in FUNC_212, short of
-  the 540 ps of the clock plan; the check now judges the mean and would fail that layout. The tree step aims at
-  570 ps from that run's correlation (568.8 ps estimated in run lepidolite_ec-grt-7). Clock pin slew at TT reaches
-  103.5 ps on 221 pins against 60 ps: leaf nets of small gated groups span over 100 um, and the stock wire repair of
-  the tree step stops at the do-not-touch trunks (RSZ-3006). The ECO now strengthens the drivers of the clock nets
-  whose register pins pass 55 ps at TT (42 nets on that run's database). On run lepidolite_ec-route-7, before its ECO,
-  the mean is 546.3 ps in FUNC_212 and 535.0 ps in FUNC_106 (CLK_LO's trunk lines spread 44 ps, CLK_HI's 21 ps), every
-  functional sink within 590 ps, skew CLK_HI 81.4 ps, CLK_LO 72.0 ps, SCAN_CLK 90.3 ps: `make check-clocks` fails on
-  FUNC_106's mean alone.
-- 10 pins exceed the 320 ps slew limit at SS (115 in release-2), the worst the host_word wire above.
+- The top of run lepidolite_ec-eco-3 (runs/lepidolite_ec-eco-3.rst), on the present commit's partition and flow up to
+  routing. Its whole sign-off leaves slack and clocks open. Setup at SS misses by 9.4 ps on 8 endpoints of one phasor
+  path in the window engine, which the ECO's reroute made (before the ECO, -12.6 ps on 12 inside line store 3, which
+  its sizing took away). Hold at FF misses by 3.0 ps on 18 endpoints in FUNC_212 that the whole reroute moved after a
+  measurement within 5 ps, and in SCAN_SHIFT by 7.2 ps at u_line0/line_sample_valid, whose chain the slow setup could
+  not take whole, and by 26.6 ps at the scan_out[16] port, which the ECO left. The ECO now measures within 10 ps,
+  chains below 6 ps, shortens a chain to what setup can take, chains output ports and sizes on the slew at each
+  path's next pin within 25 ps (commit 4b2544a, run lepidolite_ec-eco-4).
+- Clock pin slew at TT: 73.4 ps on 3 of 9,067 pins against 60 ps (100.0 ps on 82 before the ECO), on a leaf of 19
+  registers spread over 78 um, whose driver is already a BUFx8; that leaf needs a second driver for its far half.
+- Flat timing (`make check-flat`) fails on run lepidolite_ec-eco-3 beyond the items above: in FUNC_106 at FF inside
+  the partitions, from the CLK_HI leg's reset synchronizer to a tone estimator register on the CLK_LO leg (-13.1 ps
+  in line 1, whose CLK_LO pin arrives 7.5 ps after its CLK_HI pin), and in SCAN_SHIFT at FF at scan_out[16] (-43.0
+  ps), HRESP (-12.0 ps) and HREADYOUT (-4.6 ps), which sign-off passes. The partition's own sign-off passes the
+  hi-to-lo reset path by 1.4 ps; its hold margin there has to cover the pins' skew at the top.
+- SCAN_SHIFT at FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and falls
+  short at FF, where the trunk's wire delay scales less than the chain's cells; the ECO's chains on the host's D and
+  SI pins stand in (-92.2 ps on 212 endpoints before the ECO, none of them left after it). A leg that tracks the
+  CLK_HI trunk across corners is a change of the clock plan and has not been reviewed or built.
 - FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
   line input misses hold by about 430 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
   lepidolite_ec-route-5's database (`--only slack`, -430.05 ps on 856 endpoints, as before); `make check-flat` stands in
   for it.
-- The RTL comparison and the crossings check pass on run lepidolite_ec-route-5: the window multiplier takes the
+- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5 and -eco-3: the window multiplier takes the
   constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
   the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
   the placement.
@@ -122,6 +106,8 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
 - CI passed in 29 min 35 s in its last rehearsal, with an empty HOME on a clean clone of commit e49d4b8, at low
   priority beside the top's detailed route and finish of run lepidolite_ec-route-7 (21 min 16 s on commit 18e63d4).
+- A `make signoff` from a clean clone has not run since the release; the runs after it ran their stages one by one
+  in build folders of their own.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
   need a reason from a report, a review or a failing test: commit f9e4159 (the window multiplier's constant bit, from
   the rtl check of run release-2) and commit f932486 (the host's event register, from the routed top's worst path).
