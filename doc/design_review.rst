@@ -10,7 +10,7 @@ budget, matched scan-shift trees and the top grid) was reviewed once more,
 which gave B1 to B4. The specification's refinement of that revision (the
 outline's sizes, the trunk's repeater spacing, the partition's mux cells, the
 register taps, the host clock's chain) was reviewed in turn, which gave E1 to
-E6. Every row gives the failing
+E6. Probes and the flat timing of the mended top after that gave F1 and F2. Every row gives the failing
 case, its severity, the fix or the reason that there is none yet, and the test
 or run that covers it. Rows still marked pending wait for the clock tree, the
 IR analysis or the netlist runs.
@@ -342,3 +342,29 @@ IR analysis or the netlist runs.
        539.3 ps (FUNC_212) and 496.7 ps (FUNC_106), latest lane flop 570.8 ps.
        The padding added no buffer, since the tree step's estimate read
        531.3 ps against its 527 ps floor. Open.
+   * - F1
+     - A partition's CLK_HI and CLK_LO pins are driven by twin trunks whose
+       routed wires differ, and each ECO routes them again: a partition's
+       CLK_LO lanes came 8.8 ps before to 13.6 ps after its CLK_HI lanes.
+       The partition's crossings between its two legs (reset synchronizers,
+       enables, the link into the CLK_LO leg) pass its own sign-off by
+       1.4 ps of hold with its pins level, so the top's skew makes them miss.
+     - medium
+     - The top's ECO pads each CLK_LO pin to its CLK_HI pin (commit
+       4b2544a). Still needed: the partition's constraints carry the top's
+       skew between the legs as hold uncertainty, with the partition's ECO
+       delaying those paths, and the top's ECO keeps the trunks' wires.
+     - ``make check-flat``: hold in FUNC_106 at FF -13.1 ps (run
+       lepidolite_ec-eco-3) and -24.0 ps (run lepidolite_ec-eco-4) inside
+       line 1. Open.
+   * - F2
+     - The top's ECO measures the routed top, then routes the whole top
+       again; endpoints that had passed the measurement by a few ps move by
+       up to 8 ps and miss.
+     - low
+     - The ECO measures hold within 10 ps and chains every endpoint below
+       6 ps, and sizes drivers on paths within 25 ps of setup (commit
+       4b2544a).
+     - Sign-off hold at FF in FUNC_212: -3.0 ps on 18 endpoints with a
+       5 ps measurement (run lepidolite_ec-eco-3), -0.8 ps on 5 with 10 ps
+       (run lepidolite_ec-eco-4). Open.

@@ -638,3 +638,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers, 0 DRC markers
      - 8,694.0
      - :doc:`lepidolite_ec-eco-3`
+   * - lepidolite_ec-eco-4
+     - lepidolite_ec
+     - the committed ECO (commit 4b2544a) on run lepidolite_ec-route-7, measured within 10 ps, whole top routed again; whole sign-off with --record: SIGNOFF OPEN, 27 passed (slack and clocks open), hand-off views
+     - -10.0
+     - -27.4 (flow report)
+     - -10.0 (SS106)
+     - -0.8 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 8,735.4
+     - :doc:`lepidolite_ec-eco-3`

@@ -25,8 +25,8 @@ What each ECO does
    * - Hold chains (BUFx2, 8 ps a buffer at FF, 20 ps at SS)
      - 387 endpoints, 788 buffers; u_line0/line_sample_valid left (-6.3 ps in shift at FF, 79.2 ps of setup at SS
        where two buffers need 80), scan_out[16] left (a port)
-     - 813 endpoints below 6 ps; chains shortened to what the slow setup can take, and output ports chained ahead
-       of the port
+     - 813 endpoints, 1,346 buffers; three line_sample_valid chains shortened to what the slow setup can take
+       (u_line5 from 3 to 2, u_line0 and u_line4 from 2 to 1), scan_out[16] chained ahead of the port (4 buffers)
    * - CLK_LO pads (BUFx4 ahead of a partition's CLK_LO pin, 22 ps each at SS)
      - 7: one on lines 2, 3, 4, 6 and 7, two on line 5
      - the same 7
@@ -41,7 +41,7 @@ What each ECO does
      - 21
    * - Detailed route of the whole top, 14 threads
      - 76 min, peak 27.8 GB; 16,565 violations after the first pass, 2,818, 1,918, 166, 10, 8, 8, 1, 0
-     - see below
+     - 72 min, peak 27.9 GB; 16,411, 2,544, 2,003, 164, 23, 5, 5, 0
 
 The CLK_LO pads come from a probe of run lepidolite_ec-route-7 in FUNC_106 at SS (extracted parasitics): the CLK_LO
 trunk reached the partition pins of lines 2 to 7 18 to 39 ps before the CLK_HI trunk did (line 5: 343.5 against
@@ -121,3 +121,88 @@ The project's checks on it:
 - ``make check-scan``: PASS, 18 of 18 top chains and both partition chains return their pattern.
 - ``make check-reset``: PASS. ``make check-detours``: PASS (every line port within 0.3 um of its straight
   distance). ``make check-targets``: PASS.
+
+lepidolite_ec-eco-4 (commit 4b2544a)
+====================================
+
+The ECO as committed, in a build folder of its own on the same base database, measured again within 10 ps. It ran
+beside the sign-off and checks of run lepidolite_ec-eco-3 and a CI rehearsal.
+
+Flow report (6_finish.rpt): setup -9.96 ps, TNS -27.4 ps on 7 endpoints, 25 hold and 1 slew violation in the flow's
+own report.
+
+Sign-off: SIGNOFF OPEN, 27 passed, none failed; open: slack, clocks (both under their pending rows). electrical
+passes with no pending row. ir 0.99% VDD and 1.06% VSS, drc 0 markers, routing 0 violations, power 156.7 mW, cell
+area 8,735.4 um2 (8,694.0 um2 in run lepidolite_ec-eco-3). ``make check-targets``: PASS (IR drop over both levels
+1.51%, SLVT 15.8% of the top's cells, 13.6% over both levels).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - lepidolite_ec-eco-3
+     - lepidolite_ec-eco-4
+   * - Setup, FUNC_212 and FUNC_106 at SS
+     - -9.4 ps, 8 endpoints
+     - -10.0 ps, 7 endpoints, the same phasor path. Its driver was sized (INVx5 to INVx8); the path starts at a
+       register on a leaf that the tree step padded with two BUFx4 (578 ps at SS with the flow's derate) and ends
+       below the window engine's partial-product clock gate (about 497 ps): the window tap's registers spread 50.1 ps
+       (500.4 to 550.5 ps in ``make check-clocks``)
+   * - Hold, FUNC_212 at FF
+     - -3.0 ps, 18 endpoints
+     - -0.8 ps, 5 endpoints (line store 6's request_address[10] to a slot address SI, two SRAMs of line store 0,
+       a slot check bit, a window data bit), which passed the 10 ps measurement and moved in the reroute
+   * - Hold, SCAN_SHIFT at FF
+     - -7.2 ps, 19 endpoints
+     - -0.8 ps, 5 endpoints, the same as FUNC_212's
+   * - Output hold, SCAN_SHIFT at FF
+     - -26.6 ps, scan_out[16]
+     - pass
+   * - Slew over 320 ps at SS
+     - pass
+     - pass
+   * - Clock pin slew at TT, 60 ps
+     - 73.4 ps, 3 pins
+     - 72.4 ps, 5 pins, the same leaf
+   * - Hold, FUNC_106 (tool row)
+     - -435.6 ps (SS106)
+     - -427.1 ps (SS106), 856 endpoints
+
+The project's checks on it:
+
+- ``make check-clocks``: PASS. Lane flops' mean at SS 546.2 ps in FUNC_212 and 555.3 ps in FUNC_106. CLK_HI 500.4 to
+  580.5 ps (skew 80.1 ps), CLK_LO in FUNC_106 536.0 to 588.5 ps (52.5 ps), HCLK 5.3 ps, SCAN_CLK 89.8 ps. The CLK_HI
+  trunk reaches the partition pins at 339.0 to 359.8 ps, 8 ps earlier than in run lepidolite_ec-eco-3 (347.0 to
+  367.9 ps) on the same trunk cells: the ECO routes the trunks again with every other net. The per-placement excerpt
+  runs/lepidolite_ec-clock-placements.txt is this run's (``make clock-excerpt``).
+- ``make check-flat``: FAIL. Setup -10.0 ps at SS (14 endpoints in FUNC_212: the phasor path, and line1_sample_valid
+  to the head's sign count at -9.5 ps; 7 in FUNC_106). Hold at FF -3.7 ps in FUNC_212 (7), -24.0 ps in FUNC_106 (23)
+  and -5.7 ps in SCAN_SHIFT (8: HRESP, then inside line 1); at SS -3.2 ps in FUNC_212 (2) and -4.0 ps in SCAN_SHIFT
+  (3), all on the link's coef_rd_index[6] into the CLK_LO leg's reset synchronizer inside lines 5, 1 and 3. The FUNC_106 misses are the partition-internal path from the CLK_HI leg's reset synchronizer to the tone
+  estimator on the CLK_LO leg, now -24.0 ps in line 1, -18.7 ps in line 0 and -15.3 ps in line 3; the FUNC_212 and
+  shift misses inside line 1 are the same kind of crossing (coef_rd_index to the CLK_LO leg's reset synchronizer,
+  -3.7 ps; the CLK_HI leg's enable to the CLK_LO leg's, -1.7 ps). The lane flops' means per line put each
+  partition's CLK_LO lanes 2.9 to 13.6 ps after its CLK_HI lanes here (line 1: 13.2 ps), against -8.8 to +5.3 ps in
+  run lepidolite_ec-eco-3, and the two partition trees differ by about 6 ps. The pads were sized on the base
+  database; the reroute moved the trunks. scan_out[16] passes flat as well.
+- ``make check-scan``, ``make check-reset`` and ``make check-detours``: PASS.
+- ``make handoff``: the views are written, their pins follow the PHY's order and they read back into OpenROAD; the
+  partition's models agree with flat timing within 8 ps on all 4,256 arcs, and the block's miss by more than 8 ps on
+  748 of 27,312 arcs, all in SCAN_SHIFT (line inputs' hold, line outputs' clock-to-output at FF), up to 10.8 ps. On
+  run lepidolite_ec-eco-3's views: 1,181 arcs, all line-input setup in SCAN_SHIFT, up to 15.4 ps (run handoff-2:
+  3,584, with HRDATA's clock-to-output, which is within 8 ps now).
+
+Causes and next steps
+=====================
+
+- Each ECO routes the trunks again, so the pins' skew that the pads were sized on moves by up to 8 ps. Keeping the
+  trunks' wires through the ECO's reroute would hold it.
+- The partition's crossings between its CLK_HI and CLK_LO legs (reset synchronizers, enables, the link into the
+  CLK_LO leg's reset) pass the partition's own sign-off by 1.4 ps of hold at FF, which assumes its two clock pins
+  level. The top holds them within about 14 ps. The partition's constraints need that skew as uncertainty between
+  the legs, and the partition's ECO the hold delay for it.
+- The phasor path and the window tap's spread: the tree step's leaf padding leaves the gated partial-product branch
+  early against the padded leaves of the same tap.
+- The clock leaf of 19 registers over 78 um needs a second driver for its far half; a larger driver no longer helps.
+- The output ports in shift: flat timing reads HRESP's hold against a later reference register than sign-off does.

@@ -23,12 +23,13 @@ Since then the partition's line inputs carry the top's share of the line budget 
 violations (runs lepidolite_ec-grt-7 and -route-7, runs/lepidolite_ec-route-6.rst). Its ECO pads each partition's
 CLK_LO pin level with its CLK_HI pin, sizes up weak drivers on near-critical setup paths, chains hold endpoints in
 every mode, shift included, splits slow nets and strengthens slow clock leaves (runs/lepidolite_ec-eco-3.rst). Signed
-off whole after that ECO (run lepidolite_ec-eco-3): SIGNOFF FAIL, 26 passed; slack and clocks are open and electrical
-fails only on its pending row, which is now removed. Setup is -9.4 ps at SS on 8 endpoints, hold -3.0 ps at FF on 18
-in FUNC_212 and -7.2 ps on 19 in SCAN_SHIFT, scan_out[16]'s output hold -26.6 ps, and 3 clock pins reach 73.4 ps at
-TT against 60 ps; rtl, grid, ir, drc, lvs, gatesim, mutants and sdc pass. `make check-clocks`, `make check-scan`,
-`make check-reset` and `make check-targets` pass on it, and `make check-flat` fails (-9.4 ps setup, -13.1 ps hold in
-FUNC_106 at FF inside the partitions, -43.0 ps at scan_out[16] in SCAN_SHIFT at FF).
+off whole after that ECO (run lepidolite_ec-eco-4, commit 4b2544a): SIGNOFF OPEN, 27 passed, nothing failed;
+slack and clocks are open under their pending rows. Setup is -10.0 ps at SS on 7 endpoints of one path in the
+window engine, hold -0.8 ps at FF on 5 in FUNC_212 and SCAN_SHIFT, and 5 clock pins reach 72.4 ps at TT against 60 ps;
+electrical, rtl, grid, ir, drc, lvs and sdc pass. `make check-clocks`, `make check-scan`, `make check-reset`, `make check-detours` and `make check-targets` pass on it; `make check-flat` fails
+(-10.0 ps setup, -24.0 ps hold in FUNC_106 at FF on crossings between a partition's two clock legs), and so does the
+hand-off's model check in SCAN_SHIFT (748 of 27,312 arcs beyond 8 ps, up to 10.8 ps). The ECO before it (run
+lepidolite_ec-eco-3) gave -9.4 ps and -3.0 ps.
 
 ![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -50,39 +51,39 @@ FUNC_106 at FF inside the partitions, -43.0 ps at scan_out[16] in SCAN_SHIFT at 
 | `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.6 ps (FUNC_212), 226.3 ps (FUNC_106), mean 207.0 ps | run ec_line-eco-5 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
-| SLVT share of cells | at most 35% | 12.9% partition, 15.9% top, 13.6% over the eight partitions and the top (270,112 cells) | run lepidolite_ec-eco-3 (`make check-targets`) |
+| SLVT share of cells | at most 35% | 12.9% partition, 15.8% top, 13.6% over the eight partitions and the top (270,670 cells) | run lepidolite_ec-eco-4 (`make check-targets`) |
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
-| Top router violations | 0 | 0, after the ECO routed the whole top again | run lepidolite_ec-eco-3 (sign-off) |
-| Top setup slack routed, FUNC_212, SS | 0 ps | -9.4 ps at 8 endpoints (a phasor path in the window engine); run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-eco-3 (sign-off) |
+| Top router violations | 0 | 0, after the ECO routed the whole top again | run lepidolite_ec-eco-4 (sign-off) |
+| Top setup slack routed, FUNC_212, SS | 0 ps | -10.0 ps at 7 endpoints (a phasor path in the window engine); run lepidolite_ec-eco-3: -9.4 ps at 8; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-eco-4 (sign-off) |
 | Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
 | Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | -3.0 ps at 18 endpoints after the ECO's 387 chains; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-eco-3 (sign-off) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -7.2 ps at 19 endpoints (u_line0/line_sample_valid), output hold -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-eco-3 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 508.6 to 590.0 ps, CLK_LO 535.4 to 588.2 ps | run lepidolite_ec-eco-3 (`make check-clocks`) |
-| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 81.4 ps, CLK_LO 52.8 ps, HCLK 5.3 ps, SCAN_CLK 91.1 ps | run lepidolite_ec-eco-3 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 554.2 ps (FUNC_212), 552.6 ps (FUNC_106); before the ECO's CLK_LO pads 546.3 ps and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-eco-3 (`make check-clocks`) |
-| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -9.4 ps (FUNC_212 and FUNC_106 SS, the phasor path); hold -3.0 ps (FUNC_212 FF), -13.1 ps (FUNC_106 FF, inside the partitions), -43.0 ps (SCAN_SHIFT FF, scan_out[16]) | run lepidolite_ec-eco-3 (`make check-flat`) |
-| Static IR drop summed over the levels | 2.5% | 1.53% (0.45% partition, 1.08% top on VSS, 1.01% on VDD, the top carrying each partition's power) | runs ec_line-eco-7, lepidolite_ec-eco-3 (`make check-targets`) |
+| Top hold slack routed, FUNC_212, FF | 0 ps | -0.8 ps at 5 endpoints after the ECO's 813 chains; run lepidolite_ec-eco-3: -3.0 ps at 18; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-eco-4 (sign-off) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -0.8 ps at 5 endpoints, output hold passes; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-eco-4 (sign-off) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 500.4 to 580.5 ps, CLK_LO 536.0 to 588.5 ps (run lepidolite_ec-eco-3: CLK_HI up to 590.0 ps) | run lepidolite_ec-eco-4 (`make check-clocks`) |
+| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 80.1 ps, CLK_LO 52.5 ps, HCLK 5.3 ps, SCAN_CLK 89.8 ps | run lepidolite_ec-eco-4 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 546.2 ps (FUNC_212), 555.3 ps (FUNC_106); run lepidolite_ec-eco-3: 554.2 and 552.6 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-eco-4 (`make check-clocks`) |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -10.0 ps (FUNC_212 SS; line1_sample_valid -9.5 ps); hold -3.7 ps (FUNC_212 FF), -24.0 ps (FUNC_106 FF), -5.7 ps (SCAN_SHIFT FF), -4.0 ps (SCAN_SHIFT SS), mostly on crossings between a partition's two clock legs; run lepidolite_ec-eco-3: -9.4 ps setup, -13.1 ps (FUNC_106 FF), -43.0 ps (SCAN_SHIFT FF) | run lepidolite_ec-eco-4 (`make check-flat`) |
+| Static IR drop summed over the levels | 2.5% | 1.51% (0.45% partition, 1.06% top on VSS, 0.99% on VDD, the top carrying each partition's power) | runs ec_line-eco-7, lepidolite_ec-eco-4 (`make check-targets`) |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- The top of run lepidolite_ec-eco-3 (runs/lepidolite_ec-eco-3.rst), on the present commit's partition and flow up to
-  routing. Its whole sign-off leaves slack and clocks open. Setup at SS misses by 9.4 ps on 8 endpoints of one phasor
-  path in the window engine, which the ECO's reroute made (before the ECO, -12.6 ps on 12 inside line store 3, which
-  its sizing took away). Hold at FF misses by 3.0 ps on 18 endpoints in FUNC_212 that the whole reroute moved after a
-  measurement within 5 ps, and in SCAN_SHIFT by 7.2 ps at u_line0/line_sample_valid, whose chain the slow setup could
-  not take whole, and by 26.6 ps at the scan_out[16] port, which the ECO left. The ECO now measures within 10 ps,
-  chains below 6 ps, shortens a chain to what setup can take, chains output ports and sizes on the slew at each
-  path's next pin within 25 ps (commit 4b2544a, run lepidolite_ec-eco-4).
-- Clock pin slew at TT: 73.4 ps on 3 of 9,067 pins against 60 ps (100.0 ps on 82 before the ECO), on a leaf of 19
+- The top of run lepidolite_ec-eco-4 (runs/lepidolite_ec-eco-3.rst), on the present commit. Its whole sign-off
+  leaves slack and clocks open. Setup at SS misses by 10.0 ps on 7 endpoints of one phasor path in the window engine:
+  it starts on a leaf that the tree step padded with two buffers and ends below a clock gate whose branch stays
+  early (the window tap's registers spread 50.1 ps). Hold at FF misses by 0.8 ps on 5 endpoints that passed the
+  ECO's measurement within 10 ps and moved when the ECO routed the whole top again. Before the ECO, setup was
+  -12.6 ps on 12 and hold -8.8 ps on 56 in FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
+- Clock pin slew at TT: 72.4 ps on 5 of 9,067 pins against 60 ps (100.0 ps on 82 before the ECO), on a leaf of 19
   registers spread over 78 um, whose driver is already a BUFx8; that leaf needs a second driver for its far half.
-- Flat timing (`make check-flat`) fails on run lepidolite_ec-eco-3 beyond the items above: in FUNC_106 at FF inside
-  the partitions, from the CLK_HI leg's reset synchronizer to a tone estimator register on the CLK_LO leg (-13.1 ps
-  in line 1, whose CLK_LO pin arrives 7.5 ps after its CLK_HI pin), and in SCAN_SHIFT at FF at scan_out[16] (-43.0
-  ps), HRESP (-12.0 ps) and HREADYOUT (-4.6 ps), which sign-off passes. The partition's own sign-off passes the
-  hi-to-lo reset path by 1.4 ps; its hold margin there has to cover the pins' skew at the top.
+- Flat timing (`make check-flat`) fails on run lepidolite_ec-eco-4 beyond the items above, mostly inside the
+  partitions on crossings from the CLK_HI leg to the CLK_LO leg: the CLK_HI leg's reset synchronizer to the tone
+  estimator in FUNC_106 at FF (-24.0 ps in line 1), the link's coef_rd_index into the CLK_LO leg's reset synchronizer
+  (-4.0 ps in SCAN_SHIFT at SS), and line1_sample_valid's setup (-9.5 ps). The partition's own sign-off passes those
+  crossings by 1.4 ps with its two clock pins level, while the top brings a partition's CLK_LO lanes up to 13.6 ps
+  after its CLK_HI lanes: the ECO's pads were sized on the base database, and its reroute moved the trunks by up to
+  8 ps. The partition's constraints need that skew between the legs, and the ECO should keep the trunks' wires.
 - SCAN_SHIFT at FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and falls
   short at FF, where the trunk's wire delay scales less than the chain's cells; the ECO's chains on the host's D and
   SI pins stand in (-92.2 ps on 212 endpoints before the ECO, none of them left after it). A leg that tracks the
@@ -96,16 +97,20 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
   the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
   the placement.
-- The block's timing models miss flat timing beyond 8 ps on 11,889 of 27,312 arcs in run release-2 (3,584 in run
-  handoff-2 on the earlier placement): line inputs' setup and hold by up to 125 ps where the port buffers detour,
-  every line input's setup in SCAN_SHIFT, and HRDATA's clock-to-output (up to 13.0 ps early). Every view is built
-  and reads back into OpenROAD, and the partition's models agree within 8 ps (runs/release-2.rst).
+- The block's timing models miss flat timing beyond 8 ps on 748 of 27,312 arcs on run lepidolite_ec-eco-4's hand-off
+  views (1,181 on run lepidolite_ec-eco-3's), all of them in SCAN_SHIFT, up to 10.8 ps: the partition's shift model
+  relates each line arc to both of its clock pins, and which arcs pass the limit follows those pins' skew at the top
+  (11,889 arcs in run release-2, when port buffers detoured; HRDATA's clock-to-output is now within 8 ps). Every view
+  is built, its pins follow the PHY's order, and it reads back into OpenROAD; the partition's models agree within
+  8 ps on all 4,256 arcs.
 - The top's mutants are caught 29 of 30 in the whole draw and 20 of 20 in control logic, the partition's 30 of 30
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in 29 min 35 s in its last rehearsal, with an empty HOME on a clean clone of commit e49d4b8, at low
-  priority beside the top's detailed route and finish of run lepidolite_ec-route-7 (21 min 16 s on commit 18e63d4).
+- CI passed in 46 min 24 s in its last rehearsal, with an empty HOME on a clean clone of commit 4b2544a, at low
+  priority beside the detailed route of run lepidolite_ec-eco-4 and the hand-off of run lepidolite_ec-eco-3 (29 min
+  35 s on commit e49d4b8 beside a detailed route alone). The commits after 4b2544a change records, the pending list
+  and the README.
 - A `make signoff` from a clean clone has not run since the release; the runs after it ran their stages one by one
   in build folders of their own.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
