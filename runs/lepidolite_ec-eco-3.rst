@@ -1,6 +1,6 @@
-===========================================================================
+============================================================================
 lepidolite_ec-eco-3 and -eco-4: the ECO and whole sign-off of the routed top
-===========================================================================
+============================================================================
 
 Both runs mend the routed top of run lepidolite_ec-route-7 (runs/lepidolite_ec-route-6.rst) with the scripted ECO
 (flow/lib/eco.tcl through ``make lepidolite_ec-eco``): each starts from that run's base database and its extracted

@@ -210,7 +210,7 @@ lepidolite_ec-route-6 and 55.9 to 65.6% in run lepidolite_ec-route-5, which
 routed clean.
 
 Top, run lepidolite_ec-route-7: run lepidolite_ec-grt-7 routed
-=============================================================
+==============================================================
 
 The top of run lepidolite_ec-grt-7 was routed on 14 threads (commit 18e63d4
 for the flow files that it used; 64 min, peak 26.9 GB): 16,150 violations

@@ -86,15 +86,15 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   8 ps. The partition's constraints need that skew between the legs, and the ECO should keep the trunks' wires.
 - SCAN_SHIFT at FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and falls
   short at FF, where the trunk's wire delay scales less than the chain's cells; the ECO's chains on the host's D and
-  SI pins stand in (-92.2 ps on 212 endpoints before the ECO, none of them left after it). A leg that tracks the
+  SI pins stand in (-92.2 ps on 212 endpoints before the ECO; after it no host pin misses). A leg that tracks the
   CLK_HI trunk across corners is a change of the clock plan and has not been reviewed or built.
 - FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
   line input misses hold by about 430 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
-  lepidolite_ec-route-5's database (`--only slack`, -430.05 ps on 856 endpoints, as before); `make check-flat` stands in
-  for it.
-- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5 and -eco-3: the window multiplier takes the
-  constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
+  lepidolite_ec-route-5's database (`--only slack`, -430.05 ps on 856 endpoints, as before) and read in the whole
+  sign-off of run lepidolite_ec-eco-4 (-427.1 ps on 856); `make check-flat` stands in for it.
+- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3 and -eco-4: the window
+  multiplier takes the constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
   the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
   the placement.
 - The block's timing models miss flat timing beyond 8 ps on 748 of 27,312 arcs on run lepidolite_ec-eco-4's hand-off
