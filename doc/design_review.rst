@@ -346,9 +346,10 @@ IR analysis or the netlist runs.
      - A partition's CLK_HI and CLK_LO pins are driven by twin trunks whose
        routed wires differ, and each ECO routes them again: a partition's
        CLK_LO lanes came 8.8 ps before to 13.6 ps after its CLK_HI lanes.
-       The partition's crossings between its two legs (reset synchronizers,
-       enables, the link into the CLK_LO leg) pass its own sign-off by
-       1.4 ps of hold with its pins level, so the top's skew makes them miss.
+       The partition's crossings between its two legs, nearly all hops of
+       its scan chain into SI pins on the CLK_LO leg, and the enable into
+       the CLK_LO leg's synchronizer, pass its own sign-off (1.4 ps of hold
+       at worst) with its pins level, so the top's skew makes them miss.
      - medium
      - The top's ECO pads each CLK_LO pin to its CLK_HI pin (commit
        4b2544a). Still needed: the partition's constraints carry the top's

@@ -113,9 +113,10 @@ The project's checks on it:
 - ``make check-flat``: FAIL. Setup -9.4 ps at SS (11 endpoints in FUNC_212, 8 in FUNC_106; the phasor path above,
   and line1_sample_valid to the head's sign count at -2.1 ps); hold at FF -3.0 ps in FUNC_212 (17), -13.1 ps in
   FUNC_106 (42) and -43.0 ps in SCAN_SHIFT (22). In FUNC_106 at FF the misses are inside the partitions, from the
-  CLK_HI leg's reset synchronizer (u_clock_mux.u_hi_reset.u_sync.q) to u_tone.u_estimate_2.product_sum[7] on the
-  CLK_LO leg (-13.1 ps in line 1, whose CLK_LO pin arrives 7.5 ps after its CLK_HI pin and has no pad; -4.9 to
-  -7.9 ps in lines 0, 5, 6 and 7), and on the link from the partitions to the store's increment registers (-8.2 ps,
+  CLK_HI leg's reset synchronizer (u_clock_mux.u_hi_reset.u_sync.q) to the SI pin of
+  u_tone.u_estimate_2.product_sum[7] on the CLK_LO leg, a hop of the partition's scan chain (-13.1 ps in line 1,
+  whose CLK_LO pin arrived 7.5 ps after its CLK_HI pin before the ECO and has no pad; -4.9 to -7.9 ps in lines 0,
+  5, 6 and 7), and on the link from the partitions to the store's increment registers (-8.2 ps,
   line 3). In SCAN_SHIFT at FF the flat timing gives scan_out[16] -43.0 ps, HRESP -12.0 ps and HREADYOUT -4.6 ps,
   where sign-off gives -26.6 ps, a pass and a pass.
 - ``make check-scan``: PASS, 18 of 18 top chains and both partition chains return their pattern.
@@ -179,10 +180,12 @@ The project's checks on it:
 - ``make check-flat``: FAIL. Setup -10.0 ps at SS (14 endpoints in FUNC_212: the phasor path, and line1_sample_valid
   to the head's sign count at -9.5 ps; 7 in FUNC_106). Hold at FF -3.7 ps in FUNC_212 (7), -24.0 ps in FUNC_106 (23)
   and -5.7 ps in SCAN_SHIFT (8: HRESP, then inside line 1); at SS -3.2 ps in FUNC_212 (2) and -4.0 ps in SCAN_SHIFT
-  (3), all on the link's coef_rd_index[6] into the CLK_LO leg's reset synchronizer inside lines 5, 1 and 3. The FUNC_106 misses are the partition-internal path from the CLK_HI leg's reset synchronizer to the tone
-  estimator on the CLK_LO leg, now -24.0 ps in line 1, -18.7 ps in line 0 and -15.3 ps in line 3; the FUNC_212 and
-  shift misses inside line 1 are the same kind of crossing (coef_rd_index to the CLK_LO leg's reset synchronizer,
-  -3.7 ps; the CLK_HI leg's enable to the CLK_LO leg's, -1.7 ps). The lane flops' means per line put each
+  (3), all on the scan chain's hop from the link's coef_rd_index[6] into the SI pin of the CLK_LO leg's reset
+  synchronizer inside lines 5, 1 and 3. The FUNC_106 misses are the scan chain's hop from the CLK_HI leg's reset
+  synchronizer into the tone estimator register's SI pin on the CLK_LO leg, now -24.0 ps in line 1, -18.7 ps in
+  line 0 and -15.3 ps in line 3; the FUNC_212 and shift misses inside line 1 are the same kind of crossing
+  (coef_rd_index into the CLK_LO leg's reset synchronizer's SI pin, -3.7 ps; the CLK_HI leg's enable into the CLK_LO
+  leg's synchronizer, -1.7 ps). The lane flops' means per line put each
   partition's CLK_LO lanes 2.9 to 13.6 ps after its CLK_HI lanes here (line 1: 13.2 ps), against -8.8 to +5.3 ps in
   run lepidolite_ec-eco-3, and the two partition trees differ by about 6 ps. The pads were sized on the base
   database; the reroute moved the trunks. scan_out[16] passes flat as well.
@@ -198,10 +201,13 @@ Causes and next steps
 
 - Each ECO routes the trunks again, so the pins' skew that the pads were sized on moves by up to 8 ps. Keeping the
   trunks' wires through the ECO's reroute would hold it.
-- The partition's crossings between its CLK_HI and CLK_LO legs (reset synchronizers, enables, the link into the
-  CLK_LO leg's reset) pass the partition's own sign-off by 1.4 ps of hold at FF, which assumes its two clock pins
-  level. The top holds them within about 14 ps. The partition's constraints need that skew as uncertainty between
-  the legs, and the partition's ECO the hold delay for it.
+- The partition's crossings between its CLK_HI and CLK_LO legs (nearly all hops of its scan chain into SI pins on
+  the CLK_LO leg, and the enable into the CLK_LO leg's synchronizer) pass the partition's own sign-off, whose worst
+  hold is 1.4 ps at FF, with its two clock pins level; the top brings a partition's CLK_LO lanes up to 13.6 ps after
+  its CLK_HI lanes. The partition's constraints need that skew as uncertainty between the legs, and the partition's
+  ECO the hold delay for it. Whether a scan hop between the legs should be timed in a functional mode at all (the
+  partition's own sign-off does not list it among its five worst hold paths in FUNC_106 at FF) has not been read
+  yet.
 - The phasor path and the window tap's spread: the tree step's leaf padding leaves the gated partial-product branch
   early against the padded leaves of the same tap.
 - The clock leaf of 19 registers over 78 um needs a second driver for its far half; a larger driver no longer helps.

@@ -78,9 +78,11 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
 - Clock pin slew at TT: 72.4 ps on 5 of 9,067 pins against 60 ps (100.0 ps on 82 before the ECO), on a leaf of 19
   registers spread over 78 um, whose driver is already a BUFx8; that leaf needs a second driver for its far half.
 - Flat timing (`make check-flat`) fails on run lepidolite_ec-eco-4 beyond the items above, mostly inside the
-  partitions on crossings from the CLK_HI leg to the CLK_LO leg: the CLK_HI leg's reset synchronizer to the tone
-  estimator in FUNC_106 at FF (-24.0 ps in line 1), the link's coef_rd_index into the CLK_LO leg's reset synchronizer
-  (-4.0 ps in SCAN_SHIFT at SS), and line1_sample_valid's setup (-9.5 ps). The partition's own sign-off passes those
+  partitions on crossings from the CLK_HI leg to the CLK_LO leg, nearly all of them hops of the partition's scan
+  chain into an SI pin on the CLK_LO leg: from the CLK_HI leg's reset synchronizer to a tone estimator register in
+  FUNC_106 at FF (-24.0 ps in line 1), from the link's coef_rd_index into the CLK_LO leg's reset synchronizer (-4.0 ps
+  in SCAN_SHIFT at SS); the CLK_HI leg's enable into the CLK_LO leg's synchronizer misses by 1.7 ps in FUNC_212 at FF.
+  line1_sample_valid's setup misses by 9.5 ps. The partition's own sign-off passes those
   crossings by 1.4 ps with its two clock pins level, while the top brings a partition's CLK_LO lanes up to 13.6 ps
   after its CLK_HI lanes: the ECO's pads were sized on the base database, and its reroute moved the trunks by up to
   8 ps. The partition's constraints need that skew between the legs, and the ECO should keep the trunks' wires.
