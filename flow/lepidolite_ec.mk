@@ -93,7 +93,9 @@ lepidolite_ec-picture:
 # Each slow net gets a strong buffer: at the centre of its farther loads, or halfway to a single load. The clock
 # nets that FUNC_212 lists at TT get a larger driver. Before those edits the ECO pads each partition's CLK_LO pin to
 # its CLK_HI pin (flow/lepidolite_ec/lane_pad.tcl, 22 ps a BUFx4 at SS) and sizes up the weak buffers and inverters
-# of the paths within 10 ps of setup at SS, those whose output slew passes 80 ps.
+# of the paths within 25 ps of setup at SS, those whose slew at the path's next pin passes 80 ps. Hold is measured
+# within 10 ps and chained below 6 ps: with 5 ps and 2 ps the whole reroute left 18 endpoints missing by up to 3.0 ps
+# at FF (run lepidolite_ec-eco-3).
 TOP_ECO_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/eco
 TOP_ECO_LIBS := build/lepidolite_ec/eco_libs
 TOP_ECO_VIEW_SS_FUNC_212 := ec_line_SS.lib
