@@ -109,10 +109,9 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in 46 min 24 s in its last rehearsal, with an empty HOME on a clean clone of commit 4b2544a, at low
-  priority beside the detailed route of run lepidolite_ec-eco-4 and the hand-off of run lepidolite_ec-eco-3 (29 min
-  35 s on commit e49d4b8 beside a detailed route alone). The commits after 4b2544a change records, the pending list
-  and the README.
+- CI passed in 22 min 51 s in a rehearsal with an empty HOME on a clean clone of commit b9db315, and in 46 min 24 s
+  on commit 4b2544a beside the detailed route of run lepidolite_ec-eco-4. The commits after b9db315 change records,
+  the pending list, the README and a comment in the top's flow settings.
 - A `make signoff` from a clean clone has not run since the release; the runs after it ran their stages one by one
   in build folders of their own.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
