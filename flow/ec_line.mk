@@ -94,6 +94,11 @@ ec_line-picture: $(EC_LINE_RESULTS)/6_final.odb
 # at SS, where the larger clock gates' test enables first reached 326 ps (run ec_line-eco-3). The
 # ECO then delays the hold endpoints below 2 ps and splits the nets whose loads see more than 300 ps of slew, routes
 # the touched nets again and writes the eco variant, which the final report and GDS steps finish as usual.
+# A hold endpoint gets one BUFx2 for each 8 ps of its miss, and a chain is held to the slow corner's setup at 20 ps a
+# buffer: the crossings between the legs carry the top's spread between them (the mode constraints' hold between the
+# clocks) and miss by up to about 60 ps, where one buffer an endpoint served the other misses of a few ps.
+# The logic of the setup paths within 20 ps at SS goes to SLVT where its hold allows: line_sample_valid, whose
+# partition slack counts from the line budget, missed setup by 9.5 ps in flat timing (run lepidolite_ec-eco-4).
 # The router, keeping the old wires, found no access point on this flop's scan enable (DRT-1231), so its net is
 # routed again with the buffers' nets.
 EC_LINE_ECO_REROUTE_PINS := u_tone.u_fifo.g_entry[4].entry[74]$$$$_DFF_P_/SE
@@ -101,6 +106,7 @@ EC_LINE_ECO_MEASURES := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(mode):SS:S
 	$(mode):FF:FAST_LIB_FILES)
 EC_LINE_ECO_SETTINGS := FLOW_VARIANT=$(EC_LINE_ECO_VARIANT) NUM_CORES=4 ECO_START=$(CURDIR)/$(EC_LINE_BASE)/6_final \
 	ECO_OUT=$(CURDIR)/$(EC_LINE_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=2 ECO_SETUP_KEEP_PS=100 \
+	ECO_HOLD_STEP_PS=8 ECO_HOLD_STEP_SLOW_PS=20 ECO_SETUP_VT_PS=20 ECO_SETUP_VT_HOLD_PS=30 \
 	ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL \
 	ECO_REROUTE_PINS='$(EC_LINE_ECO_REROUTE_PINS)'
 

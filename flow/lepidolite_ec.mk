@@ -95,7 +95,10 @@ lepidolite_ec-picture:
 # its CLK_HI pin (flow/lepidolite_ec/lane_pad.tcl, 22 ps a BUFx4 at SS) and sizes up the weak buffers and inverters
 # of the paths within 25 ps of setup at SS, those whose slew at the path's next pin passes 80 ps. Hold is measured
 # within 10 ps and chained below 6 ps: with 5 ps and 2 ps the whole reroute left 18 endpoints missing by up to 3.0 ps
-# at FF (run lepidolite_ec-eco-3).
+# at FF (run lepidolite_ec-eco-3). A listed clock net whose farthest load lies over 70 um from its driver also gets
+# a second driver for its farther half: one such leaf kept 72.4 ps at TT behind a BUFx8 (run lepidolite_ec-eco-4).
+# After the sizing, the LVT and RVT logic of the setup paths within 20 ps at SS becomes SLVT where its hold at SS
+# keeps 30 ps: the phasor path missed by 10.0 ps after sizing (run lepidolite_ec-eco-4).
 TOP_ECO_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/eco
 TOP_ECO_LIBS := build/lepidolite_ec/eco_libs
 TOP_ECO_VIEW_SS_FUNC_212 := ec_line_SS.lib
@@ -108,7 +111,8 @@ TOP_ECO_CORES ?= 12
 TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) ECO_REROUTE_ALL=1 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
 	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=10 ECO_HOLD_FIX_PS=6 ECO_HOLD_STEP_PS=8 \
 	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
-	ECO_EXTRA_SCRIPT=$(CURDIR)/flow/lepidolite_ec/lane_pad.tcl ECO_LANE_PAD_STEP_PS=22 ECO_SETUP_SIZE_PS=25 ECO_SETUP_SLEW_PS=80
+	ECO_EXTRA_SCRIPT=$(CURDIR)/flow/lepidolite_ec/lane_pad.tcl ECO_LANE_PAD_STEP_PS=22 ECO_SETUP_SIZE_PS=25 ECO_SETUP_SLEW_PS=80 \
+	ECO_CLOCK_CLONE_UM=70 ECO_SETUP_VT_PS=20 ECO_SETUP_VT_HOLD_PS=30
 TOP_ECO_VIEW_TT_FUNC_212 := ec_line_TT.lib
 TOP_ECO_CORNER_LIBS_SS := SLOW_LIB_FILES
 TOP_ECO_CORNER_LIBS_FF := FAST_LIB_FILES

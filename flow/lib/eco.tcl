@@ -233,6 +233,54 @@ if {[info exists ::env(ECO_SETUP_SIZE_PS)]} {
   }
   puts "eco: [llength $paths] setup endpoints within $::env(ECO_SETUP_SIZE_PS) ps at SS, [llength $sized] drivers sized"
 }
+
+# Take the closest setup paths' logic to the fastest threshold
+# After the sizing, each combinational cell of a path within ECO_SETUP_VT_PS of its setup limit at SS that is LVT or
+# RVT becomes the SLVT cell of the same function, size and footprint, so its wires stay. A cell whose own hold slack
+# at SS is below ECO_SETUP_VT_HOLD_PS is left, since a faster cell also shortens the hold paths through it, and so is
+# every delay buffer that a hold repair put in (the flow's hold* and the ECO's eco_hold* cells). In run
+# lepidolite_ec-eco-4 the phasor path unit_one[22] to partial_im[54] missed by 10.0 ps after sizing, through six LVT
+# or RVT buffers and gates (place9985 alone, a BUFx2 of LVT, took 45.5 ps).
+set swapped {}
+if {[info exists ::env(ECO_SETUP_VT_PS)]} {
+  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_VT_PS)]
+  set candidates {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_hierarchical] || [get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[dict exists $candidates $inst]} continue
+      dict set candidates $inst $pin
+    }
+  }
+  set held 0
+  dict for {inst pin} $candidates {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isBlock] || [$master isSequential]} continue
+    if {[regexp {^(.*/)?(eco_)?hold[0-9_]} [$inst getName]]} continue
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> function]} continue
+    set net [$inst findITerm [get_property $pin lib_pin_name]]
+    if {[$net getNet] ne "NULL" && [[$net getNet] getSigType] eq "CLOCK"} continue
+    set fast [[ord::get_db] findMaster ${function}_ASAP7_75t_SL]
+    if {$fast eq "NULL"} continue
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold eq "INF" || $hold < $::env(ECO_SETUP_VT_HOLD_PS)} {
+      incr held
+      continue
+    }
+    set old [$master getName]
+    if {[$inst swapMaster $fast]} {
+      lappend swapped $inst
+      puts "eco: swapped [$inst getName] from $old to [$fast getName]"
+    }
+  }
+  puts "eco: [llength $paths] setup endpoints within $::env(ECO_SETUP_VT_PS) ps at SS, [llength $swapped] cells taken to\
+    SLVT, $held left for their hold slack"
+}
 dict for {name hold} $hold_pins {
   set pin [get_pins -quiet $name]
   set bterm NULL
@@ -291,6 +339,18 @@ dict for {name hold} $hold_pins {
   puts "eco: delayed $name ($hold ps) with $length $::env(ECO_HOLD_BUFFER)"
 }
 
+# The farther half of a net's loads, each {distance load x y} and sorted by distance, and its centre in DBU
+proc far_half {loads} {
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set x 0
+  set y 0
+  foreach load $far {
+    set x [expr {$x + [lindex $load 2]}]
+    set y [expr {$y + [lindex $load 3]}]
+  }
+  return [list $far [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+}
+
 # Give each slow net a repeater
 # A net with several loads gets an ECO_SPLIT_BUFFER at the centre of its farther half of the loads, which that
 # buffer then drives. A net with one load, such as a register's output across the die to another register
@@ -332,15 +392,9 @@ foreach name $slow_nets {
     set x [ord::dbu_to_microns [expr {([lindex $load 2] + [lindex $origin 0]) / 2}]]
     set y [ord::dbu_to_microns [expr {([lindex $load 3] + [lindex $origin 1]) / 2}]]
   } else {
-    set far [lrange $loads [expr {[llength $loads] / 2}] end]
-    set x 0
-    set y 0
-    foreach load $far {
-      set x [expr {$x + [lindex $load 2]}]
-      set y [expr {$y + [lindex $load 3]}]
-    }
-    set x [ord::dbu_to_microns [expr {$x / [llength $far]}]]
-    set y [ord::dbu_to_microns [expr {$y / [llength $far]}]]
+    lassign [far_half $loads] far x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
   }
   set before [$block getInsts]
   insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $net -load_pins [lmap load $far {lindex $load 1}] \
@@ -379,6 +433,89 @@ foreach name $clock_nets {
     lappend resized $driver_inst
     puts "eco: resized [$driver_inst getName] from $master to $new_master for clock net $name"
   }
+}
+
+# Give a long clock leaf a second driver
+# A larger driver no longer shortens the wire: in run lepidolite_ec-eco-4 a leaf of 18 registers whose farthest
+# register sat 71.8 um from its driver still reached 72.4 ps at TT behind a BUFx8. A listed clock net whose farthest
+# load lies beyond ECO_CLOCK_CLONE_UM from its driver gets a second driver of the same master on the same input net,
+# at the centre of the farther half of its loads, which that driver then takes over.
+set clones 0
+if {[info exists ::env(ECO_CLOCK_CLONE_UM)]} {
+  foreach name $clock_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [sta::sta_to_db_net [get_nets -quiet $name]]
+    }
+    set driver_inst ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_inst [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver_inst eq "" || [$driver_inst isDoNotTouch] || [[$driver_inst getMaster] isBlock] || [llength $loads] < 2} {
+      continue
+    }
+    set input ""
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || ![regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+      puts "eco: left clock net $name for a second driver, driven by a [[$driver_inst getMaster] getName]"
+      continue
+    }
+    lassign [$driver_inst getLocation] dx dy
+    set by_distance {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found lx ly
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] lx ly
+      }
+      lappend by_distance [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $iterm $lx $ly]
+    }
+    set by_distance [lsort -real -index 0 $by_distance]
+    set farthest [ord::dbu_to_microns [lindex $by_distance end 0]]
+    if {$farthest <= $::env(ECO_CLOCK_CLONE_UM)} {
+      continue
+    }
+    lassign [far_half $by_distance] far x y
+    set clone_name eco_clock_clone_$clones
+    set clone [odb::dbInst_create $block [$driver_inst getMaster] $clone_name]
+    set clone_net [odb::dbNet_create $block ${clone_name}_out]
+    $clone_net setSigType CLOCK
+    set in_net [$input getNet]
+    set in_touch [$in_net isDoNotTouch]
+    set touch [$net isDoNotTouch]
+    $in_net setDoNotTouch 0
+    $net setDoNotTouch 0
+    [$clone findITerm [[$input getMTerm] getName]] connect $in_net
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect $clone_net
+      }
+    }
+    foreach load $far {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $in_net setDoNotTouch $in_touch
+    $net setDoNotTouch $touch
+    $clone_net setDoNotTouch $touch
+    $clone setLocation [expr {int($x)}] [expr {int($y)}]
+    $clone setPlacementStatus PLACED
+    lappend buffers $clone
+    incr clones
+    puts [format "eco: second driver %s (%s) for clock net %s, %d of %d loads at %.1f %.1f um, the farthest %.1f um away" \
+      $clone_name [[$driver_inst getMaster] getName] $name [llength $far] [llength $by_distance] \
+      [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]] $farthest]
+  }
+  puts "eco: $clones clock nets given a second driver"
 }
 
 # Legalize the new cells alone
