@@ -10,7 +10,7 @@ budget, matched scan-shift trees and the top grid) was reviewed once more,
 which gave B1 to B4. The specification's refinement of that revision (the
 outline's sizes, the trunk's repeater spacing, the partition's mux cells, the
 register taps, the host clock's chain) was reviewed in turn, which gave E1 to
-E6. Probes and the flat timing of the mended top after that gave F1 and F2. Every row gives the failing
+E6. Probes and the flat timing of the mended top after that gave F1 to F3. Every row gives the failing
 case, its severity, the fix or the reason that there is none yet, and the test
 or run that covers it. Rows still marked pending wait for the clock tree, the
 IR analysis or the netlist runs.
@@ -343,21 +343,23 @@ IR analysis or the netlist runs.
        The padding added no buffer, since the tree step's estimate read
        531.3 ps against its 527 ps floor. Open.
    * - F1
-     - A partition's CLK_HI and CLK_LO pins are driven by twin trunks whose
-       routed wires differ, and each ECO routes them again: a partition's
-       CLK_LO lanes came 8.8 ps before to 13.6 ps after its CLK_HI lanes.
-       The partition's crossings between its two legs, nearly all hops of
-       its scan chain into SI pins on the CLK_LO leg, and the enable into
-       the CLK_LO leg's synchronizer, pass its own sign-off (1.4 ps of hold
-       at worst) with its pins level, so the top's skew makes them miss.
+     - A partition's CLK_HI and CLK_LO pins are driven by twin trunks from
+       ports of their own, with no common path, so a hold check between the
+       partition's two legs takes one trunk's late arrival against the
+       other's early one: up to 52.3 ps at SS and 43.1 ps at FF on run
+       lepidolite_ec-eco-4, where the pins themselves lie within 10.4 ps.
+       The partition's crossings between its legs (scan hops into the other
+       leg, the link registers behind the link inputs in FUNC_106, the legs'
+       enables) passed its own sign-off with its pins level.
      - medium
-     - The top's ECO pads each CLK_LO pin to its CLK_HI pin (commit
-       4b2544a). Still needed: the partition's constraints carry the top's
-       skew between the legs as hold uncertainty, with the partition's ECO
-       delaying those paths, and the top's ECO keeps the trunks' wires.
-     - ``make check-flat``: hold in FUNC_106 at FF -13.1 ps (run
-       lepidolite_ec-eco-3) and -24.0 ps (run lepidolite_ec-eco-4) inside
-       line 1. Open.
+     - The partition's constraints give hold between CLK_HI and CLK_LO,
+       both ways, 60 ps for the top's spread on top of each clock's 8 ps,
+       and its ECO delays those crossings (commit 49aa6fe; the
+       specification, section Clocks and modes).
+     - ``make check-flat`` on run lepidolite_ec-eco-5 (partition run
+       ec_line-eco-8): no crossing inside a partition misses; hold in
+       FUNC_106 at FF -0.2 ps, on a top endpoint (run lepidolite_ec-eco-4:
+       -24.0 ps inside line 1). Met.
    * - F2
      - The top's ECO measures the routed top, then routes the whole top
        again; endpoints that had passed the measurement by a few ps move by
@@ -365,7 +367,19 @@ IR analysis or the netlist runs.
      - low
      - The ECO measures hold within 10 ps and chains every endpoint below
        6 ps, and sizes drivers on paths within 25 ps of setup (commit
-       4b2544a).
+       4b2544a); it takes the logic of paths within 20 ps of setup to SLVT
+       (commit 49aa6fe).
      - Sign-off hold at FF in FUNC_212: -3.0 ps on 18 endpoints with a
        5 ps measurement (run lepidolite_ec-eco-3), -0.8 ps on 5 with 10 ps
-       (run lepidolite_ec-eco-4). Open.
+       (run lepidolite_ec-eco-4), -0.2 ps on 3 (run lepidolite_ec-eco-5);
+       setup at SS +21.1 ps (run lepidolite_ec-eco-5). Open.
+   * - F3
+     - The ECO's reroute of the whole top routes the clock trunks again, and
+       their wires come out different each time.
+     - medium
+     - The ECO keeps the wires of the do-not-touch clock nets that no new
+       or moved cell touches (commit f67cf64).
+     - ``make check-clocks`` on run lepidolite_ec-eco-5: the wire between
+       the CLK_HI trunk's first two buffers took 5.5 ps more at SS than in
+       run lepidolite_ec-eco-4, every CLK_HI sink came about 8 ps later, and
+       the host's last lockup latch reached 590.2 ps against 590 ps. Open.

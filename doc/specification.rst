@@ -678,6 +678,19 @@ every path between them is timed. No path between them is false and they are
 not in separate clock groups. HCLK is asynchronous to both, and the only paths
 to and from it are the synchronized crossing and the reset synchronizers.
 
+At the top each of the two clocks runs on a trunk of its own from a port of its
+own, so a hold check between them has no common path whose pessimism could be
+removed: it carries both trunks' early and late derating as well as the skew
+between a partition's two pins. The partition's constraints take its two pins as
+level, and so give hold between CLK_HI and CLK_LO, both ways, 68 ps of
+uncertainty: the 8 ps of each clock and 60 ps for the top's spread between the
+legs (late against early arrival up to 52.3 ps at SS and 43.1 ps at FF in run
+lepidolite_ec-eco-4, whose flat timing missed hold by 24.0 ps on crossings that
+passed the partition's own timing). The partition's ECO delays those crossings;
+its flow keeps 8 ps between the legs. SCAN_SHIFT runs both legs on SCAN_CLK,
+with the same flops on each leg as FUNC_212, so the delays made for FUNC_212's
+crossings serve it as well.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 52 30

@@ -649,3 +649,25 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers, 0 DRC markers
      - 8,735.4
      - :doc:`lepidolite_ec-eco-3`
+   * - ec_line-eco-8
+     - ec_line
+     - ECO again on run ec_line-eco-7's routed base with 60 ps for the top's spread in hold between the two clock legs (87 endpoints, 433 buffers, 10 cells to SLVT), views; sign-off SIGNOFF PASS, 28 passed
+     - +20.8
+     - 0.0
+     - +106.8
+     - +2.4
+     - 0
+     - 0 router markers
+     - 3,596.0
+     - :doc:`lepidolite_ec-eco-5`
+   * - lepidolite_ec-eco-5
+     - lepidolite_ec
+     - the ECO of commit 49aa6fe (SLVT on near-critical setup paths, second drivers on long clock leaves) on run lepidolite_ec-route-7 with run ec_line-eco-8's views, whole top routed again; whole sign-off with --record: SIGNOFF FAIL, 27 passed (slack fails on its stale setup row alone, clocks open)
+     - +21.1
+     - 0.0
+     - +21.1 (SS106)
+     - -0.2 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 8,730.8
+     - :doc:`lepidolite_ec-eco-5`

@@ -176,7 +176,8 @@ The project's checks on it:
   580.5 ps (skew 80.1 ps), CLK_LO in FUNC_106 536.0 to 588.5 ps (52.5 ps), HCLK 5.3 ps, SCAN_CLK 89.8 ps. The CLK_HI
   trunk reaches the partition pins at 339.0 to 359.8 ps, 8 ps earlier than in run lepidolite_ec-eco-3 (347.0 to
   367.9 ps) on the same trunk cells: the ECO routes the trunks again with every other net. The per-placement excerpt
-  runs/lepidolite_ec-clock-placements.txt is this run's (``make clock-excerpt``).
+  runs/lepidolite_ec-clock-placements.txt was this run's (``make clock-excerpt``) and now holds run
+  lepidolite_ec-eco-5's.
 - ``make check-flat``: FAIL. Setup -10.0 ps at SS (14 endpoints in FUNC_212: the phasor path, and line1_sample_valid
   to the head's sign count at -9.5 ps; 7 in FUNC_106). Hold at FF -3.7 ps in FUNC_212 (7), -24.0 ps in FUNC_106 (23)
   and -5.7 ps in SCAN_SHIFT (8: HRESP, then inside line 1); at SS -3.2 ps in FUNC_212 (2) and -4.0 ps in SCAN_SHIFT

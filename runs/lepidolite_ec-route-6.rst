@@ -270,8 +270,8 @@ which misses 540 ps by 5.0 ps. Every functional sink is within 590 ps
 partition pins at 339.2 to 360.2 ps on CLK_HI and 319.9 to 363.9 ps on CLK_LO:
 the twin trunks get the same root padding, and CLK_LO's lines spread 23 ps
 more. The per-placement excerpt runs/lepidolite_ec-clock-placements.txt
-(``make clock-excerpt``) held this run's figures and now holds run
-lepidolite_ec-eco-4's, and the floorplan picture in the README is this
+(``make clock-excerpt``) held this run's figures and now holds a later
+run's (its first line names it), and the floorplan picture in the README is this
 routed top's (``make lepidolite_ec-floorplan-picture``).
 
 What stays open

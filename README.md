@@ -21,15 +21,21 @@ predates the host registers' event register of commit f932486, so a build of the
 Since then the partition's line inputs carry the top's share of the line budget and the partition was built again
 (run ec_line-eco-7, SIGNOFF PASS, 29 passed), and the top was placed again at a density of 0.60 and routed with 0
 violations (runs lepidolite_ec-grt-7 and -route-7, runs/lepidolite_ec-route-6.rst). Its ECO pads each partition's
-CLK_LO pin level with its CLK_HI pin, sizes up weak drivers on near-critical setup paths, chains hold endpoints in
-every mode, shift included, splits slow nets and strengthens slow clock leaves (runs/lepidolite_ec-eco-3.rst). Signed
-off whole after that ECO (run lepidolite_ec-eco-4, commit 4b2544a): SIGNOFF OPEN, 27 passed, nothing failed;
-slack and clocks are open under their pending rows. Setup is -10.0 ps at SS on 7 endpoints of one path in the
-window engine, hold -0.8 ps at FF on 5 in FUNC_212 and SCAN_SHIFT, and 5 clock pins reach 72.4 ps at TT against 60 ps;
-electrical, rtl, grid, ir, drc, lvs and sdc pass. `make check-clocks`, `make check-scan`, `make check-reset`, `make check-detours` and `make check-targets` pass on it; `make check-flat` fails
-(-10.0 ps setup, -24.0 ps hold in FUNC_106 at FF on crossings between a partition's two clock legs), and so does the
-hand-off's model check in SCAN_SHIFT (748 of 27,312 arcs beyond 8 ps, up to 10.8 ps). The ECO before it (run
-lepidolite_ec-eco-3) gave -9.4 ps and -3.0 ps.
+CLK_LO pin level with its CLK_HI pin, sizes up weak drivers and takes the logic of near-critical setup paths to SLVT,
+chains hold endpoints in every mode, shift included, splits slow nets, and strengthens slow clock leaves or gives a
+long one a second driver (runs/lepidolite_ec-eco-3.rst, runs/lepidolite_ec-eco-5.rst). The partition's constraints
+now give hold between its two clock legs 60 ps for the top's spread, since the two trunks share no path, and its ECO
+delays those crossings (run ec_line-eco-8, SIGNOFF PASS, 28 passed). Signed off whole after the top's ECO on that
+partition (run lepidolite_ec-eco-5, commit 49aa6fe): SIGNOFF FAIL, 27 passed, where slack failed only on its pending
+row for setup, under which nothing fails any more (that row is gone on the present commit, which leaves slack open);
+clocks is open. Setup passes at SS (+21.1 ps; -10.0 ps on run lepidolite_ec-eco-4), hold misses by 0.2 ps at FF on
+3 endpoints in FUNC_212 and SCAN_SHIFT, and 2 clock pins reach 61.1 ps at TT against 60 ps; FUNC_106 keeps its
+tool rows. electrical, rtl, grid, ir, drc, lvs, levels and sdc pass. `make check-scan`, `make check-reset`,
+`make check-detours` and `make check-targets` pass on it. `make check-flat` fails by 2.4 ps of setup at
+line1_sample_valid, the 0.2 ps hold misses and two shift output ports, with no crossing inside a partition missing
+any more (-24.0 ps on run lepidolite_ec-eco-4). `make check-clocks` fails by 0.2 ps: the ECO routed the CLK_HI trunk's
+first wire again 5.5 ps slower, every CLK_HI sink came about 8 ps later, and the host's last lockup latch reached
+590.2 ps; the ECO now keeps the trunks' wires (commit f67cf64), which has not been run yet.
 
 ![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -44,48 +50,46 @@ lepidolite_ec-eco-3) gave -9.4 ps and -3.0 ps.
 | Host wait states | 16 HCLK cycles | at most 9 measured, 14 by the specification's count | bench runs host and host_wait |
 | `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,209 after synthesis at HEAD_TAPS = 8 | run ec_line-eco-5 |
 | `ec_line` sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run release-2 (and ec_line-release-2) |
-| `ec_line` sign-off, rebuilt with the top's share of the line budget | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run ec_line-eco-7 |
-| `ec_line` setup slack, SS, every mode | 0 ps | +14.8 ps routed, after the ECO (release-2: +18.3 ps) | run ec_line-eco-7 (sign-off) |
-| `ec_line` hold slack, every mode and corner | 0 ps | +1.4 ps after the ECO (release-2: +0.5 ps) | run ec_line-eco-7 (sign-off) |
-| `ec_line` utilization | 58% of the routed core | 52.9% placed, 57.5% routed (sign-off; release-2: 57.1%) | runs ec_line-eco-5, ec_line-eco-7 |
+| `ec_line` sign-off, with the top's share of the line budget and the legs' hold spread | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run ec_line-eco-7: 29) | run ec_line-eco-8 |
+| `ec_line` setup slack, SS, every mode | 0 ps | +20.8 ps routed, after the ECO (run ec_line-eco-7: +14.8 ps; release-2: +18.3 ps) | run ec_line-eco-8 (sign-off) |
+| `ec_line` hold slack, every mode and corner | 0 ps | +2.4 ps after the ECO (the coef_inc_im[9] output in FUNC_106 at FF), with 68 ps of hold uncertainty between the two clock legs (run ec_line-eco-7: +1.4 ps with 8 ps) | run ec_line-eco-8 (sign-off) |
+| `ec_line` utilization | 58% of the routed core | 52.9% placed, 57.6% routed (sign-off; run ec_line-eco-7: 57.1%) | runs ec_line-eco-5, ec_line-eco-8 |
 | `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.6 ps (FUNC_212), 226.3 ps (FUNC_106), mean 207.0 ps | run ec_line-eco-5 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
-| SLVT share of cells | at most 35% | 12.9% partition, 15.8% top, 13.6% over the eight partitions and the top (270,670 cells) | run lepidolite_ec-eco-4 (`make check-targets`) |
+| SLVT share of cells | at most 35% | 12.8% partition, 15.9% top, 13.5% over the eight partitions and the top (273,690 cells) | run lepidolite_ec-eco-5 (`make check-targets`) |
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
-| Top router violations | 0 | 0, after the ECO routed the whole top again | run lepidolite_ec-eco-4 (sign-off) |
-| Top setup slack routed, FUNC_212, SS | 0 ps | -10.0 ps at 7 endpoints (a phasor path in the window engine); run lepidolite_ec-eco-3: -9.4 ps at 8; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-eco-4 (sign-off) |
+| Top router violations | 0 | 0, after the ECO routed the whole top again | run lepidolite_ec-eco-5 (sign-off) |
+| Top setup slack routed, FUNC_212, SS | 0 ps | +21.1 ps, after the ECO took 82 cells of the closest paths to SLVT; run lepidolite_ec-eco-4: -10.0 ps at 7; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-eco-5 (sign-off) |
 | Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
 | Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | -0.8 ps at 5 endpoints after the ECO's 813 chains; run lepidolite_ec-eco-3: -3.0 ps at 18; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-eco-4 (sign-off) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -0.8 ps at 5 endpoints, output hold passes; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-eco-4 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 500.4 to 580.5 ps, CLK_LO 536.0 to 588.5 ps (run lepidolite_ec-eco-3: CLK_HI up to 590.0 ps) | run lepidolite_ec-eco-4 (`make check-clocks`) |
-| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 80.1 ps, CLK_LO 52.5 ps, HCLK 5.3 ps, SCAN_CLK 89.8 ps | run lepidolite_ec-eco-4 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 546.2 ps (FUNC_212), 555.3 ps (FUNC_106); run lepidolite_ec-eco-3: 554.2 and 552.6 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-eco-4 (`make check-clocks`) |
-| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -10.0 ps (FUNC_212 SS; line1_sample_valid -9.5 ps); hold -3.7 ps (FUNC_212 FF), -24.0 ps (FUNC_106 FF), -5.7 ps (SCAN_SHIFT FF), -4.0 ps (SCAN_SHIFT SS), mostly on crossings between a partition's two clock legs; run lepidolite_ec-eco-3: -9.4 ps setup, -13.1 ps (FUNC_106 FF), -43.0 ps (SCAN_SHIFT FF) | run lepidolite_ec-eco-4 (`make check-flat`) |
-| Static IR drop summed over the levels | 2.5% | 1.51% (0.45% partition, 1.06% top on VSS, 0.99% on VDD, the top carrying each partition's power) | runs ec_line-eco-7, lepidolite_ec-eco-4 (`make check-targets`) |
+| Top hold slack routed, FUNC_212, FF | 0 ps | -0.2 ps at 3 endpoints after the ECO's 765 chains; run lepidolite_ec-eco-4: -0.8 ps at 5; run lepidolite_ec-eco-3: -3.0 ps at 18; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-eco-5 (sign-off) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -0.2 ps at 3 endpoints, output hold passes by 3.3 ps; run lepidolite_ec-eco-4: -0.8 ps at 5; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-eco-5 (sign-off) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 507.6 to 590.2 ps, over by 0.2 ps at the host's last lockup latch; CLK_LO 536.1 to 588.3 ps (run lepidolite_ec-eco-4: CLK_HI up to 580.5 ps) | run lepidolite_ec-eco-5 (`make check-clocks`) |
+| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 82.6 ps, CLK_LO 52.2 ps, HCLK 5.6 ps, SCAN_CLK 92.0 ps | run lepidolite_ec-eco-5 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 553.9 ps (FUNC_212), 555.0 ps (FUNC_106); run lepidolite_ec-eco-4: 546.2 and 555.3 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-eco-5 (`make check-clocks`) |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -2.4 ps (FUNC_212 SS, line1_sample_valid); hold -0.2 ps at FF (FUNC_212 and FUNC_106, the top's own), -12.6 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-eco-4: -10.0 ps setup, -24.0 ps hold (FUNC_106 FF) | run lepidolite_ec-eco-5 (`make check-flat`) |
+| Static IR drop summed over the levels | 2.5% | 1.53% (0.45% partition, 1.08% top on VSS, 1.01% on VDD, the top carrying each partition's power) | runs ec_line-eco-8, lepidolite_ec-eco-5 (`make check-targets`) |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- The top of run lepidolite_ec-eco-4 (runs/lepidolite_ec-eco-3.rst), on the present commit. Its whole sign-off
-  leaves slack and clocks open. Setup at SS misses by 10.0 ps on 7 endpoints of one phasor path in the window engine:
-  it starts on a leaf that the tree step padded with two buffers and ends below a clock gate whose branch stays
-  early (the window tap's registers spread 50.1 ps). Hold at FF misses by 0.8 ps on 5 endpoints that passed the
-  ECO's measurement within 10 ps and moved when the ECO routed the whole top again. Before the ECO, setup was
-  -12.6 ps on 12 and hold -8.8 ps on 56 in FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
-- Clock pin slew at TT: 72.4 ps on 5 of 9,067 pins against 60 ps (100.0 ps on 82 before the ECO), on a leaf of 19
-  registers spread over 78 um, whose driver is already a BUFx8; that leaf needs a second driver for its far half.
-- Flat timing (`make check-flat`) fails on run lepidolite_ec-eco-4 beyond the items above, mostly inside the
-  partitions on crossings from the CLK_HI leg to the CLK_LO leg, nearly all of them hops of the partition's scan
-  chain into an SI pin on the CLK_LO leg: from the CLK_HI leg's reset synchronizer to a tone estimator register in
-  FUNC_106 at FF (-24.0 ps in line 1), from the link's coef_rd_index into the CLK_LO leg's reset synchronizer (-4.0 ps
-  in SCAN_SHIFT at SS); the CLK_HI leg's enable into the CLK_LO leg's synchronizer misses by 1.7 ps in FUNC_212 at FF.
-  line1_sample_valid's setup misses by 9.5 ps. The partition's own sign-off passes those
-  crossings by 1.4 ps with its two clock pins level, while the top brings a partition's CLK_LO lanes up to 13.6 ps
-  after its CLK_HI lanes: the ECO's pads were sized on the base database, and its reroute moved the trunks by up to
-  8 ps. The partition's constraints need that skew between the legs, and the ECO should keep the trunks' wires.
+- The top of run lepidolite_ec-eco-5 (runs/lepidolite_ec-eco-5.rst). Its whole sign-off leaves slack and clocks
+  open. Hold at FF misses by 0.2 ps on 3 endpoints that passed the ECO's measurement within 10 ps and moved when the
+  ECO routed the whole top again (review row F2). Before the ECO, setup was -12.6 ps on 12 and hold -8.8 ps on 56 in
+  FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
+- Clock pin slew at TT: 61.1 ps on 2 of 9,067 pins against 60 ps, on a window leaf that the ECO's measurement had
+  passed (72.4 ps on 5 pins of a 78 um store leaf on run lepidolite_ec-eco-4, which now has a second driver).
+- `make check-clocks` fails by 0.2 ps at the host's last lockup latch (590.2 ps against 590 ps): the ECO's reroute of
+  the whole top routed the CLK_HI trunk's first wire again, 5.5 ps slower at SS (review row F3). The ECO now keeps
+  the wires of the trunks that no new cell touches (commit f67cf64); that ECO has not been signed off yet.
+- Flat timing (`make check-flat`) fails on run lepidolite_ec-eco-5 by 2.4 ps of setup at line1_sample_valid into
+  the head (the top's two hold buffers on that port stand, and its window between hold at FF and setup at SS is a
+  few ps wide), by the 0.2 ps hold misses, and by 12.6 ps and 4.8 ps at HRESP and HREADYOUT in SCAN_SHIFT at FF,
+  whose output budgets flat timing reads against a partition's lane register where sign-off reads a top register.
+  No crossing inside a partition misses any more: the partition's hold between its legs keeps 60 ps for the top's
+  spread (-24.0 ps in FUNC_106 at FF on run lepidolite_ec-eco-4).
 - SCAN_SHIFT at FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and falls
   short at FF, where the trunk's wire delay scales less than the chain's cells; the ECO's chains on the host's D and
   SI pins stand in (-92.2 ps on 212 endpoints before the ECO; after it no host pin misses). A leg that tracks the
@@ -94,8 +98,9 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
   line input misses hold by about 430 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
   lepidolite_ec-route-5's database (`--only slack`, -430.05 ps on 856 endpoints, as before) and read in the whole
-  sign-off of run lepidolite_ec-eco-4 (-427.1 ps on 856); `make check-flat` stands in for it.
-- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3 and -eco-4: the window
+  sign-offs of runs lepidolite_ec-eco-4 (-427.1 ps on 856) and lepidolite_ec-eco-5 (-427.2 ps on 856);
+  `make check-flat` stands in for it.
+- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3, -eco-4 and -eco-5: the window
   multiplier takes the constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
   the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
   the placement.
@@ -109,9 +114,8 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in 22 min 51 s in a rehearsal with an empty HOME on a clean clone of commit b9db315, and in 46 min 24 s
-  on commit 4b2544a beside the detailed route of run lepidolite_ec-eco-4. The commits after b9db315 change records,
-  the pending list, the README and a comment in the top's flow settings.
+- CI passed in a rehearsal with an empty HOME on a clean clone of commit 49aa6fe, in 29 min 0 s beside the partition's
+  sign-off and the top's ECO (22 min 51 s on commit b9db315 with the machine to itself).
 - A `make signoff` from a clean clone has not run since the release; the runs after it ran their stages one by one
   in build folders of their own.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
