@@ -180,6 +180,10 @@ The project's checks on the same folder:
    * - ``make check-scan``, ``check-reset``, ``check-detours``
      - PASS
      - PASS
+   * - ``make handoff``
+     - views built, pin order and read-back pass; partition models within 8 ps; block models beyond 8 ps on 748 of
+       27,312 arcs, all SCAN_SHIFT, up to 10.8 ps
+     - the same, with 864 block arcs beyond 8 ps (261 at SS, 603 at FF), all SCAN_SHIFT, up to 12.9 ps
    * - ``make check-targets``
      - PASS
      - PASS: partition 57.6%, SLVT 12.8% partition, 15.9% top, 13.5% in all; IR over both levels 1.53%

@@ -104,8 +104,9 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   multiplier takes the constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
   the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
   the placement.
-- The block's timing models miss flat timing beyond 8 ps on 748 of 27,312 arcs on run lepidolite_ec-eco-4's hand-off
-  views (1,181 on run lepidolite_ec-eco-3's), all of them in SCAN_SHIFT, up to 10.8 ps: the partition's shift model
+- The block's timing models miss flat timing beyond 8 ps on 864 of 27,312 arcs on run lepidolite_ec-eco-5's hand-off
+  views (748 on run lepidolite_ec-eco-4's, 1,181 on run lepidolite_ec-eco-3's), all of them in SCAN_SHIFT, up to
+  12.9 ps: the partition's shift model
   relates each line arc to both of its clock pins, and which arcs pass the limit follows those pins' skew at the top
   (11,889 arcs in run release-2, when port buffers detoured; HRDATA's clock-to-output is now within 8 ps). Every view
   is built, its pins follow the PHY's order, and it reads back into OpenROAD; the partition's models agree within
