@@ -589,33 +589,14 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)}
 # routes. On the top, a route of the touched nets alone stopped five times in its second iteration with DRT-1231, on
 # a pin whose net the ECO did not touch and whose wires the router had ripped up near a new buffer (run
 # lepidolite_ec-eco-2); a route from the global routes computes the access of every pin.
-# With ECO_KEEP_TRUNKS as well, the do-not-touch clock nets (the trunks, their taps and the roots) keep their wires
-# unless a new or moved cell sits on them: after run lepidolite_ec-eco-5 routed them again, the wire from the CLK_HI
-# trunk's first buffer to its second took 5.5 ps more at SS, which put every CLK_HI sink 8 ps later and the host's
-# last lockup latch 0.2 ps over the 590 ps insertion limit.
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
-  set keep_trunks [expr {[info exists ::env(ECO_KEEP_TRUNKS)] && $::env(ECO_KEEP_TRUNKS)}]
-  set beside [dict create]
-  foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set beside [$iterm getNet] 1
-      }
-    }
-  }
   set touched {}
-  set kept 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend touched $net
     }
-    if {$keep_trunks && [$net isDoNotTouch] && [$net getSigType] eq "CLOCK" && ![dict exists $beside $net]} {
-      incr kept
-      continue
-    }
-    lappend touched $net
   }
-  puts "eco: rerouting every wired net ([llength $touched]), $kept do-not-touch clock nets keep their wires"
+  puts "eco: rerouting every wired net ([llength $touched])"
 }
 foreach net $touched {
   set wire [$net getWire]
