@@ -374,12 +374,16 @@ IR analysis or the netlist runs.
        (run lepidolite_ec-eco-4), -0.2 ps on 3 (run lepidolite_ec-eco-5);
        setup at SS +21.1 ps (run lepidolite_ec-eco-5). Open.
    * - F3
-     - The ECO's reroute of the whole top routes the clock trunks again, and
-       their wires come out different each time.
+     - The ECO's reroute of the whole top puts other wires beside the clock
+       trunks, whose routed wires stay the same, and their coupling moves
+       every sink of a trunk.
      - medium
-     - The ECO keeps the wires of the do-not-touch clock nets that no new
-       or moved cell touches (commit f67cf64).
-     - ``make check-clocks`` on run lepidolite_ec-eco-5: the wire between
-       the CLK_HI trunk's first two buffers took 5.5 ps more at SS than in
-       run lepidolite_ec-eco-4, every CLK_HI sink came about 8 ps later, and
-       the host's last lockup latch reached 590.2 ps against 590 ps. Open.
+     - None yet. Keeping the trunks' wires (commit f67cf64, run
+       lepidolite_ec-eco-6) changed nothing and was taken back (commit
+       5d694ef); the host's tap needs room below 590 ps for the coupling,
+       or the space beside the trunk kept free in the reroute.
+     - ``make check-clocks`` on runs lepidolite_ec-eco-5 and -eco-6: the
+       wire between the CLK_HI trunk's first two buffers rose from 17.2 to
+       20.5 fF with the same resistance and took 5.5 ps more at SS, every
+       CLK_HI sink came about 8 ps later, and the host's last lockup latch
+       reached 590.2 ps and 590.7 ps against 590 ps. Open.

@@ -671,3 +671,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers, 0 DRC markers
      - 8,730.8
      - :doc:`lepidolite_ec-eco-5`
+   * - lepidolite_ec-eco-6
+     - lepidolite_ec
+     - the ECO of commit f67cf64 (as run lepidolite_ec-eco-5's, keeping the wires of 58 do-not-touch clock nets) on the same base and measurements, whole top routed again; make check-clocks and check-flat only (FAIL: host lockup latch at 590.7 ps, flat hold -1.7 ps); the change was taken back
+     - -4.0 (flat)
+     - -10.4 (flat)
+     - +21.6 (flat, SS)
+     - -1.7 (flat, FF)
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`lepidolite_ec-eco-5`

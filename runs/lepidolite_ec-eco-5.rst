@@ -191,12 +191,28 @@ The project's checks on the same folder:
 Why the clocks moved
 --------------------
 
-A probe of the host lockup latch's clock path in both runs (FUNC_212 at SS, sign-off's parasitics) found every stage
-below the CLK_HI trunk's first buffer equal within 1 ps, and the wire from that buffer to the second 5.5 ps slower in
-run lepidolite_ec-eco-5 (18.8 ps against 24.5 ps, slew 59.5 ps against 76.2 ps at the second buffer): the ECO routes
-the trunks again with the rest of the top, and this time the first trunk wire came out longer. Every CLK_HI sink is
-about 8 ps later for it, and the host's latest sink passes 590 ps. The ECO now keeps the wires of the do-not-touch
-clock nets that no new cell touches (commit f67cf64).
+A probe of the host lockup latch's clock path (FUNC_212 at SS, each run's sign-off parasitics) found every stage
+below the CLK_HI trunk's first buffer equal within 1 ps between runs lepidolite_ec-eco-4 and -eco-5, and the wire from
+that buffer to the second 5.5 ps slower in run lepidolite_ec-eco-5 (24.5 ps against 18.8 ps, slew 76.2 ps against
+59.5 ps at the second buffer). Every CLK_HI sink is about 8 ps later for it, and the host's latest sink passes
+590 ps. The wire itself is the same in every run: its extracted resistance is the same 7 segments summing to the same
+value in the base (run lepidolite_ec-route-7) and in runs lepidolite_ec-eco-4, -eco-5 and -eco-6, while its
+capacitance is 17.2 fF in the first two and 20.5 fF in the last two. The difference is the wires that each reroute
+puts beside it.
+
+lepidolite_ec-eco-6: the same ECO keeping the trunks' wires
+-----------------------------------------------------------
+
+Commit f67cf64 made the ECO keep the wires of the do-not-touch clock nets that no new or moved cell touches (58
+nets), on the guess that the reroute had lengthened the trunk. Run lepidolite_ec-eco-6 is that ECO on the same base
+with run lepidolite_ec-eco-5's measurements (the same inputs), routed in 71 min on 10 threads with 0 violations.
+``make check-clocks``: FAIL, the same latch at 590.7 ps (CLK_HI 507.9 to 590.7 ps, skew 82.8 ps; lane flops' mean
+553.9 ps and 555.5 ps). ``make check-flat``: FAIL, setup -4.0 ps at line1_sample_valid, hold -1.7 ps at FF on 3 (the
+same slot address SI in line store 6), -11.0 ps at HRESP in SCAN_SHIFT at FF. The trunk's first wire came out the
+same as in run lepidolite_ec-eco-5, with the same 20.5 fF, so keeping the wires does not move the miss, and commit
+5d694ef takes the change back; the committed ECO is run lepidolite_ec-eco-5's. What would: the trunk's first stage
+with room for its coupling (a larger margin below 590 ps for the host's tap, or shielding space kept free beside the
+trunk after the reroute), not yet built.
 
 The flat setup miss at line1_sample_valid is what is left of run lepidolite_ec-eco-4's -9.5 ps: the top's chain of two
 hold buffers on that port (57 ps at SS) stands, and its window between hold at FF and setup at SS is a few ps wide.

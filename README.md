@@ -33,9 +33,10 @@ clocks is open. Setup passes at SS (+21.1 ps; -10.0 ps on run lepidolite_ec-eco-
 tool rows. electrical, rtl, grid, ir, drc, lvs, levels and sdc pass. `make check-scan`, `make check-reset`,
 `make check-detours` and `make check-targets` pass on it. `make check-flat` fails by 2.4 ps of setup at
 line1_sample_valid, the 0.2 ps hold misses and two shift output ports, with no crossing inside a partition missing
-any more (-24.0 ps on run lepidolite_ec-eco-4). `make check-clocks` fails by 0.2 ps: the ECO routed the CLK_HI trunk's
-first wire again 5.5 ps slower, every CLK_HI sink came about 8 ps later, and the host's last lockup latch reached
-590.2 ps; the ECO now keeps the trunks' wires (commit f67cf64), which has not been run yet.
+any more (-24.0 ps on run lepidolite_ec-eco-4). `make check-clocks` fails by 0.2 ps: the CLK_HI trunk's first wire, the same
+wire in every run, took 5.5 ps more at SS with the wires that the ECO's reroute put beside it (20.5 fF against
+17.2 fF), every CLK_HI sink came about 8 ps later, and the host's last lockup latch reached 590.2 ps. An ECO that kept
+the trunks' wires (run lepidolite_ec-eco-6) gave 590.7 ps and was taken back.
 
 ![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -81,9 +82,10 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
 - Clock pin slew at TT: 61.1 ps on 2 of 9,067 pins against 60 ps, on a window leaf that the ECO's measurement had
   passed (72.4 ps on 5 pins of a 78 um store leaf on run lepidolite_ec-eco-4, which now has a second driver).
-- `make check-clocks` fails by 0.2 ps at the host's last lockup latch (590.2 ps against 590 ps): the ECO's reroute of
-  the whole top routed the CLK_HI trunk's first wire again, 5.5 ps slower at SS (review row F3). The ECO now keeps
-  the wires of the trunks that no new cell touches (commit f67cf64); that ECO has not been signed off yet.
+- `make check-clocks` fails by 0.2 ps at the host's last lockup latch (590.2 ps against 590 ps): the wires that the
+  ECO's reroute puts beside the CLK_HI trunk's first wire raise its capacitance from 17.2 to 20.5 fF, 5.5 ps at SS
+  (review row F3). Keeping the trunks' own wires (run lepidolite_ec-eco-6) did not change that; the host's tap needs
+  room below 590 ps for the coupling, or the space beside the trunk kept free.
 - Flat timing (`make check-flat`) fails on run lepidolite_ec-eco-5 by 2.4 ps of setup at line1_sample_valid into
   the head (the top's two hold buffers on that port stand, and its window between hold at FF and setup at SS is a
   few ps wide), by the 0.2 ps hold misses, and by 12.6 ps and 4.8 ps at HRESP and HREADYOUT in SCAN_SHIFT at FF,
