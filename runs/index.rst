@@ -673,11 +673,11 @@ overflow and DRC are left blank until the stage that produces them has run.
      - :doc:`lepidolite_ec-eco-5`
    * - lepidolite_ec-eco-6
      - lepidolite_ec
-     - the ECO of commit f67cf64 (as run lepidolite_ec-eco-5's, keeping the wires of 58 do-not-touch clock nets) on the same base and measurements, whole top routed again; make check-clocks and check-flat only (FAIL: host lockup latch at 590.7 ps, flat hold -1.7 ps); the change was taken back
-     - -4.0 (flat)
+     - the ECO of commit f67cf64 (as run lepidolite_ec-eco-5's, keeping the wires of 58 do-not-touch clock nets) on the same base and measurements, whole top routed again; whole sign-off with --record: SIGNOFF FAIL, 27 passed (as run lepidolite_ec-eco-5: slack on its stale setup row, clocks open; hold -1.7 ps at FF on 3), make check-clocks FAIL (host lockup latch at 590.7 ps); the change was taken back
+     - -4.0 (flat); sign-off passes
      - -10.4 (flat)
      - +21.6 (flat, SS)
-     - -1.7 (flat, FF)
+     - -1.7 (FF)
      - 0
      - 0 router markers
      - not read

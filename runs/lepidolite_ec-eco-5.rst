@@ -208,7 +208,9 @@ nets), on the guess that the reroute had lengthened the trunk. Run lepidolite_ec
 with run lepidolite_ec-eco-5's measurements (the same inputs), routed in 71 min on 10 threads with 0 violations.
 ``make check-clocks``: FAIL, the same latch at 590.7 ps (CLK_HI 507.9 to 590.7 ps, skew 82.8 ps; lane flops' mean
 553.9 ps and 555.5 ps). ``make check-flat``: FAIL, setup -4.0 ps at line1_sample_valid, hold -1.7 ps at FF on 3 (the
-same slot address SI in line store 6), -11.0 ps at HRESP in SCAN_SHIFT at FF. The trunk's first wire came out the
+same slot address SI in line store 6), -11.0 ps at HRESP in SCAN_SHIFT at FF. Its whole sign-off (``--record -j 10``,
+on commit f67cf64's pending list) ended as run lepidolite_ec-eco-5's: SIGNOFF FAIL, 27 passed, slack failing on the
+stale setup row alone, hold -1.7 ps at FF on 3 endpoints, clock pin slew 61.0 ps at TT on the same 2 pins. The trunk's first wire came out the
 same as in run lepidolite_ec-eco-5, with the same 20.5 fF, so keeping the wires does not move the miss, and commit
 5d694ef takes the change back; the committed ECO is run lepidolite_ec-eco-5's. What would: the trunk's first stage
 with room for its coupling (a larger margin below 590 ps for the host's tap, or shielding space kept free beside the
