@@ -117,8 +117,9 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in a rehearsal with an empty HOME on a clean clone of commit 49aa6fe, in 29 min 0 s beside the partition's
-  sign-off and the top's ECO (22 min 51 s on commit b9db315 with the machine to itself).
+- CI passed in rehearsals with an empty HOME on clean clones of commit 49aa6fe (29 min 0 s, beside the partition's
+  sign-off and the top's ECO), commit 096c84f (26 min 29 s) and commit e600359 (21 min 30 s, beside a sign-off run);
+  the commits after e600359 change records alone.
 - A `make signoff` from a clean clone has not run since the release; the runs after it ran their stages one by one
   in build folders of their own.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
