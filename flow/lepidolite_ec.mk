@@ -98,7 +98,10 @@ lepidolite_ec-picture:
 # at FF (run lepidolite_ec-eco-3). A listed clock net whose farthest load lies over 70 um from its driver also gets
 # a second driver for its farther half: one such leaf kept 72.4 ps at TT behind a BUFx8 (run lepidolite_ec-eco-4).
 # After the sizing, the LVT and RVT logic of the setup paths within 20 ps at SS becomes SLVT where its hold at SS
-# keeps 30 ps: the phasor path missed by 10.0 ps after sizing (run lepidolite_ec-eco-4).
+# keeps 30 ps: the phasor path missed by 10.0 ps after sizing (run lepidolite_ec-eco-4). A lockup latch whose clock
+# arrives later than 575 ps at SS on either edge hangs on the net ahead of its leaf buffer
+# (flow/lepidolite_ec/lockup_lift.tcl): the host's latch reached 590.2 ps on its falling edge in run
+# lepidolite_ec-eco-5.
 TOP_ECO_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/eco
 TOP_ECO_LIBS := build/lepidolite_ec/eco_libs
 TOP_ECO_VIEW_SS_FUNC_212 := ec_line_SS.lib
@@ -111,14 +114,17 @@ TOP_ECO_CORES ?= 12
 TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) ECO_REROUTE_ALL=1 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final \
 	ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/measure ECO_HOLD_MARGIN_PS=10 ECO_HOLD_FIX_PS=6 ECO_HOLD_STEP_PS=8 \
 	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
-	ECO_EXTRA_SCRIPT=$(CURDIR)/flow/lepidolite_ec/lane_pad.tcl ECO_LANE_PAD_STEP_PS=22 ECO_SETUP_SIZE_PS=25 ECO_SETUP_SLEW_PS=80 \
+	ECO_EXTRA_SCRIPT='$(CURDIR)/flow/lepidolite_ec/lane_pad.tcl $(CURDIR)/flow/lepidolite_ec/lockup_lift.tcl' ECO_LANE_PAD_STEP_PS=22 \
+	ECO_LOCKUP_LATEST_PS=575 ECO_SETUP_SIZE_PS=25 ECO_SETUP_SLEW_PS=80 \
 	ECO_CLOCK_CLONE_UM=70 ECO_SETUP_VT_PS=20 ECO_SETUP_VT_HOLD_PS=30
 TOP_ECO_VIEW_TT_FUNC_212 := ec_line_TT.lib
 TOP_ECO_CORNER_LIBS_SS := SLOW_LIB_FILES
 TOP_ECO_CORNER_LIBS_FF := FAST_LIB_FILES
 TOP_ECO_CORNER_LIBS_TT := TOP_TYPICAL_LIB_FILES
-# FUNC_212 at TT lists the clock nets whose pins see more than 55 ps, 5 ps inside sign-off's 60 ps at TT
-TOP_ECO_CLOCK_SLEW_PS := 55
+# FUNC_212 at TT lists the clock nets whose pins see more than 50 ps, 10 ps inside sign-off's 60 ps at TT: with 55 ps,
+# two pins of a window leaf that the measurement had passed reached 61.1 ps after the whole top was routed again (run
+# lepidolite_ec-eco-5)
+TOP_ECO_CLOCK_SLEW_PS := 50
 TOP_ECO_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_ECO_RESULTS)/measure/slew_$(mode)_$(corner).txt)) \
 	$(TOP_ECO_RESULTS)/measure/slew_FUNC_212_TT.txt
 

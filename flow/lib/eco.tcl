@@ -141,12 +141,14 @@ if {[info exists ::env(ECO_HOLD_STEP_SLOW_PS)]} {
   }
 }
 
-# A level's own step on the timed database, such as the top's clock pads, which adds its cells to the buffers
+# A level's own steps on the timed database, such as the top's clock pads, which add their cells to the buffers
 if {[info exists ::env(ECO_EXTRA_SCRIPT)]} {
   if {![info exists ::env(ECO_HOLD_STEP_SLOW_PS)]} {
     error "eco: ECO_EXTRA_SCRIPT needs the slow corner's parasitics (ECO_HOLD_STEP_SLOW_PS)"
   }
-  source $::env(ECO_EXTRA_SCRIPT)
+  foreach script $::env(ECO_EXTRA_SCRIPT) {
+    source $script
+  }
 }
 
 # The sizes of each family that the ECO swaps a cell through, smallest first
