@@ -10,7 +10,7 @@ budget, matched scan-shift trees and the top grid) was reviewed once more,
 which gave B1 to B4. The specification's refinement of that revision (the
 outline's sizes, the trunk's repeater spacing, the partition's mux cells, the
 register taps, the host clock's chain) was reviewed in turn, which gave E1 to
-E6. Probes and the flat timing of the mended top after that gave F1 to F3. Every row gives the failing
+E6. Probes and the flat timing of the mended top after that gave F1 to F4. Every row gives the failing
 case, its severity, the fix or the reason that there is none yet, and the test
 or run that covers it. Rows still marked pending wait for the clock tree, the
 IR analysis or the netlist runs.
@@ -371,19 +371,41 @@ IR analysis or the netlist runs.
        (commit 49aa6fe).
      - Sign-off hold at FF in FUNC_212: -3.0 ps on 18 endpoints with a
        5 ps measurement (run lepidolite_ec-eco-3), -0.8 ps on 5 with 10 ps
-       (run lepidolite_ec-eco-4), -0.2 ps on 3 (run lepidolite_ec-eco-5);
-       setup at SS +21.1 ps (run lepidolite_ec-eco-5). Open.
+       (run lepidolite_ec-eco-4), -0.2 ps on 3 (run lepidolite_ec-eco-5),
+       -1.1 ps on 5 (run lepidolite_ec-eco-7); setup at SS +21.1 ps and
+       +14.1 ps. A second pass on run lepidolite_ec-eco-7's database that
+       routed only its own 28 buffers' nets stopped once on DRT-1231 and
+       then left 683 violations after the router's first pass; it was
+       stopped and not committed. Open.
    * - F3
      - The ECO's reroute of the whole top puts other wires beside the clock
        trunks, whose routed wires stay the same, and their coupling moves
        every sink of a trunk.
      - medium
-     - None yet. Keeping the trunks' wires (commit f67cf64, run
+     - Keeping the trunks' wires (commit f67cf64, run
        lepidolite_ec-eco-6) changed nothing and was taken back (commit
-       5d694ef); the host's tap needs room below 590 ps for the coupling,
-       or the space beside the trunk kept free in the reroute.
+       5d694ef). The only sink without room was the host's lockup latch,
+       whose active edge is its falling one, which the tree and its pads
+       do not balance (F4); the ECO now hangs it ahead of its leaf buffer
+       (commit 022d51f).
      - ``make check-clocks`` on runs lepidolite_ec-eco-5 and -eco-6: the
        wire between the CLK_HI trunk's first two buffers rose from 17.2 to
        20.5 fF with the same resistance and took 5.5 ps more at SS, every
        CLK_HI sink came about 8 ps later, and the host's last lockup latch
-       reached 590.2 ps and 590.7 ps against 590 ps. Open.
+       reached 590.2 ps and 590.7 ps against 590 ps. On run
+       lepidolite_ec-eco-7 the trunk came 7.2 ps earlier than on run
+       lepidolite_ec-eco-5 and check-clocks passes, the latest sink at
+       575.5 ps. The coupling still moves every sink by up to 8 ps a
+       reroute. Met for the check; the movement stays.
+   * - F4
+     - A lockup latch opens on its clock's falling edge, which arrives
+       about 16 ps after the rising edge at SS, and it sat on a leaf pad
+       that brought its group's rising edge to the target: 590.2 ps
+       against 570.9 ps for the latest other register of the top.
+     - low
+     - The top's ECO moves a latch whose clock arrives after 575 ps at SS
+       on either edge to the net ahead of its leaf buffer
+       (flow/lepidolite_ec/lockup_lift.tcl, commit 022d51f).
+     - ``make check-clocks`` on run lepidolite_ec-eco-7: scan_lockup_16 at
+       540.0 ps in FUNC_212 and FUNC_106; chain 16 still returns its
+       pattern (``make check-scan``) and SCAN_SHIFT holds at SS. Met.

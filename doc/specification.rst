@@ -1049,7 +1049,11 @@ mean latency of the top's CLK_HI registers in shift. The functional HCLK tree
 keeps its short latency, so the AHB port budgets and the HRESETn bound are not
 touched. The chain is sized in the functional modes, where both trees hang on
 their root muxes as they do in shift. A scan chain that passes from one tree to the
-other carries a lockup latch.
+other carries a lockup latch. The latch is transparent while its clock is low,
+so its active edge is the falling one, which the tree builder and the leaf pads
+do not balance: the top's ECO hangs a latch whose clock arrives after 575 ps at
+SS on either edge on the net ahead of its leaf buffer (run lepidolite_ec-eco-7:
+540.0 ps, against 590.2 ps on run lepidolite_ec-eco-5).
 
 Root muxes
 ----------

@@ -682,3 +682,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers
      - not read
      - :doc:`lepidolite_ec-eco-5`
+   * - lepidolite_ec-eco-7
+     - lepidolite_ec
+     - the ECO of commit 022d51f (the host's lockup latch ahead of its leaf buffer, clock nets listed over 50 ps at TT) on run lepidolite_ec-route-7 with run ec_line-eco-8's views, whole top routed again; whole sign-off with --record: SIGNOFF OPEN, 27 passed (slack and clocks open under their pending rows); make check-clocks PASS (the latch at 540.0 ps); a trim round on its database was stopped unfinished
+     - +14.1
+     - 0.0
+     - +19.1 (SS106)
+     - -1.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 8,731.2
+     - :doc:`lepidolite_ec-eco-7`

@@ -23,20 +23,19 @@ Since then the partition's line inputs carry the top's share of the line budget 
 violations (runs lepidolite_ec-grt-7 and -route-7, runs/lepidolite_ec-route-6.rst). Its ECO pads each partition's
 CLK_LO pin level with its CLK_HI pin, sizes up weak drivers and takes the logic of near-critical setup paths to SLVT,
 chains hold endpoints in every mode, shift included, splits slow nets, and strengthens slow clock leaves or gives a
-long one a second driver (runs/lepidolite_ec-eco-3.rst, runs/lepidolite_ec-eco-5.rst). The partition's constraints
+long one a second driver (runs/lepidolite_ec-eco-3.rst, runs/lepidolite_ec-eco-5.rst, runs/lepidolite_ec-eco-7.rst). The partition's constraints
 now give hold between its two clock legs 60 ps for the top's spread, since the two trunks share no path, and its ECO
 delays those crossings (run ec_line-eco-8, SIGNOFF PASS, 28 passed). Signed off whole after the top's ECO on that
-partition (run lepidolite_ec-eco-5, commit 49aa6fe): SIGNOFF FAIL, 27 passed, where slack failed only on its pending
-row for setup, under which nothing fails any more (that row is gone on the present commit, which leaves slack open);
-clocks is open. Setup passes at SS (+21.1 ps; -10.0 ps on run lepidolite_ec-eco-4), hold misses by 0.2 ps at FF on
-3 endpoints in FUNC_212 and SCAN_SHIFT, and 2 clock pins reach 61.1 ps at TT against 60 ps; FUNC_106 keeps its
-tool rows. electrical, rtl, grid, ir, drc, lvs, levels and sdc pass. `make check-scan`, `make check-reset`,
-`make check-detours` and `make check-targets` pass on it. `make check-flat` fails by 2.4 ps of setup at
-line1_sample_valid, the 0.2 ps hold misses and two shift output ports, with no crossing inside a partition missing
-any more (-24.0 ps on run lepidolite_ec-eco-4). `make check-clocks` fails by 0.2 ps: the CLK_HI trunk's first wire, the same
-wire in every run, took 5.5 ps more at SS with the wires that the ECO's reroute put beside it (20.5 fF against
-17.2 fF), every CLK_HI sink came about 8 ps later, and the host's last lockup latch reached 590.2 ps. An ECO that kept
-the trunks' wires (run lepidolite_ec-eco-6) gave 590.7 ps and was taken back.
+partition (run lepidolite_ec-eco-7, commit 022d51f, runs/lepidolite_ec-eco-7.rst): SIGNOFF OPEN, 27 passed, with
+slack and clocks open, each failing only under its pending rows. Setup passes at SS (+14.1 ps), hold misses by 1.1 ps
+at FF on 5 endpoints in FUNC_212 and SCAN_SHIFT, and 2 clock pins reach 61.2 ps at TT against 60 ps; FUNC_106 keeps
+its tool rows. electrical, rtl, grid, ir, drc, lvs, levels and sdc pass. `make check-clocks`, `make check-scan`,
+`make check-reset`, `make check-detours` and `make check-targets` pass on it: the ECO now hangs the host's lockup
+latch, whose active edge is its falling one, ahead of its leaf buffer (540.0 ps, where it reached 590.2 ps and failed
+check-clocks on run lepidolite_ec-eco-5). `make check-flat` fails by 9.5 ps of setup at line1_sample_valid, the
+1.1 ps hold misses and a shift output port, with no crossing inside a partition missing. Each reroute of the whole
+top moves every sink of a trunk by up to 8 ps with the wires beside it (run lepidolite_ec-eco-5: 2.4 ps of flat
+setup, 0.2 ps of hold).
 
 ![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -58,40 +57,42 @@ the trunks' wires (run lepidolite_ec-eco-6) gave 590.7 ps and was taken back.
 | `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.6 ps (FUNC_212), 226.3 ps (FUNC_106), mean 207.0 ps | run ec_line-eco-5 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
-| SLVT share of cells | at most 35% | 12.8% partition, 15.9% top, 13.5% over the eight partitions and the top (273,690 cells) | run lepidolite_ec-eco-5 (`make check-targets`) |
+| SLVT share of cells | at most 35% | 12.8% partition, 15.9% top, 13.5% over the eight partitions and the top (273,690 cells) | run lepidolite_ec-eco-7 (`make check-targets`) |
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
-| Top router violations | 0 | 0, after the ECO routed the whole top again | run lepidolite_ec-eco-5 (sign-off) |
-| Top setup slack routed, FUNC_212, SS | 0 ps | +21.1 ps, after the ECO took 82 cells of the closest paths to SLVT; run lepidolite_ec-eco-4: -10.0 ps at 7; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-eco-5 (sign-off) |
+| Top router violations | 0 | 0, after the ECO routed the whole top again | run lepidolite_ec-eco-7 (sign-off) |
+| Top setup slack routed, FUNC_212, SS | 0 ps | +14.1 ps at u_line1/line_sample_valid, after the ECO took 82 cells of the closest paths to SLVT; run lepidolite_ec-eco-5: +21.1 ps; run lepidolite_ec-eco-4: -10.0 ps at 7; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-eco-7 (sign-off) |
 | Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
 | Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | -0.2 ps at 3 endpoints after the ECO's 765 chains; run lepidolite_ec-eco-4: -0.8 ps at 5; run lepidolite_ec-eco-3: -3.0 ps at 18; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-eco-5 (sign-off) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -0.2 ps at 3 endpoints, output hold passes by 3.3 ps; run lepidolite_ec-eco-4: -0.8 ps at 5; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-eco-5 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 507.6 to 590.2 ps, over by 0.2 ps at the host's last lockup latch; CLK_LO 536.1 to 588.3 ps (run lepidolite_ec-eco-4: CLK_HI up to 580.5 ps) | run lepidolite_ec-eco-5 (`make check-clocks`) |
-| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 82.6 ps, CLK_LO 52.2 ps, HCLK 5.6 ps, SCAN_CLK 92.0 ps | run lepidolite_ec-eco-5 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 553.9 ps (FUNC_212), 555.0 ps (FUNC_106); run lepidolite_ec-eco-4: 546.2 and 555.3 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-eco-5 (`make check-clocks`) |
-| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -2.4 ps (FUNC_212 SS, line1_sample_valid); hold -0.2 ps at FF (FUNC_212 and FUNC_106, the top's own), -12.6 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-eco-4: -10.0 ps setup, -24.0 ps hold (FUNC_106 FF) | run lepidolite_ec-eco-5 (`make check-flat`) |
-| Static IR drop summed over the levels | 2.5% | 1.53% (0.45% partition, 1.08% top on VSS, 1.01% on VDD, the top carrying each partition's power) | runs ec_line-eco-8, lepidolite_ec-eco-5 (`make check-targets`) |
+| Top hold slack routed, FUNC_212, FF | 0 ps | -1.1 ps at 5 endpoints after the ECO's 765 chains; run lepidolite_ec-eco-5: -0.2 ps at 3; run lepidolite_ec-eco-4: -0.8 ps at 5; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-eco-7 (sign-off) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -1.1 ps at 5 endpoints, output hold passes by 8.7 ps; run lepidolite_ec-eco-5: -0.2 ps at 3; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-eco-7 (sign-off) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 500.6 to 575.5 ps, the host's lockup latch at 540.0 ps; CLK_LO 535.9 to 588.0 ps (run lepidolite_ec-eco-5: CLK_HI up to 590.2 ps at that latch) | run lepidolite_ec-eco-7 (`make check-clocks`) |
+| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 74.9 ps, CLK_LO 52.1 ps, HCLK 5.3 ps, SCAN_CLK 74.9 ps | run lepidolite_ec-eco-7 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 546.7 ps (FUNC_212), 554.9 ps (FUNC_106); run lepidolite_ec-eco-5: 553.9 and 555.0 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-eco-7 (`make check-clocks`) |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -9.5 ps (FUNC_212 SS, line1_sample_valid); hold -1.1 ps at FF (FUNC_212 and FUNC_106, the top's own), -6.0 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-eco-5: -2.4 ps setup, -0.2 ps hold | run lepidolite_ec-eco-7 (`make check-flat`) |
+| Static IR drop summed over the levels | 2.5% | 1.52% (0.45% partition, 1.06% top on VSS, 0.99% on VDD, the top carrying each partition's power) | runs ec_line-eco-8, lepidolite_ec-eco-7 (`make check-targets`) |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- The top of run lepidolite_ec-eco-5 (runs/lepidolite_ec-eco-5.rst). Its whole sign-off leaves slack and clocks
-  open. Hold at FF misses by 0.2 ps on 3 endpoints that passed the ECO's measurement within 10 ps and moved when the
-  ECO routed the whole top again (review row F2). Before the ECO, setup was -12.6 ps on 12 and hold -8.8 ps on 56 in
-  FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
-- Clock pin slew at TT: 61.1 ps on 2 of 9,067 pins against 60 ps, on a window leaf that the ECO's measurement had
-  passed (72.4 ps on 5 pins of a 78 um store leaf on run lepidolite_ec-eco-4, which now has a second driver).
-- `make check-clocks` fails by 0.2 ps at the host's last lockup latch (590.2 ps against 590 ps): the wires that the
-  ECO's reroute puts beside the CLK_HI trunk's first wire raise its capacitance from 17.2 to 20.5 fF, 5.5 ps at SS
-  (review row F3). Keeping the trunks' own wires (run lepidolite_ec-eco-6) did not change that; the host's tap needs
-  room below 590 ps for the coupling, or the space beside the trunk kept free.
-- Flat timing (`make check-flat`) fails on run lepidolite_ec-eco-5 by 2.4 ps of setup at line1_sample_valid into
-  the head (the top's two hold buffers on that port stand, and its window between hold at FF and setup at SS is a
-  few ps wide), by the 0.2 ps hold misses, and by 12.6 ps and 4.8 ps at HRESP and HREADYOUT in SCAN_SHIFT at FF,
-  whose output budgets flat timing reads against a partition's lane register where sign-off reads a top register.
-  No crossing inside a partition misses any more: the partition's hold between its legs keeps 60 ps for the top's
-  spread (-24.0 ps in FUNC_106 at FF on run lepidolite_ec-eco-4).
+- The top of run lepidolite_ec-eco-7 (runs/lepidolite_ec-eco-7.rst). Its whole sign-off leaves slack and clocks
+  open. Hold at FF misses by 1.1 ps on 5 endpoints that passed the ECO's measurement within 10 ps and moved when the
+  ECO routed the whole top again (review row F2; -0.2 ps on 3 on run lepidolite_ec-eco-5). A second ECO pass that
+  routes only its own buffers' nets stopped on DRT-1231 and then did not converge, and is not part of the flow.
+  Before the ECO, setup was -12.6 ps on 12 and hold -8.8 ps on 56 in FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
+- Clock pin slew at TT: 61.2 ps on 2 of 9,067 pins against 60 ps. Their leaf drives 14 registers within 13 um of its
+  driver and these two 63 and 66 um away, inside the 70 um that gives a leaf a second driver, and the ECO's larger
+  driver does not shorten the wire.
+- Each reroute of the whole top by the ECO moves every sink of a trunk by up to 8 ps, with the wires that it puts
+  beside the trunk's first wire (17.2 to 20.5 fF on runs lepidolite_ec-eco-5 and -eco-6; 7.2 ps earlier on run
+  lepidolite_ec-eco-7; review row F3). `make check-clocks` passes on run lepidolite_ec-eco-7 with the latest sink at
+  575.5 ps, now that the host's lockup latch sits ahead of its leaf buffer (review row F4).
+- Flat timing (`make check-flat`) fails on run lepidolite_ec-eco-7 by 9.5 ps of setup at line1_sample_valid into
+  the head (-2.4 ps on run lepidolite_ec-eco-5: the top's two hold buffers on that port stand, its window between
+  hold at FF and setup at SS is a few ps wide, and the trunk's movement shifts it), by the 1.1 ps hold misses, and by
+  6.0 ps at HRESP in SCAN_SHIFT at FF, whose output budget flat timing reads against a partition's lane register
+  where sign-off reads a top register. No crossing inside a partition misses: the partition's hold between its legs
+  keeps 60 ps for the top's spread (-24.0 ps in FUNC_106 at FF on run lepidolite_ec-eco-4).
 - SCAN_SHIFT at FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and falls
   short at FF, where the trunk's wire delay scales less than the chain's cells; the ECO's chains on the host's D and
   SI pins stand in (-92.2 ps on 212 endpoints before the ECO; after it no host pin misses). A leg that tracks the
@@ -100,15 +101,15 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
   line input misses hold by about 430 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
   lepidolite_ec-route-5's database (`--only slack`, -430.05 ps on 856 endpoints, as before) and read in the whole
-  sign-offs of runs lepidolite_ec-eco-4 (-427.1 ps on 856) and lepidolite_ec-eco-5 (-427.2 ps on 856);
-  `make check-flat` stands in for it.
-- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3, -eco-4 and -eco-5: the window
+  sign-offs of runs lepidolite_ec-eco-4 (-427.1 ps on 856), lepidolite_ec-eco-5 (-427.2 ps on 856) and
+  lepidolite_ec-eco-7 (-427.0 ps on 856); `make check-flat` stands in for it.
+- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3, -eco-4, -eco-5 and -eco-7: the window
   multiplier takes the constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
   the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
   the placement.
-- The block's timing models miss flat timing beyond 8 ps on 864 of 27,312 arcs on run lepidolite_ec-eco-5's hand-off
-  views (748 on run lepidolite_ec-eco-4's, 1,181 on run lepidolite_ec-eco-3's), all of them in SCAN_SHIFT, up to
-  12.9 ps: the partition's shift model
+- The block's timing models miss flat timing beyond 8 ps on 356 of 27,312 arcs on run lepidolite_ec-eco-7's hand-off
+  views (864 on run lepidolite_ec-eco-5's, 748 on run lepidolite_ec-eco-4's), all of them in SCAN_SHIFT, up to
+  10.0 ps: the partition's shift model
   relates each line arc to both of its clock pins, and which arcs pass the limit follows those pins' skew at the top
   (11,889 arcs in run release-2, when port buffers detoured; HRDATA's clock-to-output is now within 8 ps). Every view
   is built, its pins follow the PHY's order, and it reads back into OpenROAD; the partition's models agree within
