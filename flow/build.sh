@@ -72,7 +72,15 @@ top() {
   # and to count the ECO as a failed step.
   stamp "top eco"
   if make --no-print-directory -j 3 lepidolite_ec-eco; then
-    stamp "top done"
+    # A failed trim round leaves the ECO's layout to be signed off
+    stamp "top trim"
+    if make --no-print-directory -j 3 lepidolite_ec-trim; then
+      stamp "top done"
+    else
+      rm -f build/lepidolite_ec/results/asap7/lepidolite_ec/trim/6_final.odb
+      touch "$out/lepidolite_ec_trim.failed"
+      stamp "top trim failed: the top stands after its ECO"
+    fi
   else
     rm -f build/lepidolite_ec/results/asap7/lepidolite_ec/eco/6_final.odb
     touch "$out/lepidolite_ec_eco.failed"

@@ -9,8 +9,8 @@ CHECK_LINE := build/ec_line/results/asap7/ec_line/base
 # The partition's final netlist and database are the ECO's once it has run
 CHECK_LINE_FINAL := $(EC_LINE_RESULTS)
 CHECK_TOP := build/lepidolite_ec/results/asap7/lepidolite_ec/base
-# The top's final netlist and database are the ECO's once it has run
-CHECK_TOP_FINAL := build/lepidolite_ec/results/asap7/lepidolite_ec/$(if $(wildcard build/lepidolite_ec/results/asap7/lepidolite_ec/eco/6_final.odb),eco,base)
+# The top's final netlist and database are the trim round's, or the ECO's, once they have run
+CHECK_TOP_FINAL := build/lepidolite_ec/results/asap7/lepidolite_ec/$(TOP_FINAL_VARIANT)
 
 checks: check-reset check-scan check-clocks check-targets check-flat check-detours
 

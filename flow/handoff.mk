@@ -10,7 +10,7 @@ HANDOFF_RAMS := $(foreach ram,fakeram7_2048x39 fakeram_256x64,$(FLOW_HOME)/platf
 
 # The final databases are the ECOs' where they exist, as sign-off reads them
 HANDOFF_VARIANT_ec_line = $(EC_LINE_VARIANT)
-HANDOFF_VARIANT_lepidolite_ec = $(if $(wildcard build/lepidolite_ec/results/asap7/lepidolite_ec/eco/6_final.odb),eco,base)
+HANDOFF_VARIANT_lepidolite_ec = $(TOP_FINAL_VARIANT)
 handoff_results = build/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))
 
 # Each partition view of the top is the hand-off's own of the same mode and corner

@@ -138,13 +138,18 @@ $(TOP_ECO_LIBS)/done: $(TOP_RESULTS)/6_final.odb
 	touch $@
 
 # One session for each mode and corner, with the partition's view of that mode and corner, on four threads (three run side by side)
-$(TOP_ECO_RESULTS)/measure/slew_%.txt: $(TOP_ECO_LIBS)/done
-	$(eval corner := $(lastword $(subst _, ,$*)))
-	$(eval mode := $(patsubst %_$(corner),%,$*))
-	$(call top_orfs,run $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_measure.tcl \
-		RUN_LOG_NAME_STEM=6_eco_measure_$* NUM_CORES=4 ECO_MODE=$(mode) ECO_CORNER=$(corner) \
+# top_measure: $(1) the stage's settings, $(2) the measurement's stem, mode_corner
+define top_measure
+	$(eval corner := $(lastword $(subst _, ,$(2))))
+	$(eval mode := $(patsubst %_$(corner),%,$(2)))
+	$(call top_orfs,run $(1) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_measure.tcl \
+		RUN_LOG_NAME_STEM=6_eco_measure_$(2) NUM_CORES=4 ECO_MODE=$(mode) ECO_CORNER=$(corner) \
 		ECO_SDC=$(CURDIR)/constraints/lepidolite_ec/$(mode).sdc $(if $(filter TT,$(corner)),ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS)) \
 		ECO_LIB_FILES='$$(foreach lib,$$($(TOP_ECO_CORNER_LIBS_$(corner))),$$(if $$(findstring _SEQ_,$$(lib)),$(CURDIR)/$(TOP_ECO_LIBS)/$$(notdir $$(lib)),$$(if $$(findstring /ec_line_,$$(lib)),$$(dir $$(lib))$(TOP_ECO_VIEW_$(corner)_$(mode)),$$(lib))))')
+endef
+
+$(TOP_ECO_RESULTS)/measure/slew_%.txt: $(TOP_ECO_LIBS)/done
+	$(call top_measure,$(TOP_ECO_SETTINGS),$*)
 	test -f $@
 
 .PHONY: lepidolite_ec-eco
@@ -153,6 +158,55 @@ lepidolite_ec-eco: $(TOP_ECO_MEASURED)
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 	test -f $(TOP_ECO_RESULTS)/6_final.gds
+
+# Trim round on the ECO's database
+# The ECO measures the routed top and then routes the whole top again, so endpoints that passed its measurement by a
+# few ps move and miss: -0.8 ps at FF on 5 endpoints after run lepidolite_ec-eco-4, -0.2 ps on 3 after run
+# lepidolite_ec-eco-5, which had passed its measurement by 6.0 to 7.5 ps, and -1.1 ps on 5 after run
+# lepidolite_ec-eco-7 (review row F2). The trim round measures hold on the ECO's own database at SS and FF in every
+# mode, chains each endpoint below 3 ps, routes only the nets that its buffers touched, and writes the trim variant,
+# which sign-off, the checks and the hand-off read. On run lepidolite_ec-eco-7 it chained 28 endpoints, and the
+# router took seven passes over the whole die (683 violations after the first, 0 after the last), about 80 minutes
+# on 8 threads with the database's reading and writing.
+TOP_TRIM_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/trim
+# The top's final variant: the trim round's, else the ECO's, else the routed top before them
+TOP_FINAL_VARIANT := $(firstword $(foreach variant,trim eco,$(if $(wildcard build/lepidolite_ec/results/asap7/lepidolite_ec/$(variant)/6_final.odb),$(variant))) base)
+TOP_TRIM_SETTINGS := FLOW_VARIANT=trim NUM_CORES=$(TOP_ECO_CORES) ECO_START=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final \
+	ECO_OUT=$(CURDIR)/$(TOP_TRIM_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=3 ECO_HOLD_STEP_PS=8 \
+	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL \
+	ECO_SPLIT_NETS=0 ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20
+TOP_TRIM_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_TRIM_RESULTS)/measure/slew_$(mode)_$(corner).txt))
+
+$(TOP_TRIM_RESULTS)/start: $(TOP_ECO_RESULTS)/6_final.gds
+	rm -rf $(TOP_TRIM_RESULTS)
+	mkdir -p $(TOP_TRIM_RESULTS)/measure
+	touch $@
+
+$(TOP_TRIM_RESULTS)/measure/slew_%.txt: $(TOP_TRIM_RESULTS)/start
+	$(call top_measure,$(TOP_TRIM_SETTINGS),$*)
+	test -f $@
+
+# The route of the touched nets alone can stop with DRT-1231 on a pin of a net that the round did not touch (on run
+# lepidolite_ec-eco-7's database, a scan enable pin 80 um from the nearest new buffer). Each such stop adds that pin
+# to the round's list, whose nets lose their wires as well, and the round runs again, at most four times. The list
+# stays with the ECO's database, since a new one empties the trim folder.
+TOP_TRIM_ATTEMPTS := 4
+TOP_TRIM_LOG := build/lepidolite_ec/logs/asap7/lepidolite_ec/trim/6_trim.log
+.PHONY: lepidolite_ec-trim
+lepidolite_ec-trim: $(TOP_TRIM_MEASURED)
+	for attempt in $$(seq $(TOP_TRIM_ATTEMPTS)); do \
+	  if $(call top_orfs,run $(TOP_TRIM_SETTINGS) ECO_REROUTE_PINS_FILE=$(CURDIR)/$(TOP_TRIM_RESULTS)/reroute_pins.txt \
+	    RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_trim); then break; fi; \
+	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_TRIM_LOG) | tr -d '\\' | head -1); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(TOP_TRIM_RESULTS)/reroute_pins.txt 2>/dev/null; then \
+	    echo "trim: attempt $$attempt failed, not on a new pin without access"; exit 1; \
+	  fi; \
+	  echo "trim: attempt $$attempt stopped at $$pin, which is routed again in the next attempt"; \
+	  echo "$$pin" >> $(TOP_TRIM_RESULTS)/reroute_pins.txt; \
+	done
+	test -f $(TOP_TRIM_RESULTS)/6_1_fill.odb
+	$(call top_orfs,FLOW_VARIANT=trim do-6_report do-gds)
+	test -f $(TOP_TRIM_RESULTS)/6_final.gds
 
 # Supply pins of the trunk buffers on an ECO database made before the ECO tied them
 # Run lepidolite_ec-eco-1 left them open, which stopped the IR analysis. This writes the eco_tie variant, the same

@@ -76,6 +76,10 @@ if [ -e build/pipeline/lepidolite_ec_eco.failed ]; then
   note "top eco: FAIL, the top is signed off before its ECO (see build/pipeline/lepidolite_ec.log)"
   top_variant=(-D variant=base)
   failed=1
+elif [ -e build/pipeline/lepidolite_ec_trim.failed ]; then
+  note "top trim: FAIL, the top is signed off after its ECO alone (see build/pipeline/lepidolite_ec.log)"
+  top_variant=(-D variant=eco)
+  failed=1
 fi
 
 # The project's checks that read only the layouts, and their bad cases, beside the top's sign-off

@@ -7,9 +7,10 @@ patience = 4
 # CLK_LO is the same PLL's divide-by-2 output with its edges aligned to CLK_HI, so the two are timed together
 related_clocks = [["CLK_HI", "CLK_LO"]]
 
-# The routed top after its ECO, or before it with -D variant=base
+# The routed top after its ECO and trim round, after the ECO alone with -D variant=eco, or before it with
+# -D variant=base
 [vars]
-variant = "eco"
+variant = "trim"
 
 [files]
 synth = "build/lepidolite_ec/results/asap7/lepidolite_ec/base/1_2_yosys.v"

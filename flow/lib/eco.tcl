@@ -569,7 +569,18 @@ foreach inst $moved {
     }
   }
 }
-foreach name [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_PINS) : {}}] {
+# ECO_REROUTE_PINS_FILE lists more such pins, one a line: those where an earlier attempt's route stopped
+set reroute_pins [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_PINS) : {}}]
+if {[info exists ::env(ECO_REROUTE_PINS_FILE)] && [file exists $::env(ECO_REROUTE_PINS_FILE)]} {
+  set channel [open $::env(ECO_REROUTE_PINS_FILE)]
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend reroute_pins [string trim $line]
+    }
+  }
+  close $channel
+}
+foreach name $reroute_pins {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     error "eco: no pin $name to reroute"
