@@ -368,15 +368,17 @@ IR analysis or the netlist runs.
      - The ECO measures hold within 10 ps and chains every endpoint below
        6 ps, and sizes drivers on paths within 25 ps of setup (commit
        4b2544a); it takes the logic of paths within 20 ps of setup to SLVT
-       (commit 49aa6fe).
+       (commit 49aa6fe). A trim round after it measures the ECO's own
+       database, chains what misses below 3 ps and routes only its own
+       nets (commit ce8b608).
      - Sign-off hold at FF in FUNC_212: -3.0 ps on 18 endpoints with a
        5 ps measurement (run lepidolite_ec-eco-3), -0.8 ps on 5 with 10 ps
        (run lepidolite_ec-eco-4), -0.2 ps on 3 (run lepidolite_ec-eco-5),
-       -1.1 ps on 5 (run lepidolite_ec-eco-7); setup at SS +21.1 ps and
-       +14.1 ps. A second pass on run lepidolite_ec-eco-7's database that
-       routed only its own 28 buffers' nets stopped once on DRT-1231 and
-       then left 683 violations after the router's first pass; it was
-       stopped and not committed. Open.
+       -1.1 ps on 5 (run lepidolite_ec-eco-7); after the trim round's 28
+       buffers +3.0 ps in FUNC_212 and +2.5 ps in SCAN_SHIFT, setup at SS
+       +15.6 ps (run lepidolite_ec-trim-1, sign-off). The round's route
+       stopped once on DRT-1231 and then took seven passes over the whole
+       die, about 80 minutes. Met.
    * - F3
      - The ECO's reroute of the whole top puts other wires beside the clock
        trunks, whose routed wires stay the same, and their coupling moves

@@ -684,7 +684,7 @@ overflow and DRC are left blank until the stage that produces them has run.
      - :doc:`lepidolite_ec-eco-5`
    * - lepidolite_ec-eco-7
      - lepidolite_ec
-     - the ECO of commit 022d51f (the host's lockup latch ahead of its leaf buffer, clock nets listed over 50 ps at TT) on run lepidolite_ec-route-7 with run ec_line-eco-8's views, whole top routed again; whole sign-off with --record: SIGNOFF OPEN, 27 passed (slack and clocks open under their pending rows); make check-clocks PASS (the latch at 540.0 ps); a trim round on its database was stopped unfinished
+     - the ECO of commit 022d51f (the host's lockup latch ahead of its leaf buffer, clock nets listed over 50 ps at TT) on run lepidolite_ec-route-7 with run ec_line-eco-8's views, whole top routed again; whole sign-off with --record: SIGNOFF OPEN, 27 passed (slack and clocks open under their pending rows); make check-clocks PASS (the latch at 540.0 ps)
      - +14.1
      - 0.0
      - +19.1 (SS106)
@@ -692,4 +692,15 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0
      - 0 router markers, 0 DRC markers
      - 8,731.2
+     - :doc:`lepidolite_ec-eco-7`
+   * - lepidolite_ec-trim-1
+     - lepidolite_ec
+     - the trim round of commit ce8b608 on run lepidolite_ec-eco-7 (28 endpoints chained, own nets routed in a second attempt after DRT-1231, 0 violations); whole sign-off with --record: SIGNOFF FAIL, 27 passed, slack failing only on two stale hold rows (removed), clocks open; make check-clocks PASS, make check-flat FAIL (setup -9.0 ps at line1_sample_valid, HRESP in shift)
+     - +15.6
+     - 0.0
+     - +19.7 (SS106)
+     - +2.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 8,733.3
      - :doc:`lepidolite_ec-eco-7`

@@ -1,6 +1,6 @@
-=====================================================================
-lepidolite_ec-eco-7: the host's lockup latch and the TT leaf list
-=====================================================================
+=================================================================================
+lepidolite_ec-eco-7 and -trim-1: the host's lockup latch, the TT leaf list, a trim
+=================================================================================
 
 Run lepidolite_ec-eco-7 is the top's ECO again on the routed base of run lepidolite_ec-route-7
 (runs/lepidolite_ec-route-6.rst) with run ec_line-eco-8's views, as run lepidolite_ec-eco-5
@@ -150,13 +150,73 @@ there); a probe of run lepidolite_ec-eco-5 with the top's constraints as the han
 reference register) read -0.8 ps flat at the same port, so most of the gap between the two figures lies in the
 partition's path, not in the reference.
 
-A trim round, tried and stopped
-===============================
+lepidolite_ec-trim-1: the trim round
+====================================
 
-A second ECO pass on this run's database was tried from a worktree and not committed: it measured hold at SS and
-FF in every mode on the ECO's own database, chained the 28 endpoints below 3 ps with one BUFx2 each, and routed the
-touched nets alone. Its first attempt stopped 10 minutes into detailed routing with DRT-1231 on a scan enable pin
-(u_store/g_line[3].u_line/result_data[3]) 80 um from the nearest new buffer. The second, with that pin's net
-routed again as well, passed that point, but the router's first pass over the whole die left 683 violations and
-the second pass still had 637 halfway, at about 20 minutes a pass on 10 threads; it was stopped after 35 minutes.
-The committed ECO stays one pass; the 1.1 ps hold miss stays open under its pending rows (review row F2).
+The ECO measures the routed top and then routes the whole top again, so endpoints that passed its measurement by a
+few ps move and miss (review row F2). Commit ce8b608 adds a second pass, the trim round: ``make lepidolite_ec-trim``
+measures hold at SS and FF in every mode on the ECO's own database and its extracted parasitics, chains each endpoint
+below 3 ps with one BUFx2, routes only the nets of its own buffers, and writes the trim variant, which sign-off, the
+checks and the hand-off now read. On run lepidolite_ec-eco-7 its measurement at FF listed the same five endpoints that
+sign-off failed, at the same slack to 0.1 ps, and it chained 28 endpoints below 3 ps.
+
+Its first attempt stopped 10 minutes into detailed routing with DRT-1231 on a scan enable pin
+(u_store/g_line[3].u_line/result_data[3]) 80 um from the nearest new buffer, on a net that the round had not touched.
+The round then routes that pin's net again as well and runs once more, up to four attempts. The second attempt was
+first stopped after 35 minutes, with 683 violations after the router's first pass over the whole die and 637 halfway
+through its second, to keep the landing window, and then run again from the same files outside it: the passes left
+683, 631, 629, 14, 4, 4 and 0 violations, about 22 minutes a pass for the first three, and the round took about
+80 minutes on 8 threads with the database's reading and writing, as long as the ECO's route of the whole top. The
+round ran from files that differ from commit ce8b608's only in comments and in the ECO's own latch step, which it
+does not use.
+
+Sign-off of the trim variant (``--record -j 9``, signoff 1.6d, with the pending list of the ECO's run): SIGNOFF FAIL,
+27 passed, where slack fails only on that list's two rows for hold in FUNC_212 and SCAN_SHIFT, under which nothing
+fails any more (the present commit removes them), and clocks is open. ``--only slack`` with the present list: OPEN,
+on the FUNC_106 tool rows alone (51 of 54 items passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - lepidolite_ec-eco-7
+     - lepidolite_ec-trim-1
+   * - Hold, FF, FUNC_212
+     - -1.1 ps on 5
+     - +3.0 ps (a window SI); +10.7 ps at SS, +8.7 ps at TT
+   * - Hold, FF, SCAN_SHIFT
+     - -1.1 ps on 5
+     - +2.5 ps; output hold at HRESP +10.1 ps
+   * - Setup, SS, FUNC_212 and SS106
+     - +14.1 ps, +19.1 ps
+     - +15.6 ps (u_line1/line_sample_valid), +19.7 ps
+   * - Hold, FUNC_106 (tool rows)
+     - -427.0 ps on 856 (SS106), -347.1 ps on 861 (FF106)
+     - -427.0 ps on 856 (SS106), -347.2 ps on 856 (FF106), -365.8 ps on 856 (TT106)
+   * - Clock pin slew at TT
+     - 61.2 ps on 2 pins
+     - the same
+   * - IR drop, VDD and VSS
+     - 0.99%, 1.06%
+     - 0.99%, 1.06%
+   * - Power
+     - 156.8 mW
+     - 156.8 mW
+   * - Cell area
+     - 8,731.2 um2
+     - 8,733.3 um2
+   * - electrical, rtl, equiv, crossings, grid, ir, drc, lvs, routing, gatesim, mutants, sdc, levels
+     - pass
+     - pass
+
+The project's checks on the trim variant: ``make check-clocks`` PASS (scan_lockup_16 at 540.0 ps; CLK_HI 500.3 to
+575.5 ps, skew 75.2 ps; CLK_LO 535.9 to 588.1 ps, 52.2 ps; HCLK 5.5 ps; SCAN_CLK 75.2 ps; lane flops' mean 546.8 ps
+and 554.9 ps). ``make check-flat`` FAIL: setup -9.0 ps at SS in FUNC_212 on 7 (line1_sample_valid into the head),
+hold +2.6 ps at FF in FUNC_212 and FUNC_106, and in SCAN_SHIFT at FF -5.8 ps at HRESP alone, the output budget read
+against a partition's register (sign-off: +10.1 ps). A probe of the flat timing of run lepidolite_ec-eco-7 (FUNC_212
+at FF, the check's netlists and parasitics) read +22.0 ps of hold from line1_sample_valid into line 1, behind the
+top's two hold buffers on that port (11.4 and 11.8 ps each at FF, about 29 ps each at SS): the port's window at the
+flat level lies between one buffer and two. ``make handoff`` on the trim variant: pin order and read-back pass, the
+partition's models within 8 ps, the block's beyond 8 ps on 364 of 27,312 arcs (150 at SS, 214 at FF), all SCAN_SHIFT,
+up to 10.0 ps. The per-placement clock excerpt
+runs/lepidolite_ec-clock-placements.txt is this run's (``make clock-excerpt``).

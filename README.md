@@ -26,16 +26,17 @@ chains hold endpoints in every mode, shift included, splits slow nets, and stren
 long one a second driver (runs/lepidolite_ec-eco-3.rst, runs/lepidolite_ec-eco-5.rst, runs/lepidolite_ec-eco-7.rst). The partition's constraints
 now give hold between its two clock legs 60 ps for the top's spread, since the two trunks share no path, and its ECO
 delays those crossings (run ec_line-eco-8, SIGNOFF PASS, 28 passed). Signed off whole after the top's ECO on that
-partition (run lepidolite_ec-eco-7, commit 022d51f, runs/lepidolite_ec-eco-7.rst): SIGNOFF OPEN, 27 passed, with
-slack and clocks open, each failing only under its pending rows. Setup passes at SS (+14.1 ps), hold misses by 1.1 ps
-at FF on 5 endpoints in FUNC_212 and SCAN_SHIFT, and 2 clock pins reach 61.2 ps at TT against 60 ps; FUNC_106 keeps
-its tool rows. electrical, rtl, grid, ir, drc, lvs, levels and sdc pass. `make check-clocks`, `make check-scan`,
-`make check-reset`, `make check-detours` and `make check-targets` pass on it: the ECO now hangs the host's lockup
-latch, whose active edge is its falling one, ahead of its leaf buffer (540.0 ps, where it reached 590.2 ps and failed
-check-clocks on run lepidolite_ec-eco-5). `make check-flat` fails by 9.5 ps of setup at line1_sample_valid, the
-1.1 ps hold misses and a shift output port, with no crossing inside a partition missing. Each reroute of the whole
-top moves every sink of a trunk by up to 8 ps with the wires beside it (run lepidolite_ec-eco-5: 2.4 ps of flat
-setup, 0.2 ps of hold).
+partition and a trim round after it (runs lepidolite_ec-eco-7 and lepidolite_ec-trim-1, commits 022d51f and ce8b608,
+runs/lepidolite_ec-eco-7.rst): SIGNOFF FAIL, 27 passed, where slack failed only on two pending rows for hold under
+which nothing fails any more (the present commit removes them; slack alone is then open on the FUNC_106 tool rows),
+and clocks is open. Setup passes at SS (+15.6 ps) and hold at every
+corner in FUNC_212 and SCAN_SHIFT (+2.5 ps at FF; the ECO alone left -1.1 ps on 5 endpoints, which the trim round
+chained); 2 clock pins reach 61.2 ps at TT against 60 ps, and FUNC_106 keeps its tool rows. electrical, rtl, grid,
+ir, drc, lvs, levels and sdc pass. `make check-clocks` passes: the ECO now hangs the host's lockup latch, whose
+active edge is its falling one, ahead of its leaf buffer (540.0 ps, where it reached 590.2 ps and failed on run
+lepidolite_ec-eco-5). `make check-flat` fails by 9.0 ps of setup at line1_sample_valid and at one shift output port,
+with hold passing and no crossing inside a partition missing. Each reroute of the whole top moves every sink of a
+trunk by up to 8 ps with the wires beside it (run lepidolite_ec-eco-5: 2.4 ps of flat setup).
 
 ![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -60,26 +61,28 @@ setup, 0.2 ps of hold).
 | SLVT share of cells | at most 35% | 12.8% partition, 15.9% top, 13.5% over the eight partitions and the top (273,690 cells) | run lepidolite_ec-eco-7 (`make check-targets`) |
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
 | Top router violations | 0 | 0, after the ECO routed the whole top again | run lepidolite_ec-eco-7 (sign-off) |
-| Top setup slack routed, FUNC_212, SS | 0 ps | +14.1 ps at u_line1/line_sample_valid, after the ECO took 82 cells of the closest paths to SLVT; run lepidolite_ec-eco-5: +21.1 ps; run lepidolite_ec-eco-4: -10.0 ps at 7; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-eco-7 (sign-off) |
+| Top setup slack routed, FUNC_212, SS | 0 ps | +15.6 ps at u_line1/line_sample_valid, after the ECO took 82 cells of the closest paths to SLVT and the trim round; run lepidolite_ec-eco-7 before the trim: +14.1 ps; run lepidolite_ec-eco-5: +21.1 ps; run lepidolite_ec-eco-4: -10.0 ps at 7; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-eco-7 (sign-off) |
 | Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
 | Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | -1.1 ps at 5 endpoints after the ECO's 765 chains; run lepidolite_ec-eco-5: -0.2 ps at 3; run lepidolite_ec-eco-4: -0.8 ps at 5; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-eco-7 (sign-off) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | -1.1 ps at 5 endpoints, output hold passes by 8.7 ps; run lepidolite_ec-eco-5: -0.2 ps at 3; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-eco-7 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 500.6 to 575.5 ps, the host's lockup latch at 540.0 ps; CLK_LO 535.9 to 588.0 ps (run lepidolite_ec-eco-5: CLK_HI up to 590.2 ps at that latch) | run lepidolite_ec-eco-7 (`make check-clocks`) |
-| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 74.9 ps, CLK_LO 52.1 ps, HCLK 5.3 ps, SCAN_CLK 74.9 ps | run lepidolite_ec-eco-7 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 546.7 ps (FUNC_212), 554.9 ps (FUNC_106); run lepidolite_ec-eco-5: 553.9 and 555.0 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-eco-7 (`make check-clocks`) |
-| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -9.5 ps (FUNC_212 SS, line1_sample_valid); hold -1.1 ps at FF (FUNC_212 and FUNC_106, the top's own), -6.0 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-eco-5: -2.4 ps setup, -0.2 ps hold | run lepidolite_ec-eco-7 (`make check-flat`) |
+| Top hold slack routed, FUNC_212, FF | 0 ps | +3.0 ps after the ECO's 765 chains and the trim round's 28; run lepidolite_ec-eco-7 before the trim: -1.1 ps at 5; run lepidolite_ec-eco-5: -0.2 ps at 3; run lepidolite_ec-eco-4: -0.8 ps at 5; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-eco-7 (sign-off) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | +2.5 ps, output hold +10.1 ps at HRESP; run lepidolite_ec-eco-7 before the trim: -1.1 ps at 5; run lepidolite_ec-eco-5: -0.2 ps at 3; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-eco-7 (sign-off) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 500.3 to 575.5 ps, the host's lockup latch at 540.0 ps; CLK_LO 535.9 to 588.1 ps (run lepidolite_ec-eco-5: CLK_HI up to 590.2 ps at that latch) | run lepidolite_ec-trim-1 (`make check-clocks`) |
+| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 75.2 ps, CLK_LO 52.2 ps, HCLK 5.5 ps, SCAN_CLK 75.2 ps (run lepidolite_ec-eco-5: SCAN_CLK 92.0 ps) | run lepidolite_ec-trim-1 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 546.8 ps (FUNC_212), 554.9 ps (FUNC_106); run lepidolite_ec-eco-5: 553.9 and 555.0 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-trim-1 (`make check-clocks`) |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -9.0 ps (FUNC_212 SS, line1_sample_valid); hold +2.6 ps at FF in FUNC_212 and FUNC_106, -5.8 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-eco-7 before the trim: -9.5 ps setup, -1.1 ps hold | run lepidolite_ec-trim-1 (`make check-flat`) |
 | Static IR drop summed over the levels | 2.5% | 1.52% (0.45% partition, 1.06% top on VSS, 0.99% on VDD, the top carrying each partition's power) | runs ec_line-eco-8, lepidolite_ec-eco-7 (`make check-targets`) |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- The top of run lepidolite_ec-eco-7 (runs/lepidolite_ec-eco-7.rst). Its whole sign-off leaves slack and clocks
-  open. Hold at FF misses by 1.1 ps on 5 endpoints that passed the ECO's measurement within 10 ps and moved when the
-  ECO routed the whole top again (review row F2; -0.2 ps on 3 on run lepidolite_ec-eco-5). A second ECO pass that
-  routes only its own buffers' nets stopped on DRT-1231 and then did not converge, and is not part of the flow.
-  Before the ECO, setup was -12.6 ps on 12 and hold -8.8 ps on 56 in FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
+- The top of run lepidolite_ec-trim-1 (runs/lepidolite_ec-eco-7.rst). Its whole sign-off leaves the FUNC_106 tool
+  rows and the clock pin slew below open. The ECO's route of the whole top moved 5 endpoints that had passed its
+  measurement within 10 ps to -1.1 ps of hold at FF (review row F2); the trim round measures the ECO's own database
+  and chains what misses, routing only its own nets, and hold now passes. That round took about 80 minutes, as long
+  as the ECO's whole route: its route stopped once on DRT-1231 at a pin of a net that it had not touched, and the
+  router then made seven passes over the whole die. Before the ECO, setup was -12.6 ps on 12 and hold -8.8 ps on 56
+  in FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
 - Clock pin slew at TT: 61.2 ps on 2 of 9,067 pins against 60 ps. Their leaf drives 14 registers within 13 um of its
   driver and these two 63 and 66 um away, inside the 70 um that gives a leaf a second driver, and the ECO's larger
   driver does not shorten the wire.
@@ -87,10 +90,10 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   beside the trunk's first wire (17.2 to 20.5 fF on runs lepidolite_ec-eco-5 and -eco-6; 7.2 ps earlier on run
   lepidolite_ec-eco-7; review row F3). `make check-clocks` passes on run lepidolite_ec-eco-7 with the latest sink at
   575.5 ps, now that the host's lockup latch sits ahead of its leaf buffer (review row F4).
-- Flat timing (`make check-flat`) fails on run lepidolite_ec-eco-7 by 9.5 ps of setup at line1_sample_valid into
+- Flat timing (`make check-flat`) fails on run lepidolite_ec-trim-1 by 9.0 ps of setup at line1_sample_valid into
   the head (-2.4 ps on run lepidolite_ec-eco-5: the top's two hold buffers on that port stand, its window between
-  hold at FF and setup at SS is a few ps wide, and the trunk's movement shifts it), by the 1.1 ps hold misses, and by
-  6.0 ps at HRESP in SCAN_SHIFT at FF, whose output budget flat timing reads against a partition's lane register
+  hold at FF and setup at SS is a few ps wide, and the trunk's movement shifts it; flat hold at FF on that port has
+  +22.0 ps), and by 5.8 ps at HRESP in SCAN_SHIFT at FF, whose output budget flat timing reads against a partition's lane register
   where sign-off reads a top register. No crossing inside a partition misses: the partition's hold between its legs
   keeps 60 ps for the top's spread (-24.0 ps in FUNC_106 at FF on run lepidolite_ec-eco-4).
 - SCAN_SHIFT at FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and falls
@@ -102,13 +105,13 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   line input misses hold by about 430 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
   lepidolite_ec-route-5's database (`--only slack`, -430.05 ps on 856 endpoints, as before) and read in the whole
   sign-offs of runs lepidolite_ec-eco-4 (-427.1 ps on 856), lepidolite_ec-eco-5 (-427.2 ps on 856) and
-  lepidolite_ec-eco-7 (-427.0 ps on 856); `make check-flat` stands in for it.
-- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3, -eco-4, -eco-5 and -eco-7: the window
+  lepidolite_ec-eco-7 and -trim-1 (-427.0 ps on 856); `make check-flat` stands in for it.
+- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3, -eco-4, -eco-5, -eco-7 and -trim-1: the window
   multiplier takes the constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
   the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
   the placement.
-- The block's timing models miss flat timing beyond 8 ps on 356 of 27,312 arcs on run lepidolite_ec-eco-7's hand-off
-  views (864 on run lepidolite_ec-eco-5's, 748 on run lepidolite_ec-eco-4's), all of them in SCAN_SHIFT, up to
+- The block's timing models miss flat timing beyond 8 ps on 364 of 27,312 arcs on run lepidolite_ec-trim-1's hand-off
+  views (356 on run lepidolite_ec-eco-7's, 864 on run lepidolite_ec-eco-5's), all of them in SCAN_SHIFT, up to
   10.0 ps: the partition's shift model
   relates each line arc to both of its clock pins, and which arcs pass the limit follows those pins' skew at the top
   (11,889 arcs in run release-2, when port buffers detoured; HRDATA's clock-to-output is now within 8 ps). Every view
@@ -119,8 +122,8 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
 - CI passed in rehearsals with an empty HOME on clean clones of commit 49aa6fe (29 min 0 s, beside the partition's
-  sign-off and the top's ECO), commit e600359 (21 min 30 s, beside a sign-off run) and commit 6a0d751 (23 min 57 s,
-  beside an ECO run); the commits after 6a0d751 change the README alone.
+  sign-off and the top's ECO), commit 6a0d751 (23 min 57 s, beside an ECO run) and commit ce8b608 (34 min 5 s,
+  beside a sign-off run); the commit after ce8b608 changes records, the README and the pending list alone.
 - A `make signoff` from a clean clone has not run since the release; the runs after it ran their stages one by one
   in build folders of their own.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
@@ -148,7 +151,7 @@ the keep-out halos in place of the placed cells; `make lepidolite_ec-check` judg
 CI runs it through `.ci/run`.
 
 Outside CI, `make signoff` runs `flow/signoff.sh`: it builds both levels from a clean checkout to GDS with the
-top's ECO (`make build-levels`), runs the sign-off command on the partition as soon as its flow has ended, beside
+top's ECO and the trim round after it (`make build-levels`), runs the sign-off command on the partition as soon as its flow has ended, beside
 the top's build, and on the top once both have ended, with the project's own checks
 (`make check-reset check-scan check-clocks check-flat check-detours check-targets`) and `make handoff`: the
 four-state reset run in Icarus, the scan flush of every chain (18 at the top, through the eight partition copies),
@@ -157,8 +160,8 @@ top with every partition copy's netlist and SPEF in each mode at SS and FF, each
 partition pin on the top's placement against the straight distance (`scripts/port_detours.tcl`, 50 um), and the
 targets that the command does not measure (utilization, channels, SLVT share, the IR drop summed over the levels).
 Every step runs even after one has failed; `build/release/summary.txt` lists each step's result and duration, and
-the run fails when any step failed. A top ECO that fails leaves the routed top before it to be signed off, and
-counts as a failed step. `make signoff SIGNOFF_ARGS=--release` gives both sign-off runs the release bars, and `make
+the run fails when any step failed. A top ECO that fails leaves the routed top before it to be signed off, and a
+trim round that fails the ECO's layout; either counts as a failed step. `make signoff SIGNOFF_ARGS=--release` gives both sign-off runs the release bars, and `make
 release-record RUN=NAME` writes the facts of such a run (steps, stage marks, each level's checks, hand-off views)
 into `runs/NAME-summary.rst` (`scripts/release_record.py`).
 `make check-clocks-estimate` measures the clock tree before routing with the flow's wire estimate, and the run record
@@ -185,7 +188,7 @@ and the top's own stages before detailed routing 63 minutes (runs ec_line-eco-2 
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff/ec_line/` and `build/handoff/lepidolite_ec/`
-from each level's final database, the ECO's where it exists, as sign-off reads it. `make signoff` ends with it. The
+from each level's final database, the ECO's (at the top, the trim round's) where it exists, as sign-off reads it. `make signoff` ends with it. The
 top's views of each mode are written with the partition's hand-off views of the same mode and corner.
 
 | File | Contents |
