@@ -95,8 +95,10 @@ lepidolite_ec-picture:
 # its CLK_HI pin (flow/lepidolite_ec/lane_pad.tcl, 22 ps a BUFx4 at SS) and sizes up the weak buffers and inverters
 # of the paths within 25 ps of setup at SS, those whose slew at the path's next pin passes 80 ps. Hold is measured
 # within 10 ps and chained below 6 ps: with 5 ps and 2 ps the whole reroute left 18 endpoints missing by up to 3.0 ps
-# at FF (run lepidolite_ec-eco-3). A listed clock net whose farthest load lies over 70 um from its driver also gets
-# a second driver for its farther half: one such leaf kept 72.4 ps at TT behind a BUFx8 (run lepidolite_ec-eco-4).
+# at FF (run lepidolite_ec-eco-3). A listed clock net whose farthest load lies over 60 um from its driver also gets
+# a second driver for the loads round its farthest one: one such leaf kept 72.4 ps at TT behind a BUFx8 (run
+# lepidolite_ec-eco-4), and a window leaf with two registers 63 and 66 um away, below the 70 um that run
+# lepidolite_ec-eco-7 used, kept 61.2 ps at TT on those two behind a BUFx8.
 # After the sizing, the LVT and RVT logic of the setup paths within 20 ps at SS becomes SLVT where its hold at SS
 # keeps 30 ps: the phasor path missed by 10.0 ps after sizing (run lepidolite_ec-eco-4). A lockup latch whose clock
 # arrives later than 575 ps at SS on either edge hangs on the net ahead of its leaf buffer
@@ -116,7 +118,7 @@ TOP_ECO_SETTINGS := FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) ECO_REROUTE_ALL=
 	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
 	ECO_EXTRA_SCRIPT='$(CURDIR)/flow/lepidolite_ec/lane_pad.tcl $(CURDIR)/flow/lepidolite_ec/lockup_lift.tcl' ECO_LANE_PAD_STEP_PS=22 \
 	ECO_LOCKUP_LATEST_PS=575 ECO_SETUP_SIZE_PS=25 ECO_SETUP_SLEW_PS=80 \
-	ECO_CLOCK_CLONE_UM=70 ECO_SETUP_VT_PS=20 ECO_SETUP_VT_HOLD_PS=30
+	ECO_CLOCK_CLONE_UM=60 ECO_SETUP_VT_PS=20 ECO_SETUP_VT_HOLD_PS=30
 TOP_ECO_VIEW_TT_FUNC_212 := ec_line_TT.lib
 TOP_ECO_CORNER_LIBS_SS := SLOW_LIB_FILES
 TOP_ECO_CORNER_LIBS_FF := FAST_LIB_FILES

@@ -441,7 +441,10 @@ foreach name $clock_nets {
 # A larger driver no longer shortens the wire: in run lepidolite_ec-eco-4 a leaf of 18 registers whose farthest
 # register sat 71.8 um from its driver still reached 72.4 ps at TT behind a BUFx8. A listed clock net whose farthest
 # load lies beyond ECO_CLOCK_CLONE_UM from its driver gets a second driver of the same master on the same input net,
-# at the centre of the farther half of its loads, which that driver then takes over.
+# at the centre of the loads that lie within half that distance of the farthest load, which that driver then takes
+# over. The group is drawn round the farthest load and not as the farther half by count: a window leaf of run
+# lepidolite_ec-eco-7 had 14 registers within 13 um of its driver and two 63 and 66 um away, and the farther half
+# would have put the second driver among the near ones.
 set clones 0
 if {[info exists ::env(ECO_CLOCK_CLONE_UM)]} {
   foreach name $clock_nets {
@@ -485,7 +488,24 @@ if {[info exists ::env(ECO_CLOCK_CLONE_UM)]} {
     if {$farthest <= $::env(ECO_CLOCK_CLONE_UM)} {
       continue
     }
-    lassign [far_half $by_distance] far x y
+    lassign [lindex $by_distance end] - - fx fy
+    set radius [expr {[lindex $by_distance end 0] / 2.0}]
+    set far {}
+    set x 0
+    set y 0
+    foreach load $by_distance {
+      if {abs([lindex $load 2] - $fx) + abs([lindex $load 3] - $fy) <= $radius} {
+        lappend far $load
+        set x [expr {$x + [lindex $load 2]}]
+        set y [expr {$y + [lindex $load 3]}]
+      }
+    }
+    if {[llength $far] == [llength $by_distance]} {
+      puts "eco: left clock net $name for a second driver, its loads lying together [format %.1f $farthest] um from its driver"
+      continue
+    }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
     set clone_name eco_clock_clone_$clones
     set clone [odb::dbInst_create $block [$driver_inst getMaster] $clone_name]
     set clone_net [odb::dbNet_create $block ${clone_name}_out]
