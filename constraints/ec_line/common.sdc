@@ -31,6 +31,16 @@ set line_inputs [get_ports -filter "direction == input" line_*]
 set line_outputs [get_ports -filter "direction == output" line_*]
 set_input_delay {*}$lane -max [expr {0.4 * $lane_period + $line_top_share}] $line_inputs
 set_input_delay {*}$lane -min [expr {-$line_top_hold}] $line_inputs
+# line_sample_valid feeds the head's sign path, about 300 ps at SS, and short paths to the pending flags that split
+# from it after two cells. Hold buffers at the top delay both branches: the top's ECO put two before this pin (about
+# 58 ps at SS), and flat timing missed setup on the sign path by 9.0 ps (run lepidolite_ec-trim-1), where the
+# partition's views, which carry no derate inside the partition, left the top +15.6 ps. This pin therefore takes
+# 20 ps more of the top's hold than the other line inputs, which the partition's ECO puts on the short branches
+# alone: the top measured at most 12.5 ps short on this pin at FF (run lepidolite_ec-route-7, SCAN_SHIFT). With
+# 30 ps more the pending flags missed by 26.2 ps at FF, and the ECO, which keeps 100 ps of setup at SS, had room for
+# two buffers of the four that it counts (run ec_line-eco-9's first attempt).
+set line_sample_hold 50.0
+set_input_delay {*}$lane -min [expr {-$line_sample_hold}] [get_ports line_sample_valid]
 set_output_delay {*}$lane -max [expr {0.4 * $lane_period}] $line_outputs
 set_output_delay {*}$lane -min 0 $line_outputs
 

@@ -444,100 +444,105 @@ foreach name $clock_nets {
 # at the centre of the loads that lie within half that distance of the farthest load, which that driver then takes
 # over. The group is drawn round the farthest load and not as the farther half by count: a window leaf of run
 # lepidolite_ec-eco-7 had 14 registers within 13 um of its driver and two 63 and 66 um away, and the farther half
-# would have put the second driver among the near ones.
+# would have put the second driver among the near ones. Where the loads left on the leaf still reach beyond the limit,
+# the leaf gets another driver the same way, up to ECO_CLOCK_CLONE_ROUNDS drivers (one by default): drawn round the
+# farthest load alone, run lepidolite_ec-eco-7's store leaf of 18 registers over 71.7 um would give up one register.
 set clones 0
+set clone_rounds [expr {[info exists ::env(ECO_CLOCK_CLONE_ROUNDS)] ? $::env(ECO_CLOCK_CLONE_ROUNDS) : 1}]
 if {[info exists ::env(ECO_CLOCK_CLONE_UM)]} {
   foreach name $clock_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       set net [sta::sta_to_db_net [get_nets -quiet $name]]
     }
-    set driver_inst ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver_inst [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
+    for {set round 0} {$round < $clone_rounds} {incr round} {
+      set driver_inst ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_inst [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
       }
-    }
-    if {$driver_inst eq "" || [$driver_inst isDoNotTouch] || [[$driver_inst getMaster] isBlock] || [llength $loads] < 2} {
-      continue
-    }
-    set input ""
-    foreach iterm [$driver_inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input $iterm
+      if {$driver_inst eq "" || [$driver_inst isDoNotTouch] || [[$driver_inst getMaster] isBlock] || [llength $loads] < 2} {
+        break
       }
-    }
-    if {$input eq "" || ![regexp {^BUF} [[$driver_inst getMaster] getName]]} {
-      puts "eco: left clock net $name for a second driver, driven by a [[$driver_inst getMaster] getName]"
-      continue
-    }
-    lassign [$driver_inst getLocation] dx dy
-    set by_distance {}
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found lx ly
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] lx ly
+      set input ""
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input $iterm
+        }
       }
-      lappend by_distance [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $iterm $lx $ly]
-    }
-    set by_distance [lsort -real -index 0 $by_distance]
-    set farthest [ord::dbu_to_microns [lindex $by_distance end 0]]
-    if {$farthest <= $::env(ECO_CLOCK_CLONE_UM)} {
-      continue
-    }
-    lassign [lindex $by_distance end] - - fx fy
-    set radius [expr {[lindex $by_distance end 0] / 2.0}]
-    set far {}
-    set x 0
-    set y 0
-    foreach load $by_distance {
-      if {abs([lindex $load 2] - $fx) + abs([lindex $load 3] - $fy) <= $radius} {
-        lappend far $load
-        set x [expr {$x + [lindex $load 2]}]
-        set y [expr {$y + [lindex $load 3]}]
+      if {$input eq "" || ![regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+        puts "eco: left clock net $name for a second driver, driven by a [[$driver_inst getMaster] getName]"
+        break
       }
-    }
-    if {[llength $far] == [llength $by_distance]} {
-      puts "eco: left clock net $name for a second driver, its loads lying together [format %.1f $farthest] um from its driver"
-      continue
-    }
-    set x [expr {$x / [llength $far]}]
-    set y [expr {$y / [llength $far]}]
-    set clone_name eco_clock_clone_$clones
-    set clone [odb::dbInst_create $block [$driver_inst getMaster] $clone_name]
-    set clone_net [odb::dbNet_create $block ${clone_name}_out]
-    $clone_net setSigType CLOCK
-    set in_net [$input getNet]
-    set in_touch [$in_net isDoNotTouch]
-    set touch [$net isDoNotTouch]
-    $in_net setDoNotTouch 0
-    $net setDoNotTouch 0
-    [$clone findITerm [[$input getMTerm] getName]] connect $in_net
-    foreach iterm [$driver_inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect $clone_net
+      lassign [$driver_inst getLocation] dx dy
+      set by_distance {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found lx ly
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] lx ly
+        }
+        lappend by_distance [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $iterm $lx $ly]
       }
+      set by_distance [lsort -real -index 0 $by_distance]
+      set farthest [ord::dbu_to_microns [lindex $by_distance end 0]]
+      if {$farthest <= $::env(ECO_CLOCK_CLONE_UM)} {
+        break
+      }
+      lassign [lindex $by_distance end] - - fx fy
+      set radius [expr {[lindex $by_distance end 0] / 2.0}]
+      set far {}
+      set x 0
+      set y 0
+      foreach load $by_distance {
+        if {abs([lindex $load 2] - $fx) + abs([lindex $load 3] - $fy) <= $radius} {
+          lappend far $load
+          set x [expr {$x + [lindex $load 2]}]
+          set y [expr {$y + [lindex $load 3]}]
+        }
+      }
+      if {[llength $far] == [llength $by_distance]} {
+        puts "eco: left clock net $name for a second driver, its loads lying together [format %.1f $farthest] um from its driver"
+        break
+      }
+      set x [expr {$x / [llength $far]}]
+      set y [expr {$y / [llength $far]}]
+      set clone_name eco_clock_clone_$clones
+      set clone [odb::dbInst_create $block [$driver_inst getMaster] $clone_name]
+      set clone_net [odb::dbNet_create $block ${clone_name}_out]
+      $clone_net setSigType CLOCK
+      set in_net [$input getNet]
+      set in_touch [$in_net isDoNotTouch]
+      set touch [$net isDoNotTouch]
+      $in_net setDoNotTouch 0
+      $net setDoNotTouch 0
+      [$clone findITerm [[$input getMTerm] getName]] connect $in_net
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect $clone_net
+        }
+      }
+      foreach load $far {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $in_net setDoNotTouch $in_touch
+      $net setDoNotTouch $touch
+      $clone_net setDoNotTouch $touch
+      $clone setLocation [expr {int($x)}] [expr {int($y)}]
+      $clone setPlacementStatus PLACED
+      lappend buffers $clone
+      incr clones
+      puts [format "eco: second driver %s (%s) for clock net %s, %d of %d loads at %.1f %.1f um, the farthest %.1f um away" \
+        $clone_name [[$driver_inst getMaster] getName] $name [llength $far] [llength $by_distance] \
+        [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]] $farthest]
     }
-    foreach load $far {
-      set iterm [lindex $load 1]
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $in_net setDoNotTouch $in_touch
-    $net setDoNotTouch $touch
-    $clone_net setDoNotTouch $touch
-    $clone setLocation [expr {int($x)}] [expr {int($y)}]
-    $clone setPlacementStatus PLACED
-    lappend buffers $clone
-    incr clones
-    puts [format "eco: second driver %s (%s) for clock net %s, %d of %d loads at %.1f %.1f um, the farthest %.1f um away" \
-      $clone_name [[$driver_inst getMaster] getName] $name [llength $far] [llength $by_distance] \
-      [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]] $farthest]
   }
-  puts "eco: $clones clock nets given a second driver"
+  puts "eco: $clones second drivers for clock nets"
 }
 
 # Legalize the new cells alone
