@@ -10,7 +10,7 @@ budget, matched scan-shift trees and the top grid) was reviewed once more,
 which gave B1 to B4. The specification's refinement of that revision (the
 outline's sizes, the trunk's repeater spacing, the partition's mux cells, the
 register taps, the host clock's chain) was reviewed in turn, which gave E1 to
-E6. Probes and the flat timing of the mended top after that gave F1 to F4. Every row gives the failing
+E6. Probes and the flat timing of the mended top after that gave F1 to F6. Every row gives the failing
 case, its severity, the fix or the reason that there is none yet, and the test
 or run that covers it. Rows still marked pending wait for the clock tree, the
 IR analysis or the netlist runs.
@@ -411,3 +411,41 @@ IR analysis or the netlist runs.
      - ``make check-clocks`` on run lepidolite_ec-eco-7: scan_lockup_16 at
        540.0 ps in FUNC_212 and FUNC_106; chain 16 still returns its
        pattern (``make check-scan``) and SCAN_SHIFT holds at SS. Met.
+   * - F5
+     - The partition's timing views carry no derate inside the partition,
+       since the STA's model writer sets set_timing_derate aside, so the
+       top reads a check at a partition pin without the 5% on the
+       partition's part of the path. On line_sample_valid, whose sign path
+       runs about 300 ps inside the partition behind the top's two hold
+       buffers, the top's sign-off read +15.6 ps where flat timing read
+       -9.0 ps (run lepidolite_ec-trim-1).
+     - medium
+     - line_sample_valid's input -min in the partition is -50 ps, 20 ps
+       more than the other line inputs, so the partition's ECO delays the
+       short branches to the pending flags and the top needs no hold
+       buffer before the sign path (commit 57e652a; the specification,
+       section Timing budget, which also states the views' missing
+       derate). Flat timing stands in for the missing part at every pin.
+     - A view written from the same database with the derate added to its
+       constraints came out byte for byte the same. ``make check-flat``
+       on run lepidolite_ec-trim-2 (partition run ec_line-eco-9): setup
+       passes in every mode, line_sample_valid at +32.2 ps, and the top
+       chains no hold buffer on that pin; hold at FF in FUNC_106 misses by
+       0.9 ps on one partition output into a top register that the top's
+       measurement read at +4.5 ps. Met for line_sample_valid; open for
+       the other pins, where flat timing stands in.
+   * - F6
+     - A clock leaf whose registers lie close to its driver but for one or
+       two far away: a window leaf of 16 registers had 14 within 13 um of
+       its BUFx8 and two 63 and 66 um away, which kept 61.2 ps at TT
+       against 60 ps, below the 70 um that gave a leaf a second driver,
+       whose loads were the farther half by count.
+     - low
+     - The second driver takes the loads within half the farthest
+       distance of the farthest load, from 60 um, and a leaf gets another
+       while its loads still reach beyond that, up to three drivers
+       (commit e8a1176 and 57e652a).
+     - Sign-off of run lepidolite_ec-trim-2 (on run lepidolite_ec-eco-8,
+       11 second drivers, none a third): clock pin slew at TT 55.4 ps,
+       none of 9,067 pins over 60 ps, and clocks passes; ``make
+       check-clocks`` passes. Met.

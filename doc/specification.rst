@@ -1148,6 +1148,22 @@ In run lepidolite_ec-route-5, built with the 40% alone, line_sample_valid had
 +84.0 ps at the partition and -62.4 ps in flat timing at SS, and its hold at
 the top fell 25.3 ps short at FF.
 
+line_sample_valid has an input -min of -50 ps. It feeds the head's sign path,
+about 300 ps at SS, and short paths to the pending flags that leave the sign
+path after two cells. A hold buffer at the top delays both branches, and the
+top's ECO had put two before this pin (about 58 ps at SS), which left flat
+timing 9.0 ps short of setup on the sign path (run lepidolite_ec-trim-1). The
+partition therefore takes 20 ps more of the top's hold on this pin than on the
+other line inputs, and its ECO delays the pending flags' branches alone.
+
+The partition's timing views carry no derate inside the partition: the
+model writer of the STA sets set_timing_derate aside, as it does the port
+budgets. A setup or hold check at a partition pin is therefore read at the top
+without the 5% on the partition's own part of the path, on line_sample_valid's
+sign path about 24 ps at SS (run lepidolite_ec-trim-1: +15.6 ps at the top's
+sign-off, -9.0 ps in flat timing). Flat timing (``make check-flat``) reads both
+levels with the derate and stands in for the missing part.
+
 
 Estimates
 =========

@@ -98,7 +98,8 @@ lepidolite_ec-picture:
 # at FF (run lepidolite_ec-eco-3). A listed clock net whose farthest load lies over 60 um from its driver also gets
 # a second driver for the loads round its farthest one: one such leaf kept 72.4 ps at TT behind a BUFx8 (run
 # lepidolite_ec-eco-4), and a window leaf with two registers 63 and 66 um away, below the 70 um that run
-# lepidolite_ec-eco-7 used, kept 61.2 ps at TT on those two behind a BUFx8.
+# lepidolite_ec-eco-7 used, kept 61.2 ps at TT on those two behind a BUFx8. A leaf whose remaining loads still
+# reach beyond 60 um gets another, up to three drivers.
 # After the sizing, the LVT and RVT logic of the setup paths within 20 ps at SS becomes SLVT where its hold at SS
 # keeps 30 ps: the phasor path missed by 10.0 ps after sizing (run lepidolite_ec-eco-4). A lockup latch whose clock
 # arrives later than 575 ps at SS on either edge hangs on the net ahead of its leaf buffer

@@ -704,3 +704,36 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers, 0 DRC markers
      - 8,733.3
      - :doc:`lepidolite_ec-eco-7`
+   * - ec_line-eco-9
+     - ec_line
+     - ECO again on run ec_line-eco-7's routed base with line_sample_valid's input -min at -50 ps (its pending flags delayed with two BUFx2 each; 442 cells added), views; sign-off SIGNOFF PASS, 28 passed
+     - +20.9
+     - 0.0
+     - +106.9
+     - +2.4
+     - 0
+     - 0 router markers
+     - 3,596.6
+     - :doc:`lepidolite_ec-eco-8`
+   * - lepidolite_ec-eco-8
+     - lepidolite_ec
+     - the ECO of commit 57e652a (second drivers round a leaf's farthest load from 60 um) on run lepidolite_ec-route-7 with run ec_line-eco-9's views, every mode and corner measured again (758 endpoints, 1,257 BUFx2, no line_sample_valid chain, 11 second drivers), whole top routed again (0 violations); signoff --only clocks: every item passes
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`lepidolite_ec-eco-8`
+   * - lepidolite_ec-trim-2
+     - lepidolite_ec
+     - the trim round on run lepidolite_ec-eco-8 (23 endpoints, 25 BUFx2, routed in its first attempt, 0 violations); whole sign-off with --record: SIGNOFF OPEN, 28 passed (slack open under the FUNC_106 tool rows alone); make check-clocks PASS, make check-flat FAIL (hold -0.9 ps in FUNC_106 at FF, HRESP and HREADYOUT in shift)
+     - +17.4
+     - 0.0
+     - +17.4 (SS106)
+     - +2.8 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 8,733.6
+     - :doc:`lepidolite_ec-eco-8`

@@ -23,20 +23,20 @@ Since then the partition's line inputs carry the top's share of the line budget 
 violations (runs lepidolite_ec-grt-7 and -route-7, runs/lepidolite_ec-route-6.rst). Its ECO pads each partition's
 CLK_LO pin level with its CLK_HI pin, sizes up weak drivers and takes the logic of near-critical setup paths to SLVT,
 chains hold endpoints in every mode, shift included, splits slow nets, and strengthens slow clock leaves or gives a
-long one a second driver (runs/lepidolite_ec-eco-3.rst, runs/lepidolite_ec-eco-5.rst, runs/lepidolite_ec-eco-7.rst). The partition's constraints
+long one a second driver (runs/lepidolite_ec-eco-3.rst, runs/lepidolite_ec-eco-5.rst, runs/lepidolite_ec-eco-7.rst, runs/lepidolite_ec-eco-8.rst). The partition's constraints
 now give hold between its two clock legs 60 ps for the top's spread, since the two trunks share no path, and its ECO
-delays those crossings (run ec_line-eco-8, SIGNOFF PASS, 28 passed). Signed off whole after the top's ECO on that
-partition and a trim round after it (runs lepidolite_ec-eco-7 and lepidolite_ec-trim-1, commits 022d51f and ce8b608,
-runs/lepidolite_ec-eco-7.rst): SIGNOFF FAIL, 27 passed, where slack failed only on two pending rows for hold under
-which nothing fails any more (the present commit removes them; slack alone is then open on the FUNC_106 tool rows),
-and clocks is open. Setup passes at SS (+15.6 ps) and hold at every
-corner in FUNC_212 and SCAN_SHIFT (+2.5 ps at FF; the ECO alone left -1.1 ps on 5 endpoints, which the trim round
-chained); 2 clock pins reach 61.2 ps at TT against 60 ps, and FUNC_106 keeps its tool rows. electrical, rtl, grid,
-ir, drc, lvs, levels and sdc pass. `make check-clocks` passes: the ECO now hangs the host's lockup latch, whose
-active edge is its falling one, ahead of its leaf buffer (540.0 ps, where it reached 590.2 ps and failed on run
-lepidolite_ec-eco-5). `make check-flat` fails by 9.0 ps of setup at line1_sample_valid and at one shift output port,
-with hold passing and no crossing inside a partition missing. Each reroute of the whole top moves every sink of a
-trunk by up to 8 ps with the wires beside it (run lepidolite_ec-eco-5: 2.4 ps of flat setup).
+delays those crossings (run ec_line-eco-8, SIGNOFF PASS, 28 passed). The latest whole sign-off is of run lepidolite_ec-trim-2 (runs/lepidolite_ec-eco-8.rst): the partition's ECO
+again with line_sample_valid taking 20 ps more of the top's hold, so that its own short branches carry the delay
+(run ec_line-eco-9, SIGNOFF PASS, 28 passed), the top's ECO on its views with second drivers drawn round a clock
+leaf's farthest load, and the trim round. SIGNOFF OPEN, 28 passed: slack alone is open, on the FUNC_106 tool rows.
+Setup passes at SS (+17.4 ps), hold at every corner in FUNC_212 and SCAN_SHIFT (+2.8 ps at FF), clock pin slew at
+TT (55.4 ps against 60 ps), and electrical, rtl, grid, ir, drc, lvs, levels, sdc and clocks pass. `make check-clocks`
+passes. `make check-flat` fails: setup now passes in every mode (line_sample_valid +32.2 ps, where it missed by
+9.0 ps on run lepidolite_ec-trim-1), but hold misses by 0.9 ps at FF in FUNC_106 on one partition output into a top
+register, which the top's view of the partition reads 5.4 ps more optimistically, and by 11.4 ps at HRESP in shift at
+FF, an output budget that flat timing counts from a partition's register. The partition's timing views carry no
+derate inside the partition (the specification, section Timing budget), which flat timing stands in for. Each
+reroute of the whole top moves every sink of a trunk by up to 8 ps with the wires beside it.
 
 ![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -51,51 +51,51 @@ trunk by up to 8 ps with the wires beside it (run lepidolite_ec-eco-5: 2.4 ps of
 | Host wait states | 16 HCLK cycles | at most 9 measured, 14 by the specification's count | bench runs host and host_wait |
 | `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,209 after synthesis at HEAD_TAPS = 8 | run ec_line-eco-5 |
 | `ec_line` sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run release-2 (and ec_line-release-2) |
-| `ec_line` sign-off, with the top's share of the line budget and the legs' hold spread | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run ec_line-eco-7: 29) | run ec_line-eco-8 |
-| `ec_line` setup slack, SS, every mode | 0 ps | +20.8 ps routed, after the ECO (run ec_line-eco-7: +14.8 ps; release-2: +18.3 ps) | run ec_line-eco-8 (sign-off) |
-| `ec_line` hold slack, every mode and corner | 0 ps | +2.4 ps after the ECO (the coef_inc_im[9] output in FUNC_106 at FF), with 68 ps of hold uncertainty between the two clock legs (run ec_line-eco-7: +1.4 ps with 8 ps) | run ec_line-eco-8 (sign-off) |
-| `ec_line` utilization | 58% of the routed core | 52.9% placed, 57.6% routed (sign-off; run ec_line-eco-7: 57.1%) | runs ec_line-eco-5, ec_line-eco-8 |
+| `ec_line` sign-off, with the top's share of the line budget and the legs' hold spread | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run ec_line-eco-8: 28; run ec_line-eco-7: 29) | run ec_line-eco-9 |
+| `ec_line` setup slack, SS, every mode | 0 ps | +20.9 ps routed, after the ECO (run ec_line-eco-8: +20.8 ps; run ec_line-eco-7: +14.8 ps; release-2: +18.3 ps) | run ec_line-eco-9 (sign-off) |
+| `ec_line` hold slack, every mode and corner | 0 ps | +2.4 ps after the ECO (the coef_inc_im[9] output in FUNC_106 at FF), with 68 ps of hold uncertainty between the two clock legs and line_sample_valid's input -min at -50 ps (run ec_line-eco-7: +1.4 ps with 8 ps) | run ec_line-eco-9 (sign-off) |
+| `ec_line` utilization | 58% of the routed core | 52.9% placed, 57.6% routed (`make check-targets`; sign-off 57.9%; run ec_line-eco-7: 57.1%) | runs ec_line-eco-5, ec_line-eco-9 |
 | `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.6 ps (FUNC_212), 226.3 ps (FUNC_106), mean 207.0 ps | run ec_line-eco-5 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
-| SLVT share of cells | at most 35% | 12.8% partition, 15.9% top, 13.5% over the eight partitions and the top (273,690 cells) | run lepidolite_ec-eco-7 (`make check-targets`) |
+| SLVT share of cells | at most 35% | 12.8% partition, 16.0% top, 13.5% over the eight partitions and the top (273,777 cells) | run lepidolite_ec-trim-2 (`make check-targets`) |
 | Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
-| Top router violations | 0 | 0, after the ECO routed the whole top again | run lepidolite_ec-eco-7 (sign-off) |
-| Top setup slack routed, FUNC_212, SS | 0 ps | +15.6 ps at u_line1/line_sample_valid, after the ECO took 82 cells of the closest paths to SLVT and the trim round; run lepidolite_ec-eco-7 before the trim: +14.1 ps; run lepidolite_ec-eco-5: +21.1 ps; run lepidolite_ec-eco-4: -10.0 ps at 7; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-eco-7 (sign-off) |
+| Top router violations | 0 | 0, after the ECO routed the whole top again and the trim round its own nets | run lepidolite_ec-trim-2 (sign-off) |
+| Top setup slack routed, FUNC_212, SS | 0 ps | +17.4 ps (the phasor path unit_one[14] to partial_re[93]); run lepidolite_ec-trim-1: +15.6 ps at u_line1/line_sample_valid, behind two of the top's hold buffers that the partition now makes unneeded; run lepidolite_ec-eco-4: -10.0 ps at 7; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-trim-2 (sign-off) |
 | Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
 | Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | +3.0 ps after the ECO's 765 chains and the trim round's 28; run lepidolite_ec-eco-7 before the trim: -1.1 ps at 5; run lepidolite_ec-eco-5: -0.2 ps at 3; run lepidolite_ec-eco-4: -0.8 ps at 5; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-eco-7 (sign-off) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | +2.5 ps, output hold +10.1 ps at HRESP; run lepidolite_ec-eco-7 before the trim: -1.1 ps at 5; run lepidolite_ec-eco-5: -0.2 ps at 3; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-eco-7 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 500.3 to 575.5 ps, the host's lockup latch at 540.0 ps; CLK_LO 535.9 to 588.1 ps (run lepidolite_ec-eco-5: CLK_HI up to 590.2 ps at that latch) | run lepidolite_ec-trim-1 (`make check-clocks`) |
-| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 75.2 ps, CLK_LO 52.2 ps, HCLK 5.5 ps, SCAN_CLK 75.2 ps (run lepidolite_ec-eco-5: SCAN_CLK 92.0 ps) | run lepidolite_ec-trim-1 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 546.8 ps (FUNC_212), 554.9 ps (FUNC_106); run lepidolite_ec-eco-5: 553.9 and 555.0 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-trim-1 (`make check-clocks`) |
-| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup -9.0 ps (FUNC_212 SS, line1_sample_valid); hold +2.6 ps at FF in FUNC_212 and FUNC_106, -5.8 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-eco-7 before the trim: -9.5 ps setup, -1.1 ps hold | run lepidolite_ec-trim-1 (`make check-flat`) |
-| Static IR drop summed over the levels | 2.5% | 1.52% (0.45% partition, 1.06% top on VSS, 0.99% on VDD, the top carrying each partition's power) | runs ec_line-eco-8, lepidolite_ec-eco-7 (`make check-targets`) |
+| Top hold slack routed, FUNC_212, FF | 0 ps | +2.8 ps after the ECO's 758 chains and the trim round's 23; run lepidolite_ec-trim-1: +3.0 ps; run lepidolite_ec-eco-7 before its trim: -1.1 ps at 5; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-trim-2 (sign-off) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | +2.8 ps, output hold +3.5 ps at HRESP; run lepidolite_ec-trim-1: +2.5 ps and +10.1 ps; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-trim-2 (sign-off) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 509.1 to 583.5 ps, the host's lockup latch at 548.5 ps; CLK_LO 535.5 to 587.9 ps (run lepidolite_ec-trim-1: CLK_HI 500.3 to 575.5 ps; run lepidolite_ec-eco-5: up to 590.2 ps at that latch) | run lepidolite_ec-trim-2 (`make check-clocks`) |
+| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 74.4 ps, CLK_LO 52.4 ps, HCLK 5.4 ps, SCAN_CLK 74.5 ps (run lepidolite_ec-eco-5: SCAN_CLK 92.0 ps) | run lepidolite_ec-trim-2 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 554.7 ps (FUNC_212), 552.6 ps (FUNC_106); run lepidolite_ec-trim-1: 546.8 and 554.9 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-trim-2 (`make check-clocks`) |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup +17.4 ps (line_sample_valid +32.2 ps); hold -0.9 ps at FF in FUNC_106 (a link output of line 0 into the store), +2.6 ps in FUNC_212, -11.4 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-trim-1: setup -9.0 ps at line1_sample_valid | run lepidolite_ec-trim-2 (`make check-flat`) |
+| Static IR drop summed over the levels | 2.5% | 1.53% (0.45% partition, 1.08% top on VSS, 1.01% on VDD, the top carrying each partition's power) | runs ec_line-eco-9, lepidolite_ec-trim-2 (`make check-targets`) |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- The top of run lepidolite_ec-trim-1 (runs/lepidolite_ec-eco-7.rst). Its whole sign-off leaves the FUNC_106 tool
-  rows and the clock pin slew below open. The ECO's route of the whole top moved 5 endpoints that had passed its
-  measurement within 10 ps to -1.1 ps of hold at FF (review row F2); the trim round measures the ECO's own database
-  and chains what misses, routing only its own nets, and hold now passes. That round took about 80 minutes, as long
-  as the ECO's whole route: its route stopped once on DRT-1231 at a pin of a net that it had not touched, and the
-  router then made seven passes over the whole die. Before the ECO, setup was -12.6 ps on 12 and hold -8.8 ps on 56
-  in FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
-- Clock pin slew at TT: 61.2 ps on 2 of 9,067 pins against 60 ps. Their leaf drives 14 registers within 13 um of its
-  driver and these two 63 and 66 um away, inside the 70 um that gives a leaf a second driver, and the ECO's larger
-  driver does not shorten the wire.
+- The top of run lepidolite_ec-trim-2 (runs/lepidolite_ec-eco-8.rst). Its whole sign-off leaves the FUNC_106 tool
+  rows open and nothing else. The ECO's route of the whole top moves endpoints that passed its measurement within
+  10 ps (review row F2), and the trim round measures the ECO's own database and chains what misses, routing only its
+  own nets: 23 endpoints on run lepidolite_ec-eco-8, among them a shift SI at -17.5 ps. The round took 68 minutes
+  there and about 80 minutes on run lepidolite_ec-eco-7, since the router passes over the whole die. Before the
+  ECO, setup was -12.6 ps on 12 and hold -8.8 ps on 56 in FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
+- The partition's timing views carry no derate inside the partition, since the STA's model writer sets
+  set_timing_derate aside (review row F5), so the top reads checks at partition pins without the partition's share
+  of the 5%. Flat timing stands in. On line_sample_valid this was 24 ps at SS, now covered by the partition taking
+  the pin's hold; one partition output in FUNC_106 is read 5.4 ps more optimistically at the top than flat (below).
 - Each reroute of the whole top by the ECO moves every sink of a trunk by up to 8 ps, with the wires that it puts
-  beside the trunk's first wire (17.2 to 20.5 fF on runs lepidolite_ec-eco-5 and -eco-6; 7.2 ps earlier on run
-  lepidolite_ec-eco-7; review row F3). `make check-clocks` passes on run lepidolite_ec-eco-7 with the latest sink at
-  575.5 ps, now that the host's lockup latch sits ahead of its leaf buffer (review row F4).
-- Flat timing (`make check-flat`) fails on run lepidolite_ec-trim-1 by 9.0 ps of setup at line1_sample_valid into
-  the head (-2.4 ps on run lepidolite_ec-eco-5: the top's two hold buffers on that port stand, its window between
-  hold at FF and setup at SS is a few ps wide, and the trunk's movement shifts it; flat hold at FF on that port has
-  +22.0 ps), and by 5.8 ps at HRESP in SCAN_SHIFT at FF, whose output budget flat timing reads against a partition's lane register
-  where sign-off reads a top register. No crossing inside a partition misses: the partition's hold between its legs
-  keeps 60 ps for the top's spread (-24.0 ps in FUNC_106 at FF on run lepidolite_ec-eco-4).
+  beside the trunk's first wire (review row F3). `make check-clocks` passes on run lepidolite_ec-trim-2 with the
+  latest sink at 583.5 ps and the host's lockup latch, which sits ahead of its leaf buffer, at 548.5 ps (review row
+  F4).
+- Flat timing (`make check-flat`) fails on run lepidolite_ec-trim-2 by 0.9 ps of hold at FF in FUNC_106, line 0's
+  link output coef_inc_im[1] (CLK_LO) into the store's increment_delta[17] (CLK_HI), which the trim round read at
+  +4.5 ps through the partition's view, and in SCAN_SHIFT at FF by 11.4 ps at HRESP and 4.9 ps at HREADYOUT, whose
+  output budget flat timing reads against a partition's lane register where sign-off reads a top register (sign-off:
+  +3.5 ps). Setup passes in every mode (+17.4 ps; line_sample_valid +32.2 ps, -9.0 ps on run lepidolite_ec-trim-1),
+  and no crossing inside a partition misses: the partition's hold between its legs keeps 60 ps for the top's spread.
 - SCAN_SHIFT at FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and falls
   short at FF, where the trunk's wire delay scales less than the chain's cells; the ECO's chains on the host's D and
   SI pins stand in (-92.2 ps on 212 endpoints before the ECO; after it no host pin misses). A leg that tracks the
@@ -104,15 +104,16 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
   line input misses hold by about 430 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
   lepidolite_ec-route-5's database (`--only slack`, -430.05 ps on 856 endpoints, as before) and read in the whole
-  sign-offs of runs lepidolite_ec-eco-4 (-427.1 ps on 856), lepidolite_ec-eco-5 (-427.2 ps on 856) and
-  lepidolite_ec-eco-7 and -trim-1 (-427.0 ps on 856); `make check-flat` stands in for it.
-- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3, -eco-4, -eco-5, -eco-7 and -trim-1: the window
+  sign-offs of runs lepidolite_ec-eco-4 (-427.1 ps on 856), lepidolite_ec-eco-5 (-427.2 ps on 856),
+  lepidolite_ec-eco-7 and -trim-1 (-427.0 ps on 856) and lepidolite_ec-trim-2 (-406.2 ps on 856); `make check-flat`
+  stands in for it.
+- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3, -eco-4, -eco-5, -eco-7, -trim-1 and -trim-2: the window
   multiplier takes the constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
   the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
   the placement.
-- The block's timing models miss flat timing beyond 8 ps on 364 of 27,312 arcs on run lepidolite_ec-trim-1's hand-off
-  views (356 on run lepidolite_ec-eco-7's, 864 on run lepidolite_ec-eco-5's), all of them in SCAN_SHIFT, up to
-  10.0 ps: the partition's shift model
+- The block's timing models miss flat timing beyond 8 ps on 1,449 of 27,312 arcs on run lepidolite_ec-trim-2's hand-off
+  views (364 up to 10.0 ps on run lepidolite_ec-trim-1's, 864 on run lepidolite_ec-eco-5's), all of them in
+  SCAN_SHIFT, up to 15.6 ps: the partition's shift model
   relates each line arc to both of its clock pins, and which arcs pass the limit follows those pins' skew at the top
   (11,889 arcs in run release-2, when port buffers detoured; HRDATA's clock-to-output is now within 8 ps). Every view
   is built, its pins follow the PHY's order, and it reads back into OpenROAD; the partition's models agree within
