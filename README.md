@@ -123,8 +123,8 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
 - CI passed in rehearsals with an empty HOME on clean clones of commit 49aa6fe (29 min 0 s, beside the partition's
-  sign-off and the top's ECO), commit 6a0d751 (23 min 57 s, beside an ECO run) and commit ce8b608 (34 min 5 s,
-  beside a sign-off run); the commit after ce8b608 changes records, the README and the pending list alone.
+  sign-off and the top's ECO), commit 6a0d751 (23 min 57 s, beside an ECO run), commit ce8b608 (34 min 5 s,
+  beside a sign-off run) and commit 70b330c (23 min 15 s); the commit after 70b330c changes this line alone.
 - A `make signoff` from a clean clone has not run since the release; the runs after it ran their stages one by one
   in build folders of their own.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
