@@ -244,9 +244,10 @@ Lane clock mux
 --------------
 
 ``ec_clock_mux`` ORs the outputs of two ICGs, one on CLK_HI and one on
-CLK_LO. The CLK_HI leg enable is ``select_hi AND NOT lo_leg_on`` through an
-``ec_sync`` in CLK_HI, and the CLK_LO leg enable is ``select_lo AND NOT
-hi_leg_on`` through an ``ec_sync`` in CLK_LO. Each leg's enable flop output is
+CLK_LO. The CLK_HI leg enable is ``(select_hi OR lo_reset) AND NOT lo_leg_on``
+through an ``ec_sync`` in CLK_HI, where ``lo_reset`` is ``rst_n`` synchronized
+in CLK_LO, and the CLK_LO leg enable is ``select_lo AND NOT hi_leg_on`` through
+an ``ec_sync`` in CLK_LO. Each leg's enable flop output is
 the other leg's ``leg_on`` input, so one leg is off before the other turns on
 and the output has no pulse shorter than half a CLK_HI period (442 ps). In
 ``test_mode`` the CLK_HI ICG test enable is ``test_mode`` and the CLK_LO leg
@@ -747,11 +748,20 @@ clock, with one exception. The HCLK-side AHB logic uses ``HRESETn`` directly
      - Every CLK_HI register, the lanes, the store, the window engine and the
        SRAM contents
 
-Reset of a lane mux. ``rst_n``, synchronized in each leg's own clock, turns
-both leg enables off and forces the select to CLK_HI. The CLK_HI leg then comes
-on through the normal interlock, so the two legs are never on together and the
-lane clock runs during the rest of the reset. The lane reset synchronizer is
-clocked by the mux output and releases the lane after the mux runs.
+Reset of a lane mux. ``rst_n``, synchronized in CLK_LO, clears the CLK_LO leg
+enable together with a request still inside its synchronizer, and forces the
+CLK_HI leg's request. The CLK_HI leg then comes on through the normal
+interlock, so the two legs are never on together and the lane clock runs
+during the rest of the reset. A switch to CLK_LO that meets the reset may still
+finish first, and the lane then runs on CLK_LO alone until the CLK_LO leg's
+reset stops it. The lane reset synchronizer is clocked by the mux output and
+releases the lane after the mux runs.
+
+From a random power-up state the two leg enables can both be 1, and no
+synchronous reset can prevent that before the first edges. The CLK_LO leg's
+enable is cleared on the third CLK_LO edge of ``rst_n``, so the legs may
+overlap during the first three CLK_LO cycles of ``rst_n`` after power-up, and
+never after that.
 
 ``rst_n`` alone. Every lane returns to CLK_HI with ``line_clk_lo`` = 0 and its
 head taps at zero. Queued increments are discarded together with the lanes that

@@ -10,7 +10,6 @@ module ec_clock_mux (
   output logic lo_running
 );
 
-  logic hi_rst_n;
   logic lo_rst_n;
   logic hi_request;
   logic lo_request;
@@ -20,14 +19,7 @@ module ec_clock_mux (
   logic hi_clk;
   logic lo_clk;
 
-  // Synchronize reset in each leg
-  ec_reset_sync u_hi_reset (
-    .clk        (CLK_HI),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (hi_rst_n)
-  );
-
+  // Synchronize reset in the LO leg
   ec_reset_sync u_lo_reset (
     .clk        (CLK_LO),
     .rst_n      (rst_n),
@@ -36,9 +28,10 @@ module ec_clock_mux (
   );
 
   // Interlock the leg requests
-  // Reset clears only the LO leg and forces the request to HI. The HI leg then comes on through the interlock, so the
-  // lane clock keeps running for the lane reset synchronizer and the legs never overlap.
-  assign hi_request = (!select_lo || !hi_rst_n) && !lo_on;
+  // Reset clears only the LO leg and forces the request to HI. The force waits for the LO leg's own reset, which also
+  // clears a LO request still inside its enable synchronizer, so the HI leg comes on only after the LO leg has stopped.
+  // The lane clock keeps running for the lane reset synchronizer, and the legs never overlap.
+  assign hi_request = (!select_lo || !lo_rst_n) && !lo_on;
   assign lo_request = select_lo && !hi_on;
 
   // Enable each leg in its own clock

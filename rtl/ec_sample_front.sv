@@ -19,15 +19,24 @@ module ec_sample_front
   input  logic [CLEAN_WIDTH-1:0] clean_sample
 );
 
+  logic accept;
+
+  // Accept samples one cycle after the lane reset
+  // line_tone_ready is a register on the same reset and is still low in the first cycle after the release, and
+  // samples must not be taken before it rises.
+  always_ff @(posedge clk) begin
+    accept <= rst_n;
+  end
+
   // Drop a valid that directly follows an accepted one
-  assign sample_arrive = rst_n && line_sample_valid && !sample_valid;
+  assign sample_arrive = accept && line_sample_valid && !sample_valid;
 
   // Register the line inputs
   always_ff @(posedge clk) begin
     tx_ref <= line_tx_ref;
     rx_sample <= line_rx_sample;
     sample_valid <= sample_arrive;
-    sample_drop <= rst_n && line_sample_valid && sample_valid;
+    sample_drop <= accept && line_sample_valid && sample_valid;
   end
 
   // Drive the cancelled sample

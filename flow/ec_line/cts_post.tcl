@@ -87,7 +87,10 @@ proc leg_root {pin} {
 set tap_cell BUFx4_ASAP7_75t_L
 foreach {clock leg} {CLK_HI hi CLK_LO lo} {
   set pattern "u_clock_mux.u_${leg}_*/CLK"
-  set flop_pins [get_pins "u_clock_mux.u_${leg}_reset.u_sync.*/CLK u_clock_mux.u_${leg}_enable.*/CLK"]
+  set flop_pins [get_pins -quiet "u_clock_mux.u_${leg}_reset.u_sync.*/CLK u_clock_mux.u_${leg}_enable.*/CLK"]
+  if {![llength $flop_pins]} {
+    error "leg taps: no $leg leg flops"
+  }
   set flop [$block findInst [get_full_name [get_cells -of_objects [lindex $flop_pins 0]]]]
   set location [lmap coordinate [$flop getLocation] {ord::dbu_to_microns $coordinate}]
   set added 0
