@@ -479,11 +479,9 @@ the PHY drives ``lineN_phy_lo``, in either order.
 #. On that change the PHY moves its clock to the new profile and resumes.
 
 No output valid is high across the switch, and the lane clock never has a
-pulse shorter than half a CLK_HI period. After ``rst_n`` all lanes run on
-CLK_HI with ``lineN_clk_lo`` at 0. The PHY must then set ``lineN_phy_lo`` to
-0 and move to the 212 profile, because the lane ignores switch requests until
-it has seen ``lineN_phy_lo`` equal to ``lineN_clk_lo``. The sample and tone
-protocols are given in the interface specification, section Line protocols.
+pulse shorter than half a CLK_HI period. What the PHY must do after ``rst_n``
+is given in the interface specification, section Profile switch, and the
+sample and tone protocols in its section Line protocols.
 
 
 Host bus

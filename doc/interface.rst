@@ -332,11 +332,11 @@ Samples
 
 The PHY offers a sample by holding ``line_sample_valid`` high for one lane
 cycle with ``line_tx_ref`` and ``line_rx_sample``. It sends three samples in
-every eight lane cycles, and two valids must be at least two lane cycles apart
-(the 3, 3, 2 cadence). A valid that comes less than two lane cycles after the
-last accepted valid is dropped. It produces no cancelled sample, it sets
-LINE_STATUS.SAMPLE_DROP, and the samples before and after it are processed as
-usual.
+every eight lane cycles (the 3, 3, 2 cadence), and the lane processes every
+valid that comes at least two lane cycles after the last accepted one. A valid
+that comes less than two lane cycles after the last accepted valid is dropped.
+It produces no cancelled sample, it sets LINE_STATUS.SAMPLE_DROP, and the
+samples before and after it are processed as usual.
 
 For each accepted sample the lane raises ``line_clean_valid`` for one lane
 cycle with the cancelled sample on ``line_rx_clean``. Cancelled samples leave
@@ -360,9 +360,10 @@ other, but the window engine does not visit it.
 
 For each tone the lane raises ``line_err_valid`` for one lane cycle with the
 error tone on ``line_err_re`` and ``line_err_im``. Error tones leave in tone
-order and carry no index. An error tone leaves within 15 lane cycles of the
-edge that takes its tone when the FIFO was empty (10 in the planned pipeline).
-There is no back-pressure.
+order and carry no index. A tone starts on the edge that takes it, or four
+lane cycles after the previous tone started if that is later. Its error tone
+leaves 11 lane cycles after the tone starts in the 212 profile and 8 in the 106
+profile. There is no back-pressure.
 
 Profile switch
 --------------
@@ -390,11 +391,11 @@ lane on its present clock, with the PHY stopped, until the host writes.
 LINE_STATUS[N].CLK_LO shows you when the switch is done. The lane clock has no
 pulse shorter than half a CLK_HI period at any time.
 
-After an unrequested change of ``line_clk_lo``, the PHY must stop, set
-``line_phy_lo`` equal to ``line_clk_lo``, move its clock to match, and then
-resume. Only ``rst_n`` causes such a change, by returning the lane to CLK_HI.
-The lane ignores every switch request until it has seen ``line_phy_lo`` equal
-to ``line_clk_lo``.
+After every ``rst_n`` the PHY must stop, set ``line_phy_lo`` to 0, move its
+clock to CLK_HI and then resume, so it must be told of ``rst_n``, which the
+line ports do not show. Until the lane has seen ``line_phy_lo`` equal to
+``line_clk_lo`` it ignores every switch request, one pending across the reset
+included.
 
 
 Host interface
@@ -430,8 +431,10 @@ wait state. Write data is taken in the data phase.
      - OKAY, ignored
 
 The ERROR response takes two cycles, the first with ``HREADYOUT`` low and
-``HRESP`` high and the second with both high. A read of a field that the map
-does not list returns 0.
+``HRESP`` high and the second with both high. An ERROR for ``HSIZE``,
+alignment, an unmapped address or a crossing that is closed when the transfer
+starts comes without a wait state. A read of a field that the map does not
+list returns 0.
 
 Registers
 ---------
@@ -455,7 +458,8 @@ Registers
      - HCLK
      - RO
      - bit 0 CROSSING_READY, 1 when both halves of the crossing are out of
-       reset
+       reset. A transfer that starts 6 HCLK cycles or more after the later of
+       the two releases reads 1.
    * - 0x00100 + 0x10 n
      - LINE_CTRL[n]
      - CLK_HI
@@ -487,8 +491,8 @@ Registers
      - ECC_CORRECTED
      - CLK_HI
      - RO, write clears
-     - bits 15:0, count of decoded reads with a corrected word, saturating,
-       reset 0
+     - bits 15:0, count of decoded reads with a corrected word, a check-bit
+       error included, saturating, reset 0
    * - 0x00308
      - ECC_UNCORRECTABLE
      - CLK_HI
@@ -517,16 +521,17 @@ unmapped.
 LINE_CTRL. PROFILE_LO drives ``cfg_clk_lo``, but while the window engine visits
 the line a change waits for the end of the visit. FREEZE stops the head and
 tone updates. HEAD_SHIFT and TONE_SHIFT are the step shifts s and t. A change
-of FREEZE or of a shift reaches the lane within a few lane cycles and is not
-aligned to a sample or a tone, so the samples and tones in flight may use
-either value.
+of FREEZE or of a shift is in force on every lane edge after the OKAY of its
+write. Before that, samples and tones in flight may use either value, and the
+fields of one write may reach the lane on different edges.
 
 WINDOW_CTRL and WINDOW_STATUS. The engine visits the lines whose LINES bit is
 set, in order 0 to 7, and repeats while RUN is 1. LINES is read at the start of
-each visit. Clearing RUN stops the engine at the end of the visit in progress,
-and a new start begins at the lowest set line. BUSY is 1 during a visit. LINE
-is the line of the visit in progress, or of the last visit when BUSY is 0.
-VISITS counts completed visits and wraps.
+each visit. With RUN at 1 and LINES at 0 the engine waits, and its next visit
+is of the lowest set line. Clearing RUN stops the engine at the end of the
+visit in progress, and a new start begins at the lowest set line. BUSY is 1
+during a visit. LINE is the line of the visit in progress, or of the last visit
+when BUSY is 0. VISITS counts completed visits and wraps.
 
 COEF. A read returns the corrected word. A write encodes the data, applies
 ECC_INJECT, and replaces the word. A host read does not write a corrected word
@@ -568,6 +573,12 @@ with its write. A host write cancels the write of every increment of the same
 word that started before it, so the host data is never overwritten by an older
 increment. A host access never waits for lane increments beyond the bound
 given in the specification, section Host wait in the store.
+
+The outcomes below are given against SRAM cycles, which the ports do not
+show. A lane increment is written at most 19 CLK_HI cycles after its error tone
+leaves the lane, unless a host write cancels it or its word is uncorrectable. A
+line in the 106 profile sets this bound. A window increment is written before
+WINDOW_STATUS.BUSY falls at the end of its visit.
 
 .. list-table::
    :header-rows: 1
@@ -682,8 +693,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Line outputs
      - ``line_clean_valid``, ``line_err_valid`` and ``line_tone_ready`` are
        low. ``line_clk_lo`` is 0 once the CLK_HI leg runs, and its change is
-       unrequested if the lane was on CLK_LO. ``line_tone_ready`` rises within
-       a few lane cycles of the release.
+       unrequested if the lane was on CLK_LO. ``line_tone_ready`` rises on the
+       third or fourth CLK_HI edge after the release.
      - Not affected
    * - AHB, HCLK-side registers
      - Answered as usual. CROSSING_READY reads 0.

@@ -504,7 +504,8 @@ Window engine
 
 The engine visits the lines whose bit is set in WINDOW_CTRL.LINES, in order 0
 to 7, and repeats while WINDOW_CTRL.RUN is 1. A line is visited with the
-profile it had at the start of the visit.
+profile in LINE_CTRL[n].PROFILE_LO at the start of the visit, even while the
+lane still runs on the other clock.
 
 .. list-table::
    :header-rows: 1
@@ -738,15 +739,16 @@ clock, with one exception. The HCLK-side AHB logic uses ``HRESETn`` directly
      - Every lane (sample front, head taps and delay line, pending tap updates,
        tone FIFO and pipelines, link toggles, ``phy_aligned``), the lane muxes,
        the store's control and increment queues, the window engine, the
-       CLK_HI half of the host and every CLK_HI register, and through a
-       synchronizer the HCLK half of the crossing
-     - The AHB slave, which goes on answering HCLK-side registers, and the
-       SRAM contents
+       CLK_HI half of the host and every CLK_HI register but the twiddle
+       staging register, and through a synchronizer the HCLK half of the
+       crossing
+     - The AHB slave, which goes on answering HCLK-side registers, the
+       twiddle staging register and the SRAM contents
    * - ``HRESETn``
      - The AHB slave, the HCLK registers, and through a synchronizer the
        CLK_HI half of the crossing
-     - Every CLK_HI register, the lanes, the store, the window engine and the
-       SRAM contents
+     - Every CLK_HI register, the lanes, the store, the window engine, the
+       twiddle staging register and the SRAM contents
 
 Reset of a lane mux. ``rst_n``, synchronized in CLK_LO, clears the CLK_LO leg
 enable together with a request still inside its synchronizer, and forces the
