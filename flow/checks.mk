@@ -107,9 +107,10 @@ check-clocks-bad:
 	CLOCK_DB=$(CHECK_LINE)/4_cts.odb CLOCK_BAD_DB=$(CHECKS_DIR)/clocks_bad/late_sink.odb \
 		openroad -exit -no_splash -no_init -threads 1 tests/cases/clocks_bad/delay_sink.tcl
 	! tclsh scripts/clock_insertion.tcl -top ec_line -level $(CHECKS_DIR)/clocks_bad/late_sink.odb -estimate \
-		-insertion $(CLOCK_PARTITION_SHARE) -modes FUNC_212 -corners SS -out $(CHECKS_DIR)/clocks_bad \
+		-insertion $(CLOCK_PARTITION_SHARE) -modes FUNC_212 -corners "SS FF" -out $(CHECKS_DIR)/clocks_bad \
 		> $(CHECKS_DIR)/clocks_bad.log 2>&1
 	grep "^FAIL FUNC_212 SS CLK_HI skew" $(CHECKS_DIR)/clocks_bad.log
+	grep "^FAIL FUNC_212 FF CLK_HI skew" $(CHECKS_DIR)/clocks_bad.log
 	@echo "check_clocks: bad case, the routed partition read with the parasitics of another design"
 	! tclsh scripts/clock_insertion.tcl -top ec_line \
 		-level $(CHECK_LINE_FINAL)/$(CLOCK_STAGE).v,tests/cases/flat_bad/other_design.spef -modes FUNC_212 -corners SS \

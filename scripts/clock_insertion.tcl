@@ -252,7 +252,7 @@ if {$judged ni $corners} {
 }
 set kind [expr {$estimate ? "ESTIMATE from placement parasitics" : "extracted parasitics"}]
 file mkdir $out
-puts "clock_insertion: $top, modes $modes, corners $corners, judged at $judged, $kind"
+puts "clock_insertion: $top, modes $modes, corners $corners judged, lane flops' mean at $judged, $kind"
 
 # Check every input before any session starts
 set sdc_dir $root/constraints/$top
@@ -413,7 +413,7 @@ proc spread {values} {
   return [list [llength $values] $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high]
 }
 
-# Judge each mode at the judged corner and report every corner
+# Judge insertion and skew at every corner, and the lane flops' mean at the judged corner
 set failures {}
 set lines {}
 set summary {}
@@ -474,7 +474,7 @@ foreach mode $modes {
       lassign $key clock class line
       lassign [spread [dict get $groups $key]] count low mean high
       set limited [expr {$clock in {CLK_HI CLK_LO}}]
-      set ok [expr {!$judge || !$limited || $high <= $insertion_limit}]
+      set ok [expr {!$limited || $high <= $insertion_limit}]
       if {!$ok} {
         lappend failures [format "%s %s %s %s line %s: latest sink at %.1f ps, limit %.0f ps" \
                             $mode $corner $clock $class $line $high $insertion_limit]
@@ -487,7 +487,7 @@ foreach mode $modes {
     dict for {clock times} $domains {
       lassign [spread $times] count low mean high
       set skew [expr {$high - $low}]
-      set ok [expr {!$judge || $skew <= $skew_limit}]
+      set ok [expr {$skew <= $skew_limit}]
       if {!$ok} {
         lappend failures [format "%s %s %s skew: %.1f ps over %d sinks (%.1f to %.1f ps), limit %.0f ps" \
                             $mode $corner $clock $skew $count $low $high $skew_limit]
@@ -600,7 +600,7 @@ if {$compare ne ""} {
 # Print the figures and the verdict, and keep them in the summary
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set report [open $out/summary.txt w]
-set heading [list "Clock insertion from the block pins of $top, $kind, judged at $judged" \
+set heading [list "Clock insertion from the block pins of $top, $kind, insertion and skew judged at $corners, lane flops' mean at $judged" \
   [format "%-10s %-3s %-8s %-14s %-4s %6s %8s %8s %8s" mode cor clock class line sinks "min ps" "mean ps" "max ps"]]
 foreach line [concat $heading $lines $summary] {
   puts $line

@@ -30,8 +30,9 @@ again with line_sample_valid taking 20 ps more of the top's hold, so that its ow
 (run ec_line-eco-9, SIGNOFF PASS, 28 passed), the top's ECO on its views with second drivers drawn round a clock
 leaf's farthest load, and the trim round. SIGNOFF OPEN, 28 passed: slack alone is open, on the FUNC_106 tool rows.
 Setup passes at SS (+17.4 ps), hold at every corner in FUNC_212 and SCAN_SHIFT (+2.8 ps at FF), clock pin slew at
-TT (55.4 ps against 60 ps), and electrical, rtl, grid, ir, drc, lvs, levels, sdc and clocks pass. `make check-clocks`
-passes. `make check-flat` fails: setup now passes in every mode (line_sample_valid +32.2 ps, where it missed by
+TT (55.4 ps against 60 ps), and electrical, rtl, grid, ir, drc, lvs, levels, sdc and clocks pass. `make check-clocks`,
+which judges skew and insertion at SS, TT and FF, passes every insertion limit and misses the skew limit of 100 ps in
+SCAN_SHIFT only, at TT (120.6 ps) and FF (153.5 ps). `make check-flat` fails: setup now passes in every mode (line_sample_valid +32.2 ps, where it missed by
 9.0 ps on run lepidolite_ec-trim-1), but hold misses by 0.9 ps at FF in FUNC_106 on one partition output into a top
 register, which the top's view of the partition reads 5.4 ps more optimistically, and by 11.4 ps at HRESP in shift at
 FF, an output budget that flat timing counts from a partition's register. The partition's timing views carry no
@@ -59,7 +60,7 @@ reroute of the whole top moves every sink of a trunk by up to 8 ps with the wire
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
 | SLVT share of cells | at most 35% | 12.8% partition, 16.0% top, 13.5% over the eight partitions and the top (273,777 cells) | run lepidolite_ec-trim-2 (`make check-targets`) |
-| Top cells of its own | about 45,000 planned | 45,487 in synthesis | run lepidolite_ec-synth-2 |
+| Top cells of its own, and cells of the block | about 17,000 for the top and about 217,000 placed instances for the block (the requirements' estimates); about 45,000 and 265,000 in the revised plan (specification, section Partitions) | top 45,487 in synthesis, 2.7 times the requirements' 17,000; block 273,777 cells placed and routed (eight partitions and the top), 1.26 times 217,000 | runs lepidolite_ec-synth-2, lepidolite_ec-trim-2 (`make check-targets`) |
 | Top router violations | 0 | 0, after the ECO routed the whole top again and the trim round its own nets | run lepidolite_ec-trim-2 (sign-off) |
 | Top setup slack routed, FUNC_212, SS | 0 ps | +17.4 ps (the phasor path unit_one[14] to partial_re[93]); run lepidolite_ec-trim-1: +15.6 ps at u_line1/line_sample_valid, behind two of the top's hold buffers that the partition now makes unneeded; run lepidolite_ec-eco-4: -10.0 ps at 7; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-trim-2 (sign-off) |
 | Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
@@ -67,7 +68,7 @@ reroute of the whole top moves every sink of a trunk by up to 8 ps with the wire
 | Top hold slack routed, FUNC_212, FF | 0 ps | +2.8 ps after the ECO's 758 chains and the trim round's 23; run lepidolite_ec-trim-1: +3.0 ps; run lepidolite_ec-eco-7 before its trim: -1.1 ps at 5; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-trim-2 (sign-off) |
 | Top hold slack routed, SCAN_SHIFT, FF | 0 ps | +2.8 ps, output hold +3.5 ps at HRESP; run lepidolite_ec-trim-1: +2.5 ps and +10.1 ps; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-trim-2 (sign-off) |
 | Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 509.1 to 583.5 ps, the host's lockup latch at 548.5 ps; CLK_LO 535.5 to 587.9 ps (run lepidolite_ec-trim-1: CLK_HI 500.3 to 575.5 ps; run lepidolite_ec-eco-5: up to 590.2 ps at that latch) | run lepidolite_ec-trim-2 (`make check-clocks`) |
-| Skew per domain across top and partitions, SS | 100 ps | CLK_HI 74.4 ps, CLK_LO 52.4 ps, HCLK 5.4 ps, SCAN_CLK 74.5 ps (run lepidolite_ec-eco-5: SCAN_CLK 92.0 ps) | run lepidolite_ec-trim-2 (`make check-clocks`) |
+| Skew per domain across top and partitions, every mode at SS, TT and FF | 100 ps | **missed** by SCAN_CLK at TT (120.6 ps) and FF (153.5 ps); SCAN_CLK 74.5 ps at SS; CLK_HI at most 74.4 ps, CLK_LO 56.1 ps, HCLK 5.4 ps at any corner | run lepidolite_ec-trim-2 (`make check-clocks`) |
 | Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 554.7 ps (FUNC_212), 552.6 ps (FUNC_106); run lepidolite_ec-trim-1: 546.8 and 554.9 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-trim-2 (`make check-clocks`) |
 | Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup +17.4 ps (line_sample_valid +32.2 ps); hold -0.9 ps at FF in FUNC_106 (a link output of line 0 into the store), +2.6 ps in FUNC_212, -11.4 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-trim-1: setup -9.0 ps at line1_sample_valid | run lepidolite_ec-trim-2 (`make check-flat`) |
 | Static IR drop summed over the levels | 2.5% | 1.53% (0.45% partition, 1.08% top on VSS, 1.01% on VDD, the top carrying each partition's power) | runs ec_line-eco-9, lepidolite_ec-trim-2 (`make check-targets`) |
@@ -87,8 +88,7 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   of the 5%. Flat timing stands in. On line_sample_valid this was 24 ps at SS, now covered by the partition taking
   the pin's hold; one partition output in FUNC_106 is read 5.4 ps more optimistically at the top than flat (below).
 - Each reroute of the whole top by the ECO moves every sink of a trunk by up to 8 ps, with the wires that it puts
-  beside the trunk's first wire (review row F3). `make check-clocks` passes on run lepidolite_ec-trim-2 with the
-  latest sink at 583.5 ps and the host's lockup latch, which sits ahead of its leaf buffer, at 548.5 ps (review row
+  beside the trunk's first wire (review row F3). On run lepidolite_ec-trim-2 the latest sink is at 583.5 ps and the host's lockup latch, which sits ahead of its leaf buffer, at 548.5 ps (review row
   F4).
 - Flat timing (`make check-flat`) fails on run lepidolite_ec-trim-2 by 0.9 ps of hold at FF in FUNC_106, line 0's
   link output coef_inc_im[1] (CLK_LO) into the store's increment_delta[17] (CLK_HI), which the trim round read at
@@ -96,9 +96,11 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   output budget flat timing reads against a partition's lane register where sign-off reads a top register (sign-off:
   +3.5 ps). Setup passes in every mode (+17.4 ps; line_sample_valid +32.2 ps, -9.0 ps on run lepidolite_ec-trim-1),
   and no crossing inside a partition misses: the partition's hold between its legs keeps 60 ps for the top's spread.
-- SCAN_SHIFT at FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and falls
-  short at FF, where the trunk's wire delay scales less than the chain's cells; the ECO's chains on the host's D and
-  SI pins stand in (-92.2 ps on 212 endpoints before the ECO; after it no host pin misses). A leg that tracks the
+- SCAN_SHIFT at TT and FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and
+  falls short at TT and FF, where the trunk's wire delay scales less than the chain's cells. SCAN_CLK's skew misses
+  the limit of 100 ps there (120.6 ps at TT, 153.5 ps at FF, 74.5 ps at SS; `make check-clocks` on run
+  lepidolite_ec-trim-2). The ECO's chains on the host's D and SI pins keep shift hold (-92.2 ps on 212 endpoints
+  before the ECO; after it no host pin misses). A leg that tracks the
   CLK_HI trunk across corners is a change of the clock plan and has not been reviewed or built.
 - FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
