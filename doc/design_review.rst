@@ -10,7 +10,8 @@ budget, matched scan-shift trees and the top grid) was reviewed once more,
 which gave B1 to B4. The specification's refinement of that revision (the
 outline's sizes, the trunk's repeater spacing, the partition's mux cells, the
 register taps, the host clock's chain) was reviewed in turn, which gave E1 to
-E6. Probes and the flat timing of the mended top after that gave F1 to F6. Every row gives the failing
+E6. Probes and the flat timing of the mended top after that gave F1 to F6, and two faults of the lane after
+``rst_n``, with bench runs written from the interface, gave G1 and G2. Every row gives the failing
 case, its severity, the fix or the reason that there is none yet, and the test
 or run that covers it. Rows still marked pending wait for the clock tree, the
 IR analysis or the netlist runs.
@@ -57,10 +58,13 @@ IR analysis or the netlist runs.
        one CLK_LO period the lane clock is the OR of both clocks, with a low
        pulse far shorter than half a CLK_HI period.
      - medium
-     - Reset turns the CLK_LO leg off and forces the select to CLK_HI. The
+     - Reset turns the CLK_LO leg off and forces the CLK_HI request. The
        CLK_HI leg's enable has no reset and comes on only through the
-       interlock, once the CLK_LO leg is seen off. The minimum ``rst_n`` length
-       covers it. A power-up state with both enables set is not simulated.
+       interlock, once the CLK_LO leg is seen off. The force comes from the
+       CLK_LO leg's synchronized reset (G2). The minimum ``rst_n`` length
+       covers it. From a random power-up state the legs may overlap during
+       the first three CLK_LO cycles of ``rst_n`` (specification, section
+       Resets); that state is not simulated.
      - Passed on RTL (bench at HEAD_TAPS = 8); the netlist runs come with the first routed netlists. Bench runs reset_each and reset_min reset lanes in 106
        operation and from random start states, with the pulse-width monitor of
        the switch runs.
@@ -447,5 +451,41 @@ IR analysis or the netlist runs.
        (commit e8a1176 and 57e652a).
      - Sign-off of run lepidolite_ec-trim-2 (on run lepidolite_ec-eco-8,
        11 second drivers, none a third): clock pin slew at TT 55.4 ps,
-       none of 9,067 pins over 60 ps, and clocks passes; ``make
-       check-clocks`` passes. Met.
+       none of 9,067 pins over 60 ps, and clocks passes. Met.
+   * - G1
+     - After ``rst_n`` a PHY that keeps its cadence holds
+       ``lineN_sample_valid`` high from the release until the first cycle
+       with ``lineN_tone_ready`` high. The sample front took a valid in the
+       first lane cycle after the lane reset released, one cycle before
+       ``line_tone_ready`` (a register on the same reset) rose, so the lane
+       gave one cancelled sample a lane edge early and dropped the valid of
+       the first ready cycle with SAMPLE_DROP set.
+     - medium
+     - The sample front accepts valids from a one-cycle delayed copy of the
+       lane reset, the first cycle in which ``line_tone_ready`` is high
+       (commit 16b4fc8).
+     - Bench run reset_each, its second part (six resets in mid-traffic,
+       every line holding a sample through each): on the RTL before commit
+       16b4fc8 every line
+       gave its cancelled sample five lane edges after the held sample with
+       SAMPLE_DROP at 1, after every reset; on that commit it passes.
+   * - G2
+     - ``rst_n`` falls while a switch to CLK_LO has turned the CLK_HI leg off
+       and the CLK_LO request is still in its enable synchronizer. The
+       CLK_HI leg's synchronized reset forced the CLK_HI request after two
+       CLK_HI edges, before the CLK_LO leg's reset had cleared that
+       synchronizer, so both legs ran together and ``lineN_clk_lo`` rose on
+       a CLK_HI edge that is no CLK_LO edge and fell one CLK_HI cycle later.
+     - high
+     - The CLK_LO leg's synchronized reset forces the CLK_HI request, and
+       it also clears a CLK_LO request inside the synchronizer, so the
+       CLK_HI leg comes on only after the CLK_LO leg has stopped (commit
+       16b4fc8). A switch that meets the reset may finish first, and the
+       lane then runs on CLK_LO alone until that reset stops it.
+     - Bench run reset_min, its second part (384 placements of the fall of
+       ``rst_n``, 8 to 55 CLK_HI cycles after the write in eighths of a
+       cycle): on the RTL before commit 16b4fc8 ten placements from 15.0 to
+       17.25 cycles failed, ``line0_clk_lo`` rising off a CLK_LO edge 3.6
+       to 4.4 ns after ``rst_n`` fell; on that commit it passes, with the
+       lane switched before the reset in 275 placements and inside it in 48.
+       The power-up overlap is not simulated.

@@ -693,7 +693,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Line outputs
      - ``line_clean_valid``, ``line_err_valid`` and ``line_tone_ready`` are
        low. ``line_clk_lo`` is 0 once the CLK_HI leg runs, and its change is
-       unrequested if the lane was on CLK_LO. ``line_tone_ready`` rises on the
+       unrequested if the lane was on CLK_LO. A switch to CLK_LO that meets
+       ``rst_n`` may finish first, so ``line_clk_lo`` can rise on a CLK_LO
+       edge during ``rst_n`` before it returns to 0. ``line_tone_ready`` rises on the
        third or fourth CLK_HI edge after the release.
      - Not affected
    * - AHB, HCLK-side registers

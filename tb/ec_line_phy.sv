@@ -37,6 +37,7 @@ module ec_line_phy #(
   input  logic [3:0]  head_shift,
   input  logic [3:0]  tone_shift,
   input  logic        freeze,
+  input  logic        offer_through_reset = 1'b0,
 
   output int          samples_offered,
   output int          samples_dropped,
@@ -114,6 +115,8 @@ module ec_line_phy #(
   int cadence_step = 0;
   int tx_history [4];
   bit sample_valid_q = 0;
+  bit sample_ignored_q = 0;
+  bit holding_offer = 0;
   int sample_tx_q = 0;
   int sample_rx_q = 0;
 
@@ -143,6 +146,7 @@ module ec_line_phy #(
   longint reset_rise_ps = 0;
   bit switching = 0;
   bit switch_target = 0;
+  bit switch_cut = 0;
   bit realigning = 0;
   int realign_count = 0;
   bit aligned_shown = 1;
@@ -438,12 +442,15 @@ module ec_line_phy #(
       in_reset = 1;
       lane_up = 0;
       reset_fall_ps = now_ps();
+      switch_cut = switching && switch_target;
       switching = 0;
       realigning = 1;
       realign_count = 0;
+      holding_offer = offer_through_reset;
     end
     if (in_reset && rst_n) begin
       in_reset = 0;
+      switch_cut = 0;
       armed = 1;
       reset_rise_ps = now_ps();
       note_uncertain();
@@ -486,9 +493,10 @@ module ec_line_phy #(
       $display("%0.3f ns line %0d: lane on %s", $realtime, LINE, clock_lo ? "CLK_LO" : "CLK_HI");
     end
 
-    // follow a change that nobody asked for, which only a reset may make and only towards CLK_HI
+    // Follow a change that nobody asked for, which only a reset may make and only towards CLK_HI. A switch to CLK_LO
+    // that the reset cut may still finish inside the reset.
     if (!switching && line_clk_lo !== clock_lo) begin
-      if (armed && line_clk_lo) fail("lane moved to CLK_LO without a request");
+      if (armed && line_clk_lo && !(in_reset && switch_cut)) fail("lane moved to CLK_LO without a request");
       if (armed && !line_clk_lo && rst_n && now_ps() - reset_rise_ps > 20000) fail("lane moved to CLK_HI without a request");
       clock_lo = line_clk_lo;
       if (!realigning) begin
@@ -546,6 +554,21 @@ module ec_line_phy #(
       end
     end else begin
       sample_wait = 0;
+    end
+
+    // Hold one fixed sample from the fall of rst_n to the first cycle with tone_ready high. The lane must ignore every
+    // valid before that cycle and take the one in it.
+    sample_ignored_q = 0;
+    if (holding_offer) begin
+      sample_valid_q = 1;
+      sample_tx_q = 100;
+      sample_rx_q = 200;
+      if (rst_n && !in_reset && lane_up) begin
+        samples_offered++;
+        holding_offer = 0;
+      end else begin
+        sample_ignored_q = 1;
+      end
     end
     line_sample_valid = sample_valid_q;
     line_tx_ref = 14'(sample_tx_q);
@@ -612,7 +635,7 @@ module ec_line_phy #(
       if (!clock_lo || CLK_LO) begin
         lane_cycle++;
         if (armed) take_outputs();
-        if (sample_valid_q) register_sample();
+        if (sample_valid_q && !sample_ignored_q) register_sample();
         if (tone_valid_q && tone_ready_q) begin
           accept_tone();
           tone_valid_q = 0;

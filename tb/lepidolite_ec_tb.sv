@@ -115,6 +115,7 @@ module lepidolite_ec_tb;
   logic [3:0]  head_shift [8];
   logic [3:0]  tone_shift [8];
   logic        freeze [8];
+  logic        offer_through_reset [8];
   logic [31:0] line_ctrl_value [8];
 
   // PHY status
@@ -224,6 +225,7 @@ module lepidolite_ec_tb;
       .head_shift(head_shift[g]),
       .tone_shift(tone_shift[g]),
       .freeze(freeze[g]),
+      .offer_through_reset(offer_through_reset[g]),
       .samples_offered(samples_offered[g]),
       .samples_dropped(samples_dropped[g]),
       .samples_checked(samples_checked[g]),
@@ -2591,6 +2593,181 @@ module lepidolite_ec_tb;
     test_chains();
   endtask
 
+  // Hold a sample on every line from the fall of rst_n to the first cycle with tone_ready high, six times in
+  // mid-traffic. Only the valid of that cycle may be taken, and no valid before it may count as a drop.
+  task automatic test_reset_ready();
+    longint lane_edge;
+    longint ready_edge [8];
+    longint clean_edge [8];
+    int clean_count [8];
+    logic [31:0] status;
+
+    prepare_lines(2048, 16, 7, 2);
+    for (int round = 1; round <= 6; round++) begin
+      start_traffic(8'hFF, 1000000, 1000000, PACED);
+      wait_hi(80 + $urandom_range(40));
+      wait_random_phase();
+      $display("%0.1f ns: rst_n %0d of 6, every line holding a sample through it", $realtime, round);
+      for (int n = 0; n < 8; n++) offer_through_reset[n] = 1;
+      pulse_rst_n(RST_N_CYCLES);
+      for (int n = 0; n < 8; n++) offer_through_reset[n] = 0;
+
+      // watch the lane edges after the release, as the PHY sees them
+      for (int n = 0; n < 8; n++) begin
+        ready_edge[n] = -1;
+        clean_edge[n] = -1;
+        clean_count[n] = 0;
+      end
+      for (lane_edge = 1; lane_edge <= 40; lane_edge++) begin
+        @(posedge CLK_HI);
+        #0.05;
+        for (int n = 0; n < 8; n++) begin
+          if (ready_edge[n] < 0 && tone_ready[n]) ready_edge[n] = lane_edge;
+          if (clean_valid[n]) begin
+            clean_count[n]++;
+            if (clean_edge[n] < 0) clean_edge[n] = lane_edge;
+          end
+        end
+      end
+
+      // The lane takes the sample on the edge after tone_ready rises, and the PHY takes its cancelled sample six edges
+      // after that.
+      for (int n = 0; n < 8; n++) begin
+        if (ready_edge[n] < 0) begin
+          fail($sformatf("rst_n %0d: line %0d tone_ready stays low for 40 lane cycles after the release", round, n));
+        end else if (clean_count[n] != 1) begin
+          fail($sformatf("rst_n %0d: line %0d gave %0d cancelled samples for the held sample, expected 1", round, n,
+                         clean_count[n]));
+        end else if (clean_edge[n] - ready_edge[n] != 6) begin
+          fail($sformatf("rst_n %0d: line %0d cancelled sample reaches the PHY %0d lane edges after the held sample, expected 6",
+                         round, n, clean_edge[n] - ready_edge[n]));
+        end
+      end
+
+      wait_crossing_ready();
+      for (int n = 0; n < 8; n++) begin
+        host.read(line_status(n), status);
+        if (status[0]) fail($sformatf("rst_n %0d: LINE_STATUS[%0d].SAMPLE_DROP reads 1 after the held sample", round, n));
+      end
+      recover_lines(8'h00);
+      resolve_uncertain();
+      for (int n = 0; n < 8; n++) set_line(n, 0, 0, 7, 2);
+    end
+  endtask
+
+  // Cut a switch of line 0 to the 106 profile with rst_n, one trial for each placement of the fall from 8 to 55 CLK_HI
+  // cycles after the edge that takes the host write, in steps of an eighth of a cycle. At the port, line_clk_lo may rise
+  // only on a CLK_LO edge, and once high it stays high for at least one CLK_LO cycle.
+  task automatic test_reset_switch();
+    localparam int LINE = 0;
+    realtime address_before;
+    realtime placement;
+    longint fall_ps;
+    longint rise_ps;
+    longint now;
+    logic seen;
+    bit trial_over;
+    int response;
+    int waits;
+    int waited;
+    int refused;
+    int stayed;
+    int switched_before;
+    int switched_inside;
+    int placements;
+    logic [31:0] data;
+
+    prepare_lines(2048, 16, 7, 2);
+    refused = 0;
+    stayed = 0;
+    switched_before = 0;
+    switched_inside = 0;
+    placements = 0;
+    for (int step = 8 * 8; step < 56 * 8; step++) begin
+      placement = step * hi_period / 8.0;
+      placements++;
+      if (step % 8 == 0) $display("%0.1f ns: rst_n from %0d CLK_HI cycles after the write", $realtime, step / 8);
+
+      // Freeze line 0, the only line with tones, so that no coefficient is in doubt after the reset.
+      set_line(LINE, 0, 1, 7, 2);
+      start_traffic(8'hFF, 1000000, 0, PACED);
+      start_traffic(8'(1 << LINE), 1000000, 1000000, PACED);
+      wait_hi(20);
+
+      // let the PHY finish its last sample and tone and ask for 106
+      want_lo[LINE] = 1;
+      waited = 0;
+      while (!phy_lo[LINE] && waited < 400) begin
+        wait_hi(1);
+        waited++;
+      end
+      if (!phy_lo[LINE]) fail($sformatf("rst_n at %0.3f cycles: line %0d PHY did not ask for 106", step / 8.0, LINE));
+
+      trial_over = 0;
+      rise_ps = -1;
+      fall_ps = -1;
+      fork
+        begin
+          address_before = host.last_address_time;
+          line_ctrl_value[LINE][0] = 1;
+          fork
+            host.transfer(1, line_ctrl(LINE), line_ctrl_value[LINE], 3'd2, response, data, waits);
+            begin
+              while (host.last_address_time == address_before) #0.05;
+              @(posedge HCLK);
+              #(placement);
+              fall_ps = ec_reference::time_ps();
+              pulse_rst_n(RST_N_CYCLES);
+            end
+          join
+          if (response == ERROR) refused++;
+          wait_crossing_ready();
+          recover_lines(8'h00);
+          trial_over = 1;
+        end
+
+        // check every change of line_clk_lo against the clock edges
+        begin
+          seen = clk_lo[LINE];
+          while (!trial_over) begin
+            @(clk_lo[LINE] or negedge CLK_HI);
+            if (clk_lo[LINE] !== seen) begin
+              seen = clk_lo[LINE];
+              now = ec_reference::time_ps();
+              if (seen) begin
+                rise_ps = now;
+                if (now != lo_edge_ps && fall_ps < 0) begin
+                  fail($sformatf("rst_n at %0.3f cycles: line %0d line_clk_lo rose off a CLK_LO edge before rst_n fell",
+                                 step / 8.0, LINE));
+                end else if (now != lo_edge_ps) begin
+                  fail($sformatf("rst_n at %0.3f cycles: line %0d line_clk_lo rose off a CLK_LO edge, %0d ps after rst_n fell",
+                                 step / 8.0, LINE, now - fall_ps));
+                end
+              end else if (now != hi_edge_ps) begin
+                fail($sformatf("rst_n at %0.3f cycles: line %0d line_clk_lo fell off a CLK_HI edge", step / 8.0, LINE));
+              end else if (rise_ps >= 0 && now - rise_ps < 2 * hi_period_ps - 1) begin
+                fail($sformatf("rst_n at %0.3f cycles: line %0d line_clk_lo high for %0d ps, less than a CLK_LO cycle",
+                               step / 8.0, LINE, now - rise_ps));
+              end
+            end
+          end
+        end
+      join
+
+      if (rise_ps < 0) stayed++;
+      else if (rise_ps < fall_ps) switched_before++;
+      else switched_inside++;
+    end
+    resolve_uncertain();
+
+    // require placements on both sides of the switch
+    $display("%0.1f ns: %0d placements, %0d writes refused, line %0d stayed on CLK_HI %0d times", $realtime, placements,
+             refused, LINE, stayed);
+    $display("%0.1f ns: line %0d switched to CLK_LO before rst_n %0d times and inside it %0d times", $realtime, LINE,
+             switched_before, switched_inside);
+    if (stayed == 0 || switched_before == 0) fail("the placements do not span the switch");
+  endtask
+
   // drain the lines and gather every checker's verdict
   task automatic finish_run();
     int total;
@@ -2633,6 +2810,7 @@ module lepidolite_ec_tb;
       tone_origin[n] = 0;
       realign_delay[n] = 2;
       tight_stop[n] = 0;
+      offer_through_reset[n] = 0;
     end
     clear_mirrors();
     void'($value$plusargs("test=%s", test));
@@ -2647,8 +2825,14 @@ module lepidolite_ec_tb;
       "mixed": test_mixed();
       "switch_host_first": test_switch(1);
       "switch_phy_first": test_switch(0);
-      "reset_each": test_reset_each();
-      "reset_min": test_reset_min();
+      "reset_each": begin
+        test_reset_each();
+        test_reset_ready();
+      end
+      "reset_min": begin
+        test_reset_min();
+        test_reset_switch();
+      end
       "host": test_host();
       "ecc": test_ecc();
       "window": test_window();
