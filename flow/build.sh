@@ -15,7 +15,11 @@ stamp() { echo "$(date +%T) $*"; }
 partition() {
   for stage in synth floorplan gpl place cts final eco; do
     stamp "partition $stage"
-    make --no-print-directory "ec_line-$stage"
+    # Stop at a failed stage: set -e does not act inside a function that is called before ||
+    if ! make --no-print-directory "ec_line-$stage"; then
+      stamp "partition $stage failed"
+      return 1
+    fi
     touch "$out/ec_line_$stage.done"
   done
   stamp "partition done"
