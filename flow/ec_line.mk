@@ -99,11 +99,9 @@ ec_line-picture: $(EC_LINE_RESULTS)/6_final.odb
 # clocks) and miss by up to about 60 ps, where one buffer an endpoint served the other misses of a few ps.
 # The logic of the setup paths within 20 ps at SS goes to SLVT where its hold allows: line_sample_valid, whose
 # partition slack counts from the line budget, missed setup by 9.5 ps in flat timing (run lepidolite_ec-eco-4).
-# The router, keeping the old wires, can find no access point on a pin of a net that the ECO did not touch
-# (DRT-1231). Each such stop adds that pin to the list in the ECO's folder, whose nets lose their wires as well, and
-# the ECO runs again, at most four times. The list starts with the scan enable where run ec_line-eco-3 stopped.
+# The router, keeping the old wires, found no access point on this flop's scan enable (DRT-1231, run ec_line-eco-3), so
+# its net is routed again with the buffers' nets. Pins where a later route stops go on the list in the ECO's folder.
 EC_LINE_ECO_REROUTE_PINS := u_tone.u_fifo.g_entry[4].entry[74]$$$$_DFF_P_/SE
-EC_LINE_ECO_ATTEMPTS := 4
 EC_LINE_ECO_LOG := build/ec_line/logs/asap7/ec_line/$(EC_LINE_ECO_VARIANT)/6_eco.log
 EC_LINE_ECO_MEASURES := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(mode):SS:SLOW_LIB_FILES $(mode):TT:TC_NLDM_LIB_FILES \
 	$(mode):FF:FAST_LIB_FILES)
@@ -126,6 +124,10 @@ define ec_line_eco_measure
 
 endef
 
+EC_LINE_ECO_RUN = $(call orfs,ec_line,run $(EC_LINE_ECO_SETTINGS) \
+	ECO_REROUTE_PINS_FILE=$(CURDIR)/$(EC_LINE_ECO_RESULTS)/reroute_pins.txt RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	RUN_LOG_NAME_STEM=6_eco)
+
 .PHONY: ec_line-eco
 ec_line-eco: $(EC_LINE_BASE)/6_final.odb
 	rm -rf $(EC_LINE_ECO_RESULTS) $(EC_LINE_ECO_LIBS)
@@ -134,16 +136,7 @@ ec_line-eco: $(EC_LINE_BASE)/6_final.odb
 	  sed 's/when : "(ENA) + (!ENA \* SE)";//' $$lib > $(EC_LINE_ECO_LIBS)/$$(basename $$lib); \
 	done
 	$(foreach entry,$(EC_LINE_ECO_MEASURES),$(call ec_line_eco_measure,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry)))))
-	for attempt in $$(seq $(EC_LINE_ECO_ATTEMPTS)); do \
-	  if $(call orfs,ec_line,run $(EC_LINE_ECO_SETTINGS) ECO_REROUTE_PINS_FILE=$(CURDIR)/$(EC_LINE_ECO_RESULTS)/reroute_pins.txt \
-	    RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco); then break; fi; \
-	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(EC_LINE_ECO_LOG) | tr -d '\\' | head -1); \
-	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(EC_LINE_ECO_RESULTS)/reroute_pins.txt 2>/dev/null; then \
-	    echo "eco: attempt $$attempt failed, not on a new pin without access"; exit 1; \
-	  fi; \
-	  echo "eco: attempt $$attempt stopped at $$pin, which is routed again in the next attempt"; \
-	  echo "$$pin" >> $(EC_LINE_ECO_RESULTS)/reroute_pins.txt; \
-	done
+	$(call eco_attempts,EC_LINE_ECO_RUN,$(EC_LINE_ECO_LOG),$(EC_LINE_ECO_RESULTS)/reroute_pins.txt,eco)
 	test -f $(EC_LINE_ECO_RESULTS)/6_1_fill.odb
 	$(call orfs,ec_line,FLOW_VARIANT=$(EC_LINE_ECO_VARIANT) do-6_report do-gds)
 	test -f $(EC_LINE_ECO_RESULTS)/6_final.gds

@@ -190,23 +190,14 @@ $(TOP_TRIM_RESULTS)/measure/slew_%.txt: $(TOP_TRIM_RESULTS)/start
 	test -f $@
 
 # The route of the touched nets alone can stop with DRT-1231 on a pin of a net that the round did not touch (on run
-# lepidolite_ec-eco-7's database, a scan enable pin 80 um from the nearest new buffer). Each such stop adds that pin
-# to the round's list, whose nets lose their wires as well, and the round runs again, at most four times. The list
-# stays with the ECO's database, since a new one empties the trim folder.
-TOP_TRIM_ATTEMPTS := 4
+# lepidolite_ec-eco-7's database, a scan enable pin 80 um from the nearest new buffer), so the round runs again with
+# that pin's net routed too. The list stays with the ECO's database, since a new one empties the trim folder.
 TOP_TRIM_LOG := build/lepidolite_ec/logs/asap7/lepidolite_ec/trim/6_trim.log
+TOP_TRIM_RUN = $(call top_orfs,run $(TOP_TRIM_SETTINGS) ECO_REROUTE_PINS_FILE=$(CURDIR)/$(TOP_TRIM_RESULTS)/reroute_pins.txt \
+	RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_trim)
 .PHONY: lepidolite_ec-trim
 lepidolite_ec-trim: $(TOP_TRIM_MEASURED)
-	for attempt in $$(seq $(TOP_TRIM_ATTEMPTS)); do \
-	  if $(call top_orfs,run $(TOP_TRIM_SETTINGS) ECO_REROUTE_PINS_FILE=$(CURDIR)/$(TOP_TRIM_RESULTS)/reroute_pins.txt \
-	    RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_trim); then break; fi; \
-	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_TRIM_LOG) | tr -d '\\' | head -1); \
-	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(TOP_TRIM_RESULTS)/reroute_pins.txt 2>/dev/null; then \
-	    echo "trim: attempt $$attempt failed, not on a new pin without access"; exit 1; \
-	  fi; \
-	  echo "trim: attempt $$attempt stopped at $$pin, which is routed again in the next attempt"; \
-	  echo "$$pin" >> $(TOP_TRIM_RESULTS)/reroute_pins.txt; \
-	done
+	$(call eco_attempts,TOP_TRIM_RUN,$(TOP_TRIM_LOG),$(TOP_TRIM_RESULTS)/reroute_pins.txt,trim)
 	test -f $(TOP_TRIM_RESULTS)/6_1_fill.odb
 	$(call top_orfs,FLOW_VARIANT=trim do-6_report do-gds)
 	test -f $(TOP_TRIM_RESULTS)/6_final.gds
