@@ -728,7 +728,7 @@ overflow and DRC are left blank until the stage that produces them has run.
      - :doc:`lepidolite_ec-eco-8`
    * - lepidolite_ec-trim-2
      - lepidolite_ec
-     - the trim round on run lepidolite_ec-eco-8 (23 endpoints, 25 BUFx2, routed in its first attempt, 0 violations); whole sign-off with --record: SIGNOFF OPEN, 28 passed (slack open under the FUNC_106 tool rows alone); make check-clocks PASS, make check-flat FAIL (hold -0.9 ps in FUNC_106 at FF, HRESP and HREADYOUT in shift)
+     - the trim round on run lepidolite_ec-eco-8 (23 endpoints, 25 BUFx2, routed in its first attempt, 0 violations); whole sign-off with --record: SIGNOFF OPEN, 28 passed (slack open under the FUNC_106 tool rows alone); make check-clocks PASS (skew then judged at SS alone), make check-flat FAIL (hold -0.9 ps in FUNC_106 at FF, HRESP and HREADYOUT in shift)
      - +17.4
      - 0.0
      - +17.4 (SS106)
@@ -737,3 +737,25 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers, 0 DRC markers
      - 8,733.6
      - :doc:`lepidolite_ec-eco-8`
+   * - ec_line-full-1
+     - ec_line
+     - make signoff from a clean clone of commit 16b4fc8 (the lane's reset mends): synthesis 25,083 cells, routed, ECO stopped on DRT-1231 and run again by hand with commit c7aebf9's retry (third attempt routed, 0 violations; 91 hold endpoints, 2 nets split); sign-off with --record: SIGNOFF PASS, 28 passed; check-scan and check-clocks of the partition PASS
+     - +19.6
+     - 0.0
+     - +71.4
+     - +1.0 (FF)
+     - 0
+     - 0 router markers
+     - 3,581.7
+     - :doc:`full-1`
+   * - lepidolite_ec-full-1
+     - lepidolite_ec
+     - make signoff from a clean clone of commit 16b4fc8: routed (108 min on 12 threads, 0 violations); make check-clocks before the ECO FAIL (CLK_HI up to 643.0 ps, skew 113.0 ps at SS, lane mean 569.4 ps); ECO measured and edited (593 hold endpoints, 10 CLK_LO pads, 17 drivers), stopped during its route; no trim, sign-off or checks
+     - -21.9 (flow report, before the ECO)
+     - -75.4 (flow report)
+     - not read
+     - not read
+     - 0
+     - 0 router markers (before the ECO)
+     - not read
+     - :doc:`full-1`

@@ -6,19 +6,19 @@ ec_line,bench_tone_latency_cycles,11
 ec_line,bench_traffic_end_ns,13153.5
 ec_line,bench_traffic_start_ns,9177.5
 ec_line,bench_window_visit_cycles,67658
-ec_line,cell_area_um2,3596.61
+ec_line,cell_area_um2,3581.74
 ec_line,core_area_um2,6246.07
 ec_line,die_area_um2,6443.78
-ec_line,excepted_endpoints,16
+ec_line,excepted_endpoints,12
 ec_line,exceptions,10
-ec_line,hold_slack_ns,0.002436
+ec_line,hold_slack_ns,0.000993
 ec_line,max_delays_ns,0.884567
 ec_line,period_ns,0.884567
-ec_line,power_mw,3.72974
-ec_line,setup_slack_ns,0.02088
-ec_line,synth_cells,25209
-ec_line,timed_endpoints,15779
-ec_line,wire_length_um,99026.9
+ec_line,power_mw,3.81255
+ec_line,setup_slack_ns,0.019552
+ec_line,synth_cells,25083
+ec_line,timed_endpoints,15773
+ec_line,wire_length_um,97396.1
 lepidolite_ec,bench_head_latency_cycles,9
 lepidolite_ec,bench_host_wait_states,9
 lepidolite_ec,bench_tone_interval_cycles,4

@@ -25,7 +25,8 @@ CLK_LO pin level with its CLK_HI pin, sizes up weak drivers and takes the logic 
 chains hold endpoints in every mode, shift included, splits slow nets, and strengthens slow clock leaves or gives a
 long one a second driver (runs/lepidolite_ec-eco-3.rst, runs/lepidolite_ec-eco-5.rst, runs/lepidolite_ec-eco-7.rst, runs/lepidolite_ec-eco-8.rst). The partition's constraints
 now give hold between its two clock legs 60 ps for the top's spread, since the two trunks share no path, and its ECO
-delays those crossings (run ec_line-eco-8, SIGNOFF PASS, 28 passed). The latest whole sign-off is of run lepidolite_ec-trim-2 (runs/lepidolite_ec-eco-8.rst): the partition's ECO
+delays those crossings (run ec_line-eco-8, SIGNOFF PASS, 28 passed). The latest whole sign-off of the top is of run
+lepidolite_ec-trim-2 (runs/lepidolite_ec-eco-8.rst), on the RTL before commit 16b4fc8: the partition's ECO
 again with line_sample_valid taking 20 ps more of the top's hold, so that its own short branches carry the delay
 (run ec_line-eco-9, SIGNOFF PASS, 28 passed), the top's ECO on its views with second drivers drawn round a clock
 leaf's farthest load, and the trim round. SIGNOFF OPEN, 28 passed: slack alone is open, on the FUNC_106 tool rows.
@@ -39,6 +40,15 @@ FF, an output budget that flat timing counts from a partition's register. The pa
 derate inside the partition (the specification, section Timing budget), which flat timing stands in for. Each
 reroute of the whole top moves every sink of a trunk by up to 8 ps with the wires beside it.
 
+The present RTL differs from every layout above in the partition alone: commit 16b4fc8 mends two faults of the lane
+after `rst_n` (design review rows G1 and G2). Run full-1 (runs/full-1.rst), a `make signoff` from a clean clone of
+that commit, built the partition again and signed it off (run ec_line-full-1, SIGNOFF PASS, 28 passed, setup
++19.6 ps, hold +1.0 ps) and routed the top with 0 violations (run lepidolite_ec-full-1). That top's clock tree came
+out later than run lepidolite_ec-route-7's: before its ECO, `make check-clocks` reads the lane flops' mean at
+569.4 ps and CLK_HI sinks up to 643.0 ps at SS (skew 113.0 ps), because the trunk reaches the partition pins 22 to
+31 ps later for the same estimate at the tree step. Its ECO, trim round and sign-off did not run to the end, so the
+top is not signed off on the present RTL.
+
 ![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
 ## Targets and results
@@ -50,13 +60,13 @@ reroute of the whole top moves every sink of a trunk by up to 8 ps with the wire
 | Head error to tap update | 11 lane cycles | 9 cycles | bench run workload |
 | Window visit of one line (212, 8 taps) | 68,812 cycles in the bench | 67,658 cycles | bench run window |
 | Host wait states | 16 HCLK cycles | at most 9 measured, 14 by the specification's count | bench runs host and host_wait |
-| `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,209 after synthesis at HEAD_TAPS = 8 | run ec_line-eco-5 |
+| `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,083 after synthesis at HEAD_TAPS = 8 (25,209 on run ec_line-eco-5, before commit 16b4fc8) | run ec_line-full-1 |
 | `ec_line` sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run release-2 (and ec_line-release-2) |
-| `ec_line` sign-off, with the top's share of the line budget and the legs' hold spread | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run ec_line-eco-8: 28; run ec_line-eco-7: 29) | run ec_line-eco-9 |
-| `ec_line` setup slack, SS, every mode | 0 ps | +20.9 ps routed, after the ECO (run ec_line-eco-8: +20.8 ps; run ec_line-eco-7: +14.8 ps; release-2: +18.3 ps) | run ec_line-eco-9 (sign-off) |
-| `ec_line` hold slack, every mode and corner | 0 ps | +2.4 ps after the ECO (the coef_inc_im[9] output in FUNC_106 at FF), with 68 ps of hold uncertainty between the two clock legs and line_sample_valid's input -min at -50 ps (run ec_line-eco-7: +1.4 ps with 8 ps) | run ec_line-eco-9 (sign-off) |
-| `ec_line` utilization | 58% of the routed core | 52.9% placed, 57.6% routed (`make check-targets`; sign-off 57.9%; run ec_line-eco-7: 57.1%) | runs ec_line-eco-5, ec_line-eco-9 |
-| `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.6 ps (FUNC_212), 226.3 ps (FUNC_106), mean 207.0 ps | run ec_line-eco-5 (`make check-clocks-ec_line`) |
+| `ec_line` sign-off, with the top's share of the line budget and the legs' hold spread | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, on the present RTL (run ec_line-eco-9: 28; run ec_line-eco-7: 29) | run ec_line-full-1 |
+| `ec_line` setup slack, SS, every mode | 0 ps | +19.6 ps routed, after the ECO (run ec_line-eco-9: +20.9 ps; run ec_line-eco-7: +14.8 ps; release-2: +18.3 ps) | run ec_line-full-1 (sign-off) |
+| `ec_line` hold slack, every mode and corner | 0 ps | +1.0 ps after the ECO (line_sample_valid to a head pending flag in SCAN_SHIFT at FF; output hold +1.6 ps at coef_inc_im[7] in FUNC_106 at FF), with 68 ps of hold uncertainty between the two clock legs and line_sample_valid's input -min at -50 ps (run ec_line-eco-9: +2.4 ps) | run ec_line-full-1 (sign-off) |
+| `ec_line` utilization | 58% of the routed core | 57.3% routed (sign-off's cell area over the core); 52.9% placed on run ec_line-eco-5; run ec_line-eco-9: 57.6% routed (`make check-targets`) | runs ec_line-eco-5, ec_line-full-1 |
+| `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.4 ps (FUNC_212), 224.9 ps (FUNC_106) at SS, mean 205.5 ps; skew within 37.6 ps at SS, TT and FF | run ec_line-full-1 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
 | SLVT share of cells | at most 35% | 12.8% partition, 16.0% top, 13.5% over the eight partitions and the top (273,777 cells) | run lepidolite_ec-trim-2 (`make check-targets`) |
@@ -67,8 +77,8 @@ reroute of the whole top moves every sink of a trunk by up to 8 ps with the wire
 | Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
 | Top hold slack routed, FUNC_212, FF | 0 ps | +2.8 ps after the ECO's 758 chains and the trim round's 23; run lepidolite_ec-trim-1: +3.0 ps; run lepidolite_ec-eco-7 before its trim: -1.1 ps at 5; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-trim-2 (sign-off) |
 | Top hold slack routed, SCAN_SHIFT, FF | 0 ps | +2.8 ps, output hold +3.5 ps at HRESP; run lepidolite_ec-trim-1: +2.5 ps and +10.1 ps; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-trim-2 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 509.1 to 583.5 ps, the host's lockup latch at 548.5 ps; CLK_LO 535.5 to 587.9 ps (run lepidolite_ec-trim-1: CLK_HI 500.3 to 575.5 ps; run lepidolite_ec-eco-5: up to 590.2 ps at that latch) | run lepidolite_ec-trim-2 (`make check-clocks`) |
-| Skew per domain across top and partitions, every mode at SS, TT and FF | 100 ps | **missed** by SCAN_CLK at TT (120.6 ps) and FF (153.5 ps); SCAN_CLK 74.5 ps at SS; CLK_HI at most 74.4 ps, CLK_LO 56.1 ps, HCLK 5.4 ps at any corner | run lepidolite_ec-trim-2 (`make check-clocks`) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, SS | 590 ps | CLK_HI 509.1 to 583.5 ps, the host's lockup latch at 548.5 ps; CLK_LO 535.5 to 587.9 ps (run lepidolite_ec-trim-1: CLK_HI 500.3 to 575.5 ps; run lepidolite_ec-eco-5: up to 590.2 ps at that latch); run lepidolite_ec-full-1 before its ECO, on the present RTL: CLK_HI up to 643.0 ps, **missed** | run lepidolite_ec-trim-2 (`make check-clocks`) |
+| Skew per domain across top and partitions, every mode at SS, TT and FF | 100 ps | **missed** by SCAN_CLK at TT (120.6 ps) and FF (153.5 ps); SCAN_CLK 74.5 ps at SS; CLK_HI at most 74.4 ps, CLK_LO 56.1 ps, HCLK 5.4 ps at any corner; run lepidolite_ec-full-1 before its ECO: CLK_HI 113.0 ps at SS, SCAN_CLK 130.9, 155.0 and 175.6 ps at SS, TT and FF | run lepidolite_ec-trim-2 (`make check-clocks`) |
 | Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 554.7 ps (FUNC_212), 552.6 ps (FUNC_106); run lepidolite_ec-trim-1: 546.8 and 554.9 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-trim-2 (`make check-clocks`) |
 | Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup +17.4 ps (line_sample_valid +32.2 ps); hold -0.9 ps at FF in FUNC_106 (a link output of line 0 into the store), +2.6 ps in FUNC_212, -11.4 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-trim-1: setup -9.0 ps at line1_sample_valid | run lepidolite_ec-trim-2 (`make check-flat`) |
 | Static IR drop summed over the levels | 2.5% | 1.53% (0.45% partition, 1.08% top on VSS, 1.01% on VDD, the top carrying each partition's power) | runs ec_line-eco-9, lepidolite_ec-trim-2 (`make check-targets`) |
@@ -126,12 +136,22 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
 - CI passed in rehearsals with an empty HOME on clean clones of commit 49aa6fe (29 min 0 s, beside the partition's
   sign-off and the top's ECO), commit 6a0d751 (23 min 57 s, beside an ECO run), commit ce8b608 (34 min 5 s,
-  beside a sign-off run) and commit 70b330c (23 min 15 s); the commit after 70b330c changes this line alone.
-- A `make signoff` from a clean clone has not run since the release; the runs after it ran their stages one by one
-  in build folders of their own.
+  beside a sign-off run), commit 70b330c (23 min 15 s) and commit c7aebf9 (40 min 3 s, beside the top's ECO route
+  and the partition's sign-off); the commits after c7aebf9 change records and documents alone.
+- A `make signoff` from a clean clone ran as run full-1 on commit 16b4fc8 and was stopped during the top's ECO
+  route (runs/full-1.rst). Its partition ECO stopped on a pin without access, which commit c7aebf9's retry now
+  handles, and was run again by hand in the same build folder. Between the release and run full-1 the runs ran
+  their stages one by one in build folders of their own.
+- The top of run full-1 before its ECO: the trunk reaches the partition pins at 361.1 to 391.4 ps at SS, 22 to 31
+  ps later than on run lepidolite_ec-route-7, for the same estimate at the tree step (568.7 ps against 568.9 ps
+  for the lane flops' mean, the target 570 ps). The routed mean came out at the estimate, where the target assumes
+  about 24 ps below it, so lines 0 and 1 reach 603.1 and 607.3 ps and the host's leaf 643.0 ps. The cause in the
+  routed trunk has not been found; until it is, the target stays and the layout is not taken further.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
   need a reason from a report, a review or a failing test: commit f9e4159 (the window multiplier's constant bit, from
-  the rtl check of run release-2) and commit f932486 (the host's event register, from the routed top's worst path).
+  the rtl check of run release-2), commit f932486 (the host's event register, from the routed top's worst path) and
+  commit 16b4fc8 (the lane after `rst_n`, from the bench runs reset_each and reset_min, whose second parts fail on
+  the RTL before it).
 
 ## Tools
 
