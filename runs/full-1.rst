@@ -105,8 +105,10 @@ The top's RTL is unchanged. Its route finished with 0 violations. The flow's fin
 The tree step padded each trunk root with two buffers to the lane flops' mean of 570 ps in its own estimate (568.7
 ps, 568.9 ps in run lepidolite_ec-route-7). The target assumes that the routed mean comes out about 24 ps below
 that estimate, as it did in runs lepidolite_ec-route-5 and -route-7; here it came out at the estimate, with the
-trunk 22 to 31 ps later at every partition pin. The trunk's horizontal wires are on M6 and its verticals on M5, as
-the routing layers allow. Why this route's trunk is slower has not been found, so the target is not changed yet.
+trunk 22 to 31 ps later at every partition pin. The trunk's horizontal wires are on M6 and its verticals on M5 (189
+um of the CLK_HI centre net, 178 um of CLK_LO's), which the clock nets' layers (M5 to M7) allow; a vertical on M7
+would carry less resistance. Which layers run lepidolite_ec-route-7's verticals took is not known, since that
+database is gone, so the cause is not found and the target is not changed yet.
 The host's leaf reaches 643.0 ps at the lockup latch ``scan_lockup_16``, which the ECO moves ahead of its leaf
 buffer.
 
