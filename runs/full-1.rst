@@ -108,7 +108,37 @@ that estimate, as it did in runs lepidolite_ec-route-5 and -route-7; here it cam
 trunk 22 to 31 ps later at every partition pin. The trunk's horizontal wires are on M6 and its verticals on M5 (189
 um of the CLK_HI centre net, 178 um of CLK_LO's), which the clock nets' layers (M5 to M7) allow; a vertical on M7
 would carry less resistance. Which layers run lepidolite_ec-route-7's verticals took is not known, since that
-database is gone, so the cause is not found and the target is not changed yet.
+database is gone.
+
+Stage by stage, the routed trunk at SS (extracted, FUNC_212) follows the tree step's estimate (placement parasitics,
+clock wires at M6's resistance) within 10 ps, except in the north-west quadrant, which feeds lines 0 and 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input of
+     - CLK_HI estimate, routed
+     - CLK_LO estimate, routed
+   * - north buffer
+     - 242.7 ps, 247.9 ps
+     - 228.2 ps, 235.8 ps
+   * - north-east buffer
+     - 311.2 ps, 316.9 ps
+     - 292.3 ps, 296.9 ps
+   * - north-west buffer
+     - 312.1 ps, 332.9 ps
+     - 292.7 ps, 310.6 ps
+   * - line 0 and line 1 buffers
+     - 362.4 and 362.1 ps, 386.4 and 390.0 ps
+     - 342.8 and 342.5 ps, 360.7 and 365.9 ps
+   * - line 2 to 7 buffers
+     - 361.0 to 362.4 ps, 361.1 to 369.2 ps
+     - 342.1 to 343.0 ps, 325.6 to 341.9 ps
+
+The CLK_HI north net, whose two legs lead to the north-east and north-west buffers, carries 52.8 fF against the south
+net's 40.0 fF for nearly the same resistance (4.09 and 4.02 kohm in the SPEF), so the north-west leg and the line
+nets behind it see capacitance that the estimate does not. Lines 0 and 1 lie beside the host and the clock roots at
+the west end. The cause is not found further, and the target is not changed yet.
 The host's leaf reaches 643.0 ps at the lockup latch ``scan_lockup_16``, which the ECO moves ahead of its leaf
 buffer.
 
