@@ -136,9 +136,12 @@ clock wires at M6's resistance) within 10 ps, except in the north-west quadrant,
      - 342.1 to 343.0 ps, 325.6 to 341.9 ps
 
 The CLK_HI north net, whose two legs lead to the north-east and north-west buffers, carries 52.8 fF against the south
-net's 40.0 fF for nearly the same resistance (4.09 and 4.02 kohm in the SPEF), so the north-west leg and the line
-nets behind it see capacitance that the estimate does not. Lines 0 and 1 lie beside the host and the clock roots at
-the west end. The cause is not found further, and the target is not changed yet.
+net's 40.0 fF for nearly the same resistance (4.09 and 4.02 kohm in the SPEF). The extra is coupling to the other
+trunk: one node of the CLK_HI north net carries 11.4 fF to CLK_LO's north net and 7.8 fF to CLK_LO's north-west net,
+so the twin trunks run beside each other on that leg, which the estimate, without neighbours, cannot see. The south
+net has no such coupling. Sign-off counts coupling as load, although the two clocks switch together. Keeping the
+twins apart on the north-west leg is the next change to try; the lane-mean target is not changed until that is
+measured.
 The host's leaf reaches 643.0 ps at the lockup latch ``scan_lockup_16``, which the ECO moves ahead of its leaf
 buffer.
 

@@ -147,8 +147,10 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   for the lane flops' mean, the target 570 ps). The routed mean came out at the estimate, where the target assumes
   about 24 ps below it, so lines 0 and 1 reach 603.1 and 607.3 ps and the host's leaf 643.0 ps. Stage by stage the
   routed trunk follows the estimate within 10 ps but in the north-west quadrant, where the leg to lines 0 and 1
-  arrives 18 to 28 ps late and the north net carries 52.8 fF against the south net's 40.0 fF. The cause of that
-  capacitance has not been found; until it is, the target stays and the layout is not taken further.
+  arrives 18 to 28 ps late: there the CLK_HI and CLK_LO trunks run beside each other, and the CLK_HI north net
+  carries 11.4 fF of coupling to CLK_LO's north net and 7.8 fF to its north-west net (52.8 fF in all against the
+  south net's 40.0 fF). Keeping the twins apart on that leg is the next change to try; until it is measured, the
+  lane-mean target stays and this layout is not taken further.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
   need a reason from a report, a review or a failing test: commit f9e4159 (the window multiplier's constant bit, from
   the rtl check of run release-2), commit f932486 (the host's event register, from the routed top's worst path) and
