@@ -136,8 +136,9 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
 - CI passed in rehearsals with an empty HOME on clean clones of commit 49aa6fe (29 min 0 s, beside the partition's
   sign-off and the top's ECO), commit 6a0d751 (23 min 57 s, beside an ECO run), commit ce8b608 (34 min 5 s,
-  beside a sign-off run), commit 70b330c (23 min 15 s) and commit c7aebf9 (40 min 3 s, beside the top's ECO route
-  and the partition's sign-off); the commits after c7aebf9 change records and documents alone.
+  beside a sign-off run), commit 70b330c (23 min 15 s), commit c7aebf9 (40 min 3 s, beside the top's ECO route
+  and the partition's sign-off) and commit f3599f5 (30 min 16 s, beside the top's ECO route); the commits after
+  f3599f5 change records and the README alone.
 - A `make signoff` from a clean clone ran as run full-1 on commit 16b4fc8 and was stopped during the top's ECO
   route (runs/full-1.rst). Its partition ECO stopped on a pin without access, which commit c7aebf9's retry now
   handles, and was run again by hand in the same build folder. Between the release and run full-1 the runs ran
