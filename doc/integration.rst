@@ -125,8 +125,8 @@ Routing layers
      - M1 to M5
      - M1 and M2 rails, M5 straps that are its supply pins
    * - ``lepidolite_ec``
-     - M1 to M7, clock nets on M5 to M7, the trunks at double spacing on M6
-       and M7
+     - M1 to M7, clock nets on M5 to M7, the trunks at double spacing on M5,
+       M6 and M7
      - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh
 
 The routed top of run release-2 has 1,059,930 um of signal wire on M2 to M7

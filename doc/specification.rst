@@ -1019,16 +1019,30 @@ which the H cannot shorten, since the farthest pins are that far from the root
 in Manhattan distance. Stage by stage the curve gives 284 ps after a 25 ps root
 mux, and the branch points of the H, which the curve leaves out, cost more:
 the first pass measured up to 37 ps above the curve. The trunk nets are
-therefore routed at double spacing on M6 and M7, which takes the coupling out
-of their capacitance (the layers take wide wires only from 0.16 um). The
+therefore routed at double spacing on M5, M6 and M7, which takes the coupling
+out of their capacitance (M6 and M7 take wide wires only from 0.16 um). The
 routed trunk is measured against its 290 ps share.
+
+The two twins run 5.4 um apart, one pitch of the M6 straps: their horizontal
+wires lie 2.7 um either side of the band's centre line and of each channel's
+centre line, and the CLK_LO verticals 5.4 um east of the CLK_HI ones. An M6
+strap pair then lies between their horizontal wires and two M5 strap pairs
+between their verticals. At 2.16 um apart both twins could take tracks in one
+gap between M6 strap pairs: on run lepidolite_ec-full-1 one node of the CLK_HI
+north net carried 11.4 fF of coupling to CLK_LO's north net and 7.8 fF to its
+north-west net, and the trunk reached lines 0 and 1 24 to 28 ps later than the
+tree step's estimate, against at most 10 ps on the other legs.
 
 Because the PHY is balanced to 590 ps, the lane flops' mean is at least
 540 ps, while the latest lane flop is at most 580 ps. A partition's latest lane
 flop was 22 ps after its mean on the first pass, so the window is wide enough.
 The tree step pads both trunks at their roots by the same number of buffers
-until the lane flops' mean reaches 548 ps, then delays the register taps to
-that mean.
+until the lane flops' mean in its own estimate reaches 570 ps, less 8 ps, then
+delays the register taps to that mean. The target aims at a routed mean of
+about 545 ps, since the routed mean came 24.8 ps below the estimate on run
+lepidolite_ec-route-5; on run lepidolite_ec-full-1 it came at the estimate
+(569.4 ps against 568.7 ps), with the north-west leg late from the twins'
+coupling.
 
 Partition tree
 --------------

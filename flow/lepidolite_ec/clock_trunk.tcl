@@ -104,9 +104,16 @@ set south_y [expr {($band_y0 + $south_pins_y) / 2}]
 # Build one trunk per leg clock
 # Each trunk runs from the root mux east along the band's centre line to the die's centre, splits north and south
 # into the channels, and follows an H there to every partition's clock pin, so that every pin sees the same path.
+# The twins run one M6 strap pitch apart, so that an M6 strap pair lies between their horizontal wires and two M5
+# strap pairs between their verticals. Their horizontals lie half that distance either side of the centre lines,
+# which keeps both inside a channel; their verticals lie at the H's points and that distance east of them, since
+# the root muxes stand at the west edge of the core. At 2.16 um apart both twins could take tracks in one gap
+# between M6 strap pairs: on run full-1 the CLK_HI north net carried 11.4 fF of coupling to CLK_LO's north net and
+# 7.8 fF to its north-west net, and lines 0 and 1 came 24 to 28 ps later than the others.
+set twin [ord::microns_to_dbu $::env(TRUNK_TWIN_UM)]
 set trunk_nets {}
 set trunk_insts {}
-foreach {port offset} [list CLK_HI 0 CLK_LO [ord::microns_to_dbu 2.16]] {
+foreach {port x_offset y_offset} [list CLK_HI 0 [expr {-$twin / 2}] CLK_LO $twin [expr {$twin / 2}]] {
   set leg [string tolower $port]
   set root_net [$block findNet $leg]
   if {$root_net eq "NULL"} {
@@ -129,31 +136,31 @@ foreach {port offset} [list CLK_HI 0 CLK_LO [ord::microns_to_dbu 2.16]] {
 
   # Drive the trunk from beside the root mux, then repeat it at the spacing of least delay per micron on its way east
   lassign [$root_inst getLocation] root_x root_y
-  set x [expr {$root_x + $offset}]
+  set x [expr {$root_x + $x_offset}]
   set net $root_net
   set step [ord::microns_to_dbu $::env(TRUNK_STAGE_UM)]
   set stage 0
   while {$centre_x - $x > $step / 2} {
-    set net [add_buffer $trunk_cell ${leg}_trunk_$stage $x [expr {$band_centre_y + $offset}] $net]
+    set net [add_buffer $trunk_cell ${leg}_trunk_$stage $x [expr {$band_centre_y + $y_offset}] $net]
     lappend trunk_nets $net
     set x [expr {$x + $step}]
     incr stage
   }
-  set centre_net [add_buffer $trunk_cell ${leg}_trunk_centre [expr {$centre_x + $offset}] [expr {$band_centre_y + $offset}] $net]
+  set centre_net [add_buffer $trunk_cell ${leg}_trunk_centre [expr {$centre_x + $x_offset}] [expr {$band_centre_y + $y_offset}] $net]
   lappend trunk_nets $centre_net
 
   # Split north and south, then left and right, then to each column
   foreach {side y} [list north $north_y south $south_y] {
-    set side_net [add_buffer $trunk_cell ${leg}_trunk_$side [expr {$centre_x + $offset}] [expr {$y + $offset}] $centre_net]
+    set side_net [add_buffer $trunk_cell ${leg}_trunk_$side [expr {$centre_x + $x_offset}] [expr {$y + $y_offset}] $centre_net]
     lappend trunk_nets $side_net
     set lines [expr {$side eq "north" ? {0 1 2 3} : {4 5 6 7}}]
     foreach {half pair} [list west [lrange $lines 0 1] east [lrange $lines 2 3]] {
       set xs [lmap line $pair {lindex [pin_position [dict get $partitions $line] $port] 0}]
       set half_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
-      set half_net [add_buffer $trunk_cell ${leg}_trunk_${side}_$half [expr {$half_x + $offset}] [expr {$y + $offset}] $side_net]
+      set half_net [add_buffer $trunk_cell ${leg}_trunk_${side}_$half [expr {$half_x + $x_offset}] [expr {$y + $y_offset}] $side_net]
       lappend trunk_nets $half_net
       foreach line $pair pin_x $xs {
-        set leaf_net [add_buffer $leaf_cell ${leg}_trunk_line$line [expr {$pin_x + $offset}] [expr {$y + $offset}] $half_net]
+        set leaf_net [add_buffer $leaf_cell ${leg}_trunk_line$line [expr {$pin_x + $x_offset}] [expr {$y + $y_offset}] $half_net]
         lappend trunk_nets $leaf_net
         set iterm [[dict get $partitions $line] findITerm $port]
         $iterm disconnect
@@ -200,10 +207,11 @@ foreach {port offset} [list CLK_HI 0 CLK_LO [ord::microns_to_dbu 2.16]] {
   puts [format "clock trunk: %s %d repeaters to the centre, 8 partition pins, %d own sinks" $port $stage [llength $other_sinks]]
 }
 
-# Route the trunks at double spacing on M6 and M7
+# Route the trunks at double spacing on M5, M6 and M7
 # Their stage delay on the first pass was mostly wire (specification, Clock tree, Trunk), and the spacing takes the
-# coupling out of it. M6 and M7 take wide wires only from 0.16 um, five tracks, so the width stays.
-create_ndr -name trunk -spacing {M6:0.064 M7:0.064}
+# coupling out of it. M6 and M7 take wide wires only from 0.16 um, five tracks, so the width stays. The verticals
+# take M5 as well as M7 (189 um of the CLK_HI centre net on run full-1), so M5 gets the double spacing too.
+create_ndr -name trunk -spacing {M5:0.048 M6:0.064 M7:0.064}
 foreach net $trunk_nets {
   assign_ndr -ndr trunk -net [$net getName]
 }

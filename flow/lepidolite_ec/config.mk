@@ -67,6 +67,8 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 # Trunk repeater spacing of least delay per micron, from the stage delays of the routed trunk (specification, Clock
 # tree, Trunk)
 export TRUNK_STAGE_UM = 140
+# Distance between the CLK_HI and CLK_LO twins, one pitch of the M6 straps (flow/lepidolite_ec/pdn.tcl)
+export TRUNK_TWIN_UM = 5.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export TOP_FLOW_SDC = $(PROJECT_ROOT)/constraints/lepidolite_ec/flow.sdc
