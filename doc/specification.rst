@@ -192,38 +192,60 @@ for that tone.
 
 .. list-table:: Tone pipeline, in lane cycles from the edge that registers the tone
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 12 76
 
-   * - Edge
+   * - FUNC_212
+     - FUNC_106
      - Stage
+   * - 0
+     - 0
+     - Tone input register
    * - 1
+     - 1
      - Read request register (``coef_rd_*`` at the pins)
    * - 2
+     - 1.5
      - Top input register
    * - 3
+     - 2
      - SRAM read
    * - 4
+     - 2.5
      - Syndrome and data register on the top
    * - 5
+     - 3
      - Corrected word and its class on the top
    * - 6
+     - 3.5
      - Top output register
    * - 7
+     - 4
      - Partition input register
-   * - 8, 9
-     - Complex multiply
+   * - 8
+     - 5
+     - Partial products of the estimate, in carry-save form
+   * - 9
+     - 6
+     - Estimate
    * - 10
-     - Subtract and saturate
-   * - 11
-     - Error tone register at the pins
+     - 7
+     - Subtract and saturate into the error tone register at the pins
 
-The error tone leaves 11 lane cycles after its tone, within the limit of 15.
+In FUNC_106 the top's stages run on CLK_HI, half a lane cycle apart, from the
+first CLK_HI edge after edge 1. A tone that waits in the FIFO is read from it
+in the cycle after the edge on which it starts (interface specification,
+section Tones), and its edges count from that edge. The PHY takes the error
+tone on the lane edge after its register, which is edge 11 in FUNC_212 and
+edge 8 in FUNC_106. The tone latency, counted from edge 0 to that edge, is
+therefore 11 lane cycles in FUNC_212 and 8 in FUNC_106, within the limit of 15.
+
 The tone engine keeps at most two reads in flight and issues one every four
-lane cycles, so it holds its rate only while it takes each response within
-eight lane cycles of the read request. It takes it in the cycle after edge 7,
-so no further register stage fits into the round trip without lowering the
-rate. In FUNC_106 edges 2 to 6 run on CLK_HI, so the round trip takes no more
-lane cycles than in FUNC_212. Error tones leave in tone order.
+lane cycles, so the read two places after a tone's own, in the cycle after
+edge 8, can issue only if the tone's response has been taken by the cycle after
+edge 7. In FUNC_212 it is taken in exactly that cycle, so no further register
+stage fits into the round trip without lowering the rate. In FUNC_106 it is
+taken in the cycle after edge 4, three lane cycles earlier. Error tones leave
+in tone order.
 
 Top link
 --------
@@ -390,25 +412,62 @@ lane increment waits.
 The queue never overflows at the lane's highest rate, one increment in every
 four lane cycles, all to one bank. The request register is held back only by a
 lane read, and lane reads are at least four cycles apart, so it is held in at
-most one cycle of any four. Take an increment that arrives in cycle a. If a slot
-is free in cycle a+1, the increment issues by a+4. Otherwise at least one slot
-is active in cycle a+1, so its read issued by cycle a. Its write can be chosen
-four cycles after that read and goes first, so it leaves the request register
-by a+6, and the increment takes that slot and issues by a+7. An increment that
-is still queued in cycle a+1 arrived by a-4 and issues by a+3, in the slot that
-frees first, and the other slot was read by a-1, so the bound of a+7 holds for
-the later one too. The next increment but one arrives at a+8 or later, so the
-queue never holds more than two. In FUNC_106 increments are eight CLK_HI cycles
-apart.
+most one cycle of any four and a request in it issues at most one cycle late. A
+slot is free for a new increment from the cycle after its write is chosen, or
+no later than that when its increment is dropped or cancelled.
+
+Take an increment that arrives in cycle a, so that it can be chosen from a+1.
+From a+1 on, window requests are held back, and a host access is chosen only
+when no write and no lane increment can be chosen and gives way when it is
+held. Apart from host accesses, the register therefore takes ahead of the
+increment only writes, an older queued increment and requests chosen by
+cycle a. Every slot holder in a+1 was chosen by cycle a, and the later of two
+holders was chosen no earlier than the cycle in which the earlier one issued,
+so the earlier holder read by cycle a and the later one by a+2.
+
+Suppose first that no older increment waits unchosen in a+1. If a slot is free
+in a+1, the increment issues by a+4, because ahead of it the register holds at
+most the request that is in it in a+1 and the write of the other slot. If both
+slots are held, the earlier holder's write can be chosen four cycles after its
+read and goes first, since no earlier write of its word is left in the other
+slot. Only a request chosen by cycle a, which issues by a+2, or a host access
+can be in the register then, so the write is chosen by a+4 and its slot is free
+from a+5, or earlier when its increment is dropped or cancelled. From then on
+the register holds at most that write, the other holder's write and then the
+increment. These take four cycles at most, one of them held, so the increment
+issues by a+8. The bound is reached when window increments read on both banks
+in cycles a and a+2, the second held back by a lane read in a+1, and a lane
+read of the first write's bank in a+5 holds that write. The second write is
+then chosen in a+6 and the increment in a+7, and it issues in a+8.
+
+If an older increment still waits unchosen in a+1, it arrived by a-4, so by the
+same bound it issues by a+4 and is chosen by a+3. Nothing that takes a slot was
+chosen in cycle a, because window requests were held back for the older
+increment, and an increment older still arrived by a-8 and issued by a. Both
+holders in a+1 therefore read by cycle a. The older increment takes one slot,
+and the increment waits for the other. If that slot is free by the cycle in
+which the older increment is chosen, the increment follows it directly and
+issues by a+6. Otherwise the write of that slot can be chosen by a+4, unless
+the slot is freed earlier without one, and only the older increment, when it is
+chosen in a+3 and held in a+4, can delay it to a+5. From the cycle after that
+write is chosen, the register holds at most that write, the older increment's
+own write and then the increment, with one held cycle at most, so the increment
+issues by a+8. When the write waits until a+5, the older increment reads in
+a+5, too late for its own write to go first, and the held cycle has passed, so
+the increment issues by a+7.
+
+The next increment but one arrives in a+8 at the earliest, the cycle by which
+this one issues and leaves the queue, and it takes the entry that leaves, so
+the queue never holds more than two. In FUNC_106 increments are eight CLK_HI
+cycles apart.
 
 Host accesses do not change this bound. A host access takes the register only
 in a cycle in which nothing that the argument counts could be chosen, and it
-gives the register up in a held cycle, so every write and lane increment is
-chosen in the same cycle as it would be with no host access. A cancelled
-increment releases its slot one cycle or more before its write would have, and
-it takes no choice for a write, so it can only bring later increments forward.
-The immediate assertion on the queue (``lane increment queue overflow``) checks
-this in simulation.
+gives the register up in a held cycle, so it delays no write and no lane
+increment. A host write that cancels increments frees their slots no later than
+their writes would have, which the argument allows for. The immediate assertion
+on the queue (``lane increment queue overflow``) checks the bound in
+simulation.
 
 Host and window accesses cross the band through registers, so that no
 single-cycle path spans more than about 250 um. The window delta trails its
