@@ -466,8 +466,8 @@ in a cycle in which nothing that the argument counts could be chosen, and it
 gives the register up in a held cycle, so it delays no write and no lane
 increment. A host write that cancels increments frees their slots no later than
 their writes would have, which the argument allows for. The immediate assertion
-on the queue (``lane increment queue overflow``) checks the bound in
-simulation.
+on the queue (``lane increment queue overflow``) checks in simulation that
+the queue never overflows.
 
 Host and window accesses cross the band through registers, so that no
 single-cycle path spans more than about 250 um. The window delta trails its
