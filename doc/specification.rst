@@ -143,7 +143,7 @@ for sample n therefore contain the updates of every sample up to n-3 and of no
 later one. The shift and ``cfg_freeze`` in force on the applying edge are used.
 When freeze is 1 on that edge, the update is skipped.
 
-.. list-table:: Head pipeline, in lane cycles from the edge that registers the sample
+.. list-table:: Head pipeline, in lane edges, the sample registered on edge 1
    :header-rows: 1
    :widths: 15 85
 

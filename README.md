@@ -57,7 +57,7 @@ top is not signed off on the present RTL.
 |---|---|---|---|
 | Tone rate | one tone every 4 lane cycles | 4 cycles | bench run workload |
 | Error tone latency | 15 lane cycles | 11 cycles | bench run workload |
-| Head error to tap update | 11 lane cycles | 9 cycles | bench run workload |
+| Head error to tap update | 11 lane cycles | 9 cycles from the PHY's valid, 8 from the input register | bench run workload |
 | Window visit of one line (212, 8 taps) | 68,812 cycles in the bench | 67,658 cycles | bench run window |
 | Host wait states | 16 HCLK cycles | at most 9 measured, 14 by the specification's count | bench runs host and host_wait |
 | `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,083 after synthesis at HEAD_TAPS = 8 (25,209 on run ec_line-eco-5, before commit 16b4fc8) | run ec_line-full-1 |
