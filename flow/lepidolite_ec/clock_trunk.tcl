@@ -211,7 +211,17 @@ foreach {port x_offset y_offset} [list CLK_HI 0 [expr {-$twin / 2}] CLK_LO $twin
 # Their stage delay on the first pass was mostly wire (specification, Clock tree, Trunk), and the spacing takes the
 # coupling out of it. M6 and M7 take wide wires only from 0.16 um, five tracks, so the width stays. The verticals
 # take M5 as well as M7 (189 um of the CLK_HI centre net on run full-1), so M5 gets the double spacing too.
-create_ndr -name trunk -spacing {M5:0.048 M6:0.064 M7:0.064}
+# create_ndr takes its spacings as layer and value pairs. The earlier form M6:0.064 read as a layer range with an
+# invalid value, so the rule was made without any spacing, and the rule is therefore read back here.
+set trunk_spacing {M5 0.048 M6 0.064 M7 0.064}
+create_ndr -name trunk -spacing $trunk_spacing
+set trunk_rule [$block findNonDefaultRule trunk]
+foreach {layer spacing} $trunk_spacing {
+  set rule [$trunk_rule getLayerRule [[$db getTech] findLayer $layer]]
+  if {$rule eq "NULL" || [$rule getSpacing] != [ord::microns_to_dbu $spacing]} {
+    error "clock trunk: the trunk rule has no spacing of $spacing um on $layer"
+  }
+}
 foreach net $trunk_nets {
   assign_ndr -ndr trunk -net [$net getName]
 }
