@@ -297,11 +297,15 @@ IR analysis or the netlist runs.
        share, and it leaves out the H's branch points, which cost up to
        37 ps on the first pass.
      - medium
-     - Trunk nets at double spacing on M6 and M7, clock nets routed on M6
-       and M7 only. The shares are judged on the routed trunk.
+     - Trunk nets at double spacing on M5, M6 and M7, the twins 5.4 um
+       apart with strap pairs between them, clock nets routed on M5 to M7.
+       The spacing rule was malformed and gave no spacing until commit
+       8e88a6b. The shares are judged on the routed trunk.
      - ``make check-clocks`` on run lepidolite_ec-route-4: trunk with root
        mux 330.1 to 355.8 ps at SS, against 325.6 to 327.0 ps estimated at
-       global routing. The routed branches differ by 25.7 ps.
+       global routing. The routed branches differ by 25.7 ps. On run
+       lepidolite_ec-route-8, with the rule in force: 327.1 to 336.6 ps
+       (two root pad buffers included), branches within 9.5 ps.
    * - E3
      - Between SRAM columns 1 and 2 the band holds a gap of 75.7 um, and
        beside the twiddle SRAM 29.5 um, wider than 12 um.

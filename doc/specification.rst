@@ -1090,18 +1090,23 @@ between their verticals. At 2.16 um apart both twins could take tracks in one
 gap between M6 strap pairs: on run lepidolite_ec-full-1 one node of the CLK_HI
 north net carried 11.4 fF of coupling to CLK_LO's north net and 7.8 fF to its
 north-west net, and the trunk reached lines 0 and 1 24 to 28 ps later than the
-tree step's estimate, against at most 10 ps on the other legs.
+tree step's estimate, against at most 10 ps on the other legs. With the twins
+apart and the spacing rule in force (run lepidolite_ec-route-8), the trunk
+reaches the eight CLK_HI pins at 327.1 to 336.6 ps at SS and CLK_HI's skew is
+64.3 ps. The runs before commit 8e88a6b routed the trunks at the default
+spacing, because the rule was written in a form that ``create_ndr`` reads as a
+layer range with an invalid value.
 
 Because the PHY is balanced to 590 ps, the lane flops' mean is at least
 540 ps, while the latest lane flop is at most 580 ps. A partition's latest lane
 flop was 22 ps after its mean on the first pass, so the window is wide enough.
 The tree step pads both trunks at their roots by the same number of buffers
-until the lane flops' mean in its own estimate reaches 570 ps, less 8 ps, then
-delays the register taps to that mean. The target aims at a routed mean of
-about 545 ps, since the routed mean came 24.8 ps below the estimate on run
-lepidolite_ec-route-5; on run lepidolite_ec-full-1 it came at the estimate
-(569.4 ps against 568.7 ps), with the north-west leg late from the twins'
-coupling.
+until the lane flops' mean in its own estimate reaches 588 ps, less 8 ps, then
+delays the register taps to that mean. The estimate knows neither the spacing
+rule nor the twins' distance, and with both in force the routed mean came
+40.9 ps below it (569.6 ps estimated with two root buffers, 528.7 ps routed,
+run lepidolite_ec-route-8). Each root buffer adds about 20 ps, so the target
+takes a third buffer and aims at a routed mean near 550 ps.
 
 Partition tree
 --------------

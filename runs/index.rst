@@ -759,3 +759,25 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers (before the ECO)
      - not read
      - :doc:`full-1`
+   * - ec_line-eco-10
+     - ec_line
+     - make build-levels on commit 202bab9 from an empty build folder, the same inputs as run ec_line-full-1: ECO routed on its first attempt (0 violations); signoff run -j 3: SIGNOFF PASS, 29 passed, every figure as on run ec_line-full-1
+     - +19.6
+     - 0.0
+     - +71.4
+     - +1.0 (FF)
+     - 0
+     - 0 router markers
+     - 3,581.7
+     - :doc:`lepidolite_ec-route-8`
+   * - lepidolite_ec-route-8
+     - lepidolite_ec
+     - the twins 5.4 um apart and the trunk's spacing rule in force (commits 202bab9, 8e88a6b), from the tree step on run full-1's placement: routed (124 min on 12 threads, 0 violations); make check-clocks before the ECO FAIL on the lane mean (528.7 ps, 516.5 ps) and SCAN_CLK skew at FF (125.8 ps), CLK_HI 490.3 to 554.6 ps, skew 64.3 ps; ECO measured and edited (393 hold endpoints, 6 CLK_LO pads, 14 drivers), stopped during its route
+     - -24.5 (flow report, before the ECO)
+     - -68.0 (flow report)
+     - not read
+     - not read
+     - 0
+     - 0 router markers (before the ECO)
+     - not read
+     - :doc:`lepidolite_ec-route-8`

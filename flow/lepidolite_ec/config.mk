@@ -75,12 +75,13 @@ export TOP_FLOW_SDC = $(PROJECT_ROOT)/constraints/lepidolite_ec/flow.sdc
 # Mean lane flop latency inside a partition from its clock pin at SS: 214.3 ps at the partition's tree step, less the 5%
 # by which the first routed partition came out below its tree step's figure (282.4 to 269.2 ps, run ec_line-eco-2)
 export PARTITION_LATENCY_PS ?= 205
-# Lane flops' mean at SS in the tree step's estimate that the trunks are padded to. With the 140 um trunk stages
-# and their double-spaced wires, the routed mean came 24.8 ps below the estimate (531.3 ps estimated, 506.5 ps
-# routed and extracted, run lepidolite_ec-route-5; the first pass's trunk came about 10 ps above it, run
-# lepidolite_ec-eco-1). The target therefore aims at a routed mean of about 545 ps: at least 540 ps for the PHY's
-# 590 ps, with the latest lane flop about 36 ps and the latest top register about 40 ps after the mean.
-export LANE_MEAN_PS ?= 570
+# Lane flops' mean at SS in the tree step's estimate that the trunks are padded to. With the twins apart and their
+# spacing rule in force, the routed mean came 40.9 ps below the estimate (569.6 ps estimated with two buffers on
+# each root, 528.7 ps routed and extracted, run lepidolite_ec-route-8), against 24.8 ps below and 0.7 ps above on
+# earlier runs without the rule. Each root buffer adds about 20 ps to the estimate, and the padding stops within
+# 8 ps of the target, so 588 ps takes a third buffer and aims at a routed mean near 550 ps: at least 540 ps for
+# the PHY's 590 ps, with the latest lane flop about 26 ps and the latest top register about 26 ps after the mean.
+export LANE_MEAN_PS ?= 588
 # The top's registers and SRAMs came about 30 ps later routed than estimated, 20 ps more than the lane flops
 export TOP_SINK_OFFSET_PS ?= 20
 export HOLD_SLACK_MARGIN = 6

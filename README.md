@@ -47,7 +47,14 @@ that commit, built the partition again and signed it off (run ec_line-full-1, SI
 out later than run lepidolite_ec-route-7's: before its ECO, `make check-clocks` reads the lane flops' mean at
 569.4 ps and CLK_HI sinks up to 643.0 ps at SS (skew 113.0 ps), because the trunk reaches the partition pins 22 to
 31 ps later for the same estimate at the tree step. Its ECO, trim round and sign-off did not run to the end, so the
-top is not signed off on the present RTL.
+top is not signed off on the present RTL. The late trunk came from coupling between the CLK_HI and CLK_LO trunks,
+which ran 2.16 um apart, and from a trunk spacing rule that `create_ndr` had read as empty on every earlier run.
+With the twins 5.4 um apart, one M6 strap pitch, and the rule in force (commits 202bab9 and 8e88a6b), run
+lepidolite_ec-route-8 (runs/lepidolite_ec-route-8.rst) reaches the CLK_HI pins at 327.1 to 336.6 ps and every
+CLK_HI sink at 490.3 to 554.6 ps before its ECO (skew 64.3 ps), but the lane flops' mean falls to 528.7 ps, below
+540 ps, since the routed trunk now comes 40.9 ps below the tree step's estimate. The tree step's target rises to
+588 ps for the next build; that build, its ECO, trim round and sign-off have not run. The partition built again
+beside it (run ec_line-eco-10) came out as run ec_line-full-1 and signs off (SIGNOFF PASS, 29 passed).
 
 ![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -62,7 +69,7 @@ top is not signed off on the present RTL.
 | Host wait states | 16 HCLK cycles | at most 9 measured, 14 by the specification's count | bench runs host and host_wait |
 | `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,083 after synthesis at HEAD_TAPS = 8 (25,209 on run ec_line-eco-5, before commit 16b4fc8) | run ec_line-full-1 |
 | `ec_line` sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run release-2 (and ec_line-release-2) |
-| `ec_line` sign-off, with the top's share of the line budget and the legs' hold spread | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, on the present RTL (run ec_line-eco-9: 28; run ec_line-eco-7: 29) | run ec_line-full-1 |
+| `ec_line` sign-off, with the top's share of the line budget and the legs' hold spread | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, on the present RTL, and 29 on the same layout built again (run ec_line-eco-10), where record passes too (run ec_line-eco-9: 28; run ec_line-eco-7: 29) | run ec_line-full-1 |
 | `ec_line` setup slack, SS, every mode | 0 ps | +19.6 ps routed, after the ECO (run ec_line-eco-9: +20.9 ps; run ec_line-eco-7: +14.8 ps; release-2: +18.3 ps) | run ec_line-full-1 (sign-off) |
 | `ec_line` hold slack, every mode and corner | 0 ps | +1.0 ps after the ECO (line_sample_valid to a head pending flag in SCAN_SHIFT at FF; output hold +1.6 ps at coef_inc_im[7] in FUNC_106 at FF), with 68 ps of hold uncertainty between the two clock legs and line_sample_valid's input -min at -50 ps (run ec_line-eco-9: +2.4 ps) | run ec_line-full-1 (sign-off) |
 | `ec_line` utilization | 58% of the routed core | 57.3% routed (sign-off's cell area over the core); 52.9% placed on run ec_line-eco-5; run ec_line-eco-9: 57.6% routed (`make check-targets`) | runs ec_line-eco-5, ec_line-full-1 |
@@ -77,9 +84,9 @@ top is not signed off on the present RTL.
 | Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
 | Top hold slack routed, FUNC_212, FF | 0 ps | +2.8 ps after the ECO's 758 chains and the trim round's 23; run lepidolite_ec-trim-1: +3.0 ps; run lepidolite_ec-eco-7 before its trim: -1.1 ps at 5; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-trim-2 (sign-off) |
 | Top hold slack routed, SCAN_SHIFT, FF | 0 ps | +2.8 ps, output hold +3.5 ps at HRESP; run lepidolite_ec-trim-1: +2.5 ps and +10.1 ps; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-trim-2 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, at SS, TT and FF (SS is the latest) | 590 ps | CLK_HI 509.1 to 583.5 ps, the host's lockup latch at 548.5 ps; CLK_LO 535.5 to 587.9 ps (run lepidolite_ec-trim-1: CLK_HI 500.3 to 575.5 ps; run lepidolite_ec-eco-5: up to 590.2 ps at that latch); run lepidolite_ec-full-1 before its ECO, on the present RTL: CLK_HI up to 643.0 ps, **missed** | run lepidolite_ec-trim-2 (`make check-clocks`) |
-| Skew per domain across top and partitions, every mode at SS, TT and FF | 100 ps | **missed** by SCAN_CLK at TT (120.6 ps) and FF (153.5 ps); SCAN_CLK 74.5 ps at SS; CLK_HI at most 74.4 ps, CLK_LO 56.1 ps, HCLK 5.4 ps at any corner; run lepidolite_ec-full-1 before its ECO: CLK_HI 113.0 ps at SS, SCAN_CLK 130.9, 155.0 and 175.6 ps at SS, TT and FF | run lepidolite_ec-trim-2 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 554.7 ps (FUNC_212), 552.6 ps (FUNC_106); run lepidolite_ec-trim-1: 546.8 and 554.9 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7) | run lepidolite_ec-trim-2 (`make check-clocks`) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, at SS, TT and FF (SS is the latest) | 590 ps | CLK_HI 509.1 to 583.5 ps, the host's lockup latch at 548.5 ps; CLK_LO 535.5 to 587.9 ps (run lepidolite_ec-trim-1: CLK_HI 500.3 to 575.5 ps; run lepidolite_ec-eco-5: up to 590.2 ps at that latch); run lepidolite_ec-full-1 before its ECO, on the present RTL: CLK_HI up to 643.0 ps, **missed**; run lepidolite_ec-route-8 before its ECO: CLK_HI 490.3 to 554.6 ps, CLK_LO up to 541.8 ps | run lepidolite_ec-trim-2 (`make check-clocks`) |
+| Skew per domain across top and partitions, every mode at SS, TT and FF | 100 ps | **missed** by SCAN_CLK at TT (120.6 ps) and FF (153.5 ps); SCAN_CLK 74.5 ps at SS; CLK_HI at most 74.4 ps, CLK_LO 56.1 ps, HCLK 5.4 ps at any corner; run lepidolite_ec-full-1 before its ECO: CLK_HI 113.0 ps at SS, SCAN_CLK 130.9, 155.0 and 175.6 ps at SS, TT and FF; run lepidolite_ec-route-8 before its ECO: CLK_HI at most 64.3 ps, SCAN_CLK 73.0, 87.8 and 125.8 ps | run lepidolite_ec-trim-2 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 554.7 ps (FUNC_212), 552.6 ps (FUNC_106); run lepidolite_ec-trim-1: 546.8 and 554.9 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7); run lepidolite_ec-route-8 before its ECO: 528.7 and 516.5 ps, **missed** | run lepidolite_ec-trim-2 (`make check-clocks`) |
 | Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup +17.4 ps (line_sample_valid +32.2 ps); hold -0.9 ps at FF in FUNC_106 (a link output of line 0 into the store), +2.6 ps in FUNC_212, -11.4 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-trim-1: setup -9.0 ps at line1_sample_valid | run lepidolite_ec-trim-2 (`make check-flat`) |
 | Static IR drop summed over the levels | 2.5% | 1.53% (0.45% partition, 1.08% top on VSS, 1.01% on VDD, the top carrying each partition's power) | runs ec_line-eco-9, lepidolite_ec-trim-2 (`make check-targets`) |
 
@@ -87,6 +94,12 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
 
 ## What is open
 
+- The top on the present RTL (commit 16b4fc8 and after). Run lepidolite_ec-route-8 is routed with the twin trunks
+  apart, and before its ECO `make check-clocks` misses only the lane flops' mean (528.7 ps in FUNC_212, 516.5 ps in
+  FUNC_106, against 540 ps) and SCAN_CLK's skew at FF (125.8 ps). The next build takes a third root buffer on each
+  trunk (`LANE_MEAN_PS` 588), which has been tried at the tree step alone: 590.2 ps estimated, near 549 ps routed
+  with this run's gap. The ECO, trim round, sign-off and checks
+  of the top have not run on the present RTL.
 - The top of run lepidolite_ec-trim-2 (runs/lepidolite_ec-eco-8.rst). Its whole sign-off leaves the FUNC_106 tool
   rows open and nothing else. The ECO's route of the whole top moves endpoints that passed its measurement within
   10 ps (review row F2), and the trim round measures the ECO's own database and chains what misses, routing only its
