@@ -97,6 +97,19 @@ of run ec_line-eco-10 (extracted parasitics):
      - 130.9, 155.0 and 175.6 ps
      - 73.0, 87.8 and **125.8 ps**
 
+Lines of its summary at SS, and its verdicts::
+
+   FUNC_212   SS  CLK_HI   skew    64.3 ps over  29413 sinks, 490.3 to 554.6 ps
+   FUNC_212   SS  CLK_HI   lane flops mean 528.7 ps, -61.3 ps from the 590 ps balance point, below 540.0 ps
+   FUNC_212   SS  CLK_HI   trunk to 8 partition pins 327.1 to 336.6 ps, partition tree 215.6 to 216.0 ps
+   FUNC_106   SS  CLK_LO   skew    41.2 ps over  20440 sinks, 500.6 to 541.8 ps
+   FUNC_106   SS  CLK_LO   lane flops mean 516.5 ps, -73.5 ps from the 590 ps balance point, below 540.0 ps
+   FUNC_106   SS  CLK_LO   trunk to 8 partition pins 311.6 to 324.7 ps, partition tree 216.8 to 217.1 ps
+   SCAN_SHIFT SS  SCAN_CLK skew    73.0 ps over  29540 sinks, 528.2 to 601.2 ps
+   FAIL FUNC_212 SS CLK_HI lane flops mean: 528.7 ps over 20408 sinks, at least 540.0 ps
+   FAIL FUNC_106 SS CLK_LO lane flops mean: 516.5 ps over 20408 sinks, at least 540.0 ps
+   FAIL SCAN_SHIFT FF SCAN_CLK skew: 125.8 ps over 29540 sinks (295.1 to 420.9 ps), limit 100 ps
+
 Every sink is within 590 ps and CLK_HI's skew is within 100 ps at every corner. The lane flops' mean misses 540 ps
 in both modes, because the routed trunk now comes 40.9 ps below the tree step's estimate, which knows neither the
 spacing rule nor the twins' distance. SCAN_CLK misses at FF alone, where the HCLK scan leg's chain speeds up more
