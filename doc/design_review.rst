@@ -305,7 +305,8 @@ IR analysis or the netlist runs.
        mux 330.1 to 355.8 ps at SS, against 325.6 to 327.0 ps estimated at
        global routing. The routed branches differ by 25.7 ps. On run
        lepidolite_ec-route-8, with the rule in force: 327.1 to 336.6 ps
-       (two root pad buffers included), branches within 9.5 ps.
+       (two root pad buffers included), branches within 9.5 ps. On run
+       lepidolite_ec-route-9: 347.6 to 355.9 ps (three), within 8.3 ps.
    * - E3
      - Between SRAM columns 1 and 2 the band holds a gap of 75.7 um, and
        beside the twiddle SRAM 29.5 um, wider than 12 um.

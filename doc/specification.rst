@@ -1091,9 +1091,9 @@ gap between M6 strap pairs: on run lepidolite_ec-full-1 one node of the CLK_HI
 north net carried 11.4 fF of coupling to CLK_LO's north net and 7.8 fF to its
 north-west net, and the trunk reached lines 0 and 1 24 to 28 ps later than the
 tree step's estimate, against at most 10 ps on the other legs. With the twins
-apart and the spacing rule in force (run lepidolite_ec-route-8), the trunk
-reaches the eight CLK_HI pins at 327.1 to 336.6 ps at SS and CLK_HI's skew is
-64.3 ps. The runs before commit 8e88a6b routed the trunks at the default
+apart and the spacing rule in force (run lepidolite_ec-route-9, three root
+buffers), the trunk reaches the eight CLK_HI pins at 347.6 to 355.9 ps at SS
+and CLK_HI's skew is 66.5 ps. The runs before commit 8e88a6b routed the trunks at the default
 spacing, because the rule was written in a form that ``create_ndr`` reads as a
 layer range with an invalid value.
 
@@ -1103,10 +1103,12 @@ flop was 22 ps after its mean on the first pass, so the window is wide enough.
 The tree step pads both trunks at their roots by the same number of buffers
 until the lane flops' mean in its own estimate reaches 588 ps, less 8 ps, then
 delays the register taps to that mean. The estimate knows neither the spacing
-rule nor the twins' distance, and with both in force the routed mean came
-40.9 ps below it (569.6 ps estimated with two root buffers, 528.7 ps routed,
-run lepidolite_ec-route-8). Each root buffer adds about 20 ps, so the target
-takes a third buffer and aims at a routed mean near 550 ps.
+rule nor the twins' distance, and with both in force the routed mean comes
+about 41 ps below it. Each root buffer adds about 20 ps, so the target of
+588 ps takes three, for 590.2 ps estimated and 549.0 ps routed in FUNC_212
+(run lepidolite_ec-route-9). The CLK_LO trunk reaches the partition pins 11 to
+16 ps before the CLK_HI trunk, so in FUNC_106 the mean stays 2.9 ps short of
+540 ps until the ECO pads the CLK_LO pins level with the CLK_HI pins.
 
 Partition tree
 --------------

@@ -781,3 +781,25 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers (before the ECO)
      - not read
      - :doc:`lepidolite_ec-route-8`
+   * - ec_line-eco-11
+     - ec_line
+     - make build-levels on commit 8403f1b from an empty build folder, the same inputs as run ec_line-full-1: ECO routed on its first attempt (0 violations); signoff run -j 3: SIGNOFF PASS, 29 passed, every figure as on run ec_line-full-1; check-scan-ec_line, check-clocks-ec_line and check-reset pass
+     - +19.6
+     - 0.0
+     - +71.4
+     - +1.0 (FF)
+     - 0
+     - 0 router markers
+     - 3,581.7
+     - :doc:`lepidolite_ec-route-9`
+   * - lepidolite_ec-route-9
+     - lepidolite_ec
+     - three trunk root buffers (LANE_MEAN_PS 588, commit 8403f1b), from synthesis: routed (98 min on 12 threads, 0 violations); make check-clocks before the ECO: lane flops' mean 549.0 ps (FUNC_212), 537.1 ps (FUNC_106, FAIL by 2.9 ps, ahead of the ECO's CLK_LO pads), sinks up to 577.9 ps, SCAN_CLK skew 124.2 ps at FF (FAIL)
+     - -20.0 (flow report, before the ECO)
+     - -37.3 (flow report)
+     - not read
+     - not read
+     - 0
+     - 0 router markers (before the ECO)
+     - not read
+     - :doc:`lepidolite_ec-route-9`
