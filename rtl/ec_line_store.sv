@@ -253,7 +253,8 @@ module ec_line_store
 
   // Queue lane increments
   // A new increment takes entry 0 when it is free or leaving, else entry 1. Entry 1 is always free then, because a
-  // queued increment issues within seven cycles and the lane sends at most one every four.
+  // queued increment issues within eight cycles of its arrival and the next increment but one arrives eight cycles
+  // later at the earliest.
   assign entry_push[0] = increment_new && (!entry_valid[0] || entry_pop[0]);
   assign entry_push[1] = increment_new && !entry_push[0];
   assign entry_pop[0] = lane_started && !request_entry;
