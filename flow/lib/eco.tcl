@@ -68,8 +68,14 @@ proc listed_nets {kind} {
     set channel [open $file]
     foreach line [split [read $channel] "\n"] {
       set net [lindex $line 0]
-      if {$net ne "" && $net ni $nets} {
+      if {$net eq ""} {
+        continue
+      }
+      if {$net ni $nets} {
         lappend nets $net
+      }
+      if {![info exists ::listed_worst($kind,$net)] || [lindex $line 1] > $::listed_worst($kind,$net)} {
+        set ::listed_worst($kind,$net) [lindex $line 1]
       }
     }
     close $channel
@@ -447,6 +453,9 @@ foreach name $clock_nets {
 # would have put the second driver among the near ones. Where the loads left on the leaf still reach beyond the limit,
 # the leaf gets another driver the same way, up to ECO_CLOCK_CLONE_ROUNDS drivers (one by default): drawn round the
 # farthest load alone, run lepidolite_ec-eco-7's store leaf of 18 registers over 71.7 um would give up one register.
+# A leaf measured above ECO_CLOCK_CLONE_SLEW_PS gets its first second driver at any distance, since the size-up alone
+# does not reach the limit there: run lepidolite_ec-eco-9's window leaf of 20 registers, six of them 58 um from its
+# driver, went from 102.3 to 86.9 ps at TT behind a BUFx8, while leaves up to 78.5 ps passed after the size-up alone.
 set clones 0
 set clone_rounds [expr {[info exists ::env(ECO_CLOCK_CLONE_ROUNDS)] ? $::env(ECO_CLOCK_CLONE_ROUNDS) : 1}]
 if {[info exists ::env(ECO_CLOCK_CLONE_UM)]} {
@@ -489,7 +498,12 @@ if {[info exists ::env(ECO_CLOCK_CLONE_UM)]} {
       }
       set by_distance [lsort -real -index 0 $by_distance]
       set farthest [ord::dbu_to_microns [lindex $by_distance end 0]]
-      if {$farthest <= $::env(ECO_CLOCK_CLONE_UM)} {
+      set limit $::env(ECO_CLOCK_CLONE_UM)
+      if {$round == 0 && [info exists ::env(ECO_CLOCK_CLONE_SLEW_PS)] &&
+          $::listed_worst(clock_slew,$name) > $::env(ECO_CLOCK_CLONE_SLEW_PS)} {
+        set limit 0
+      }
+      if {$farthest <= $limit} {
         break
       }
       lassign [lindex $by_distance end] - - fx fy
