@@ -141,13 +141,14 @@ $(TOP_ECO_LIBS)/done: $(TOP_RESULTS)/6_final.odb
 	touch $@
 
 # One session for each mode and corner, with the partition's view of that mode and corner, on four threads (three run side by side)
-# top_measure: $(1) the stage's settings, $(2) the measurement's stem, mode_corner
+# top_measure: $(1) the stage's settings, $(2) the measurement's stem, mode_corner, $(3) the clock pin slew to list at TT
+# (TOP_ECO_CLOCK_SLEW_PS when empty)
 define top_measure
 	$(eval corner := $(lastword $(subst _, ,$(2))))
 	$(eval mode := $(patsubst %_$(corner),%,$(2)))
 	$(call top_orfs,run $(1) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_measure.tcl \
 		RUN_LOG_NAME_STEM=6_eco_measure_$(2) NUM_CORES=4 ECO_MODE=$(mode) ECO_CORNER=$(corner) \
-		ECO_SDC=$(CURDIR)/constraints/lepidolite_ec/$(mode).sdc $(if $(filter TT,$(corner)),ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS)) \
+		ECO_SDC=$(CURDIR)/constraints/lepidolite_ec/$(mode).sdc $(if $(filter TT,$(corner)),ECO_CLOCK_SLEW_PS=$(or $(3),$(TOP_ECO_CLOCK_SLEW_PS))) \
 		ECO_LIB_FILES='$$(foreach lib,$$($(TOP_ECO_CORNER_LIBS_$(corner))),$$(if $$(findstring _SEQ_,$$(lib)),$(CURDIR)/$(TOP_ECO_LIBS)/$$(notdir $$(lib)),$$(if $$(findstring /ec_line_,$$(lib)),$$(dir $$(lib))$(TOP_ECO_VIEW_$(corner)_$(mode)),$$(lib))))')
 endef
 
@@ -180,7 +181,10 @@ TOP_TRIM_SETTINGS := FLOW_VARIANT=trim NUM_CORES=$(TOP_ECO_CORES) ECO_START=$(CU
 	ECO_SPLIT_NETS=0 ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
 	ECO_CLOCK_CLONE_UM=60 ECO_CLOCK_CLONE_ROUNDS=3 ECO_CLOCK_CLONE_SLEW_PS=80
 # Clock pins are measured at TT too: the ECO's whole reroute can leave a leaf over sign-off's 60 ps (86.9 ps on six
-# pins of one window leaf after run lepidolite_ec-eco-9)
+# pins of one window leaf after run lepidolite_ec-eco-9). The round lists only leaves near that limit, since it
+# routes its own nets alone and a stronger driver moves its leaf's arrival after the hold measurement: at 50 ps it
+# would have taken four more leaves of 50.3 to 56.1 ps from BUFx8 to BUFx16f on that run.
+TOP_TRIM_CLOCK_SLEW_PS := 58
 TOP_TRIM_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_TRIM_RESULTS)/measure/slew_$(mode)_$(corner).txt)) \
 	$(TOP_TRIM_RESULTS)/measure/slew_FUNC_212_TT.txt
 
@@ -190,7 +194,7 @@ $(TOP_TRIM_RESULTS)/start: $(TOP_ECO_RESULTS)/6_final.gds
 	touch $@
 
 $(TOP_TRIM_RESULTS)/measure/slew_%.txt: $(TOP_TRIM_RESULTS)/start
-	$(call top_measure,$(TOP_TRIM_SETTINGS),$*)
+	$(call top_measure,$(TOP_TRIM_SETTINGS),$*,$(TOP_TRIM_CLOCK_SLEW_PS))
 	test -f $@
 
 # The route of the touched nets alone can stop with DRT-1231 on a pin of a net that the round did not touch (on run

@@ -457,6 +457,7 @@ foreach name $clock_nets {
 # does not reach the limit there: run lepidolite_ec-eco-9's window leaf of 20 registers, six of them 58 um from its
 # driver, went from 102.3 to 86.9 ps at TT behind a BUFx8, while leaves up to 78.5 ps passed after the size-up alone.
 set clones 0
+set clone_serial 0
 set clone_rounds [expr {[info exists ::env(ECO_CLOCK_CLONE_ROUNDS)] ? $::env(ECO_CLOCK_CLONE_ROUNDS) : 1}]
 if {[info exists ::env(ECO_CLOCK_CLONE_UM)]} {
   foreach name $clock_nets {
@@ -524,7 +525,11 @@ if {[info exists ::env(ECO_CLOCK_CLONE_UM)]} {
       }
       set x [expr {$x / [llength $far]}]
       set y [expr {$y / [llength $far]}]
-      set clone_name eco_clock_clone_$clones
+      # Take the next free name, since the trim round runs on a database whose ECO named its own second drivers
+      while {[$block findInst eco_clock_clone_$clone_serial] ne "NULL"} {
+        incr clone_serial
+      }
+      set clone_name eco_clock_clone_$clone_serial
       set clone [odb::dbInst_create $block [$driver_inst getMaster] $clone_name]
       set clone_net [odb::dbNet_create $block ${clone_name}_out]
       $clone_net setSigType CLOCK
