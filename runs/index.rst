@@ -803,3 +803,14 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers (before the ECO)
      - not read
      - :doc:`lepidolite_ec-route-9`
+   * - lepidolite_ec-eco-9
+     - lepidolite_ec
+     - the ECO on run lepidolite_ec-route-9 (398 hold endpoints, six CLK_LO pads, 12 second clock drivers), whole top routed again in 81 min on 12 threads, 0 violations; make check-clocks: lane flops' mean 549.6 and 556.8 ps, sinks up to 584.9 ps, SCAN_CLK skew 125.3 ps at FF (FAIL); signoff --only slack,clocks,electrical,ir: hold -4.4 ps at FF on 5, one clock leaf 86.9 ps at TT, FUNC_106 tool rows
+     - +20.3
+     - not read
+     - +20.3 (SS106)
+     - -4.4 (FF)
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`lepidolite_ec-route-9`

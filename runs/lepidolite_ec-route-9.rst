@@ -80,6 +80,77 @@ CLK_HI pins)::
    eco: lane pad: line 6 CLK_HI 374.3 ps, CLK_LO 367.2 ps, 0 buffers
    eco: lockup lift: scan_lockup_16 at 615.8 ps moved from clock_pad_clkbuf_leaf_6_clk_hi_sinks_host_regs_0_0_out (BUFx4_ASAP7_75t_SL, 20 loads left) to clknet_leaf_6_clk_hi_sinks_host_regs, whose rise arrives at 512.4 ps
 
+ECO (run lepidolite_ec-eco-9)
+=============================
+
+The ECO added 770 cells: hold chains for the 398 endpoints, six CLK_LO pads, 13 drivers sized on 50 setup endpoints
+within 25 ps, 51 cells taken to SLVT on 17 endpoints within 20 ps, four slow nets split, 30 clock leaves strengthened
+and twelve of them given second drivers. The whole top was routed again in 81 minutes on 12 threads with 0
+violations.
+
+``make check-clocks-lepidolite_ec TOP_FINAL_VARIANT=eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Before the ECO
+     - After the ECO
+   * - Trunk to the partition pins, CLK_LO (FUNC_106)
+     - 332.0 to 345.2 ps
+     - 342.9 to 366.2 ps
+   * - CLK_HI sinks
+     - 511.4 to 577.9 ps, skew 66.5 ps
+     - 511.6 to 572.3 ps, skew 60.7 ps (60.8 ps at TT, 62.1 ps at FF)
+   * - CLK_LO sinks, FUNC_106
+     - 521.1 to 562.3 ps
+     - 532.2 to 584.9 ps, skew 52.7 ps (52.4 ps at FF)
+   * - Lane flops' mean, FUNC_212 and FUNC_106
+     - 549.0 ps, **537.1 ps**
+     - 549.6 ps, 556.8 ps
+   * - SCAN_CLK skew at SS, TT and FF
+     - 74.7, 83.9 and **124.2 ps**
+     - 60.7, 85.0 and **125.3 ps**
+
+``make check-scan-lepidolite_ec TOP_FINAL_VARIANT=eco`` shifts a pattern through all 18 chains of the top and the
+eight partition copies and gets it back from each (PASS). Every insertion limit and the lane flops' mean now pass. The only verdict that fails is SCAN_CLK's skew at FF::
+
+   FAIL SCAN_SHIFT FF SCAN_CLK skew: 125.3 ps over 29540 sinks (307.8 to 433.1 ps), limit 100 ps
+
+``signoff run signoff/lepidolite_ec.toml -D variant=eco --only slack,clocks,electrical,ir -j 12`` (signoff 1.6d):
+setup passes (+20.3 ps at SS), electrical and ir pass, and three items fail outside the FUNC_106 tool rows::
+
+   fail hold/FUNC_212/FF: -0.004432 ns (at least 0), u_store/sample_drop[4]$_SDFF_PN0_/QN to u_store/head_shift_stage[17]$_SDFF_PN0_/SI; 5 of 20270 endpoints miss, by 0.009527 ns in all
+   fail hold/SCAN_SHIFT/FF: -0.004432 ns (at least 0), u_store/sample_drop[4]$_SDFF_PN0_/QN to u_store/head_shift_stage[17]$_SDFF_PN0_/SI; 5 of 20351 endpoints miss, by 0.009527 ns in all
+   fail slew/FUNC_212/TT: 86.91 ps (at most 60), u_store/host_word_near[12]$_DFF_P_/CLK; 6 of 9067 pins over
+
+The hold misses are the few endpoints that the ECO's whole reroute moves, which the trim round chains (review row
+F2). The clock slew is one window leaf, ``clock_pad_clkbuf_leaf_14_clk_hi_sinks_window_regs_0_0_out``: 14 registers
+within 19 um of its driver and six 55 to 58 um north of it. The ECO measured it at 102.3 ps and
+took its driver from BUFx4 to BUFx8, which left 86.9 ps; its farthest load lay inside the 60 um that gives a second
+driver. Other leaves of 70 to 78.5 ps passed after the size-up alone. The FUNC_106 tool rows, tried again here,
+read -427.4 ps on 856 endpoints at SS106, -344.1 ps on 861 at FF106 and -369.6 ps on 856 at TT106.
+
+Next change
+===========
+
+A clock leaf measured above 80 ps at TT gets its first second driver at any distance, in the ECO and in the trim
+round, which now measures clock pins at TT as well (commit 7aa19b2). The first trim round on this run's ECO
+database stopped in its edit step::
+
+   Error: eco.tcl, 560 invalid command name "NULL"
+
+The ECO had already named its own second drivers ``eco_clock_clone_0`` to ``_11``, so creating the first new one
+under ``eco_clock_clone_0`` returned no instance. Commit c1a4755 takes the next free name and lists only leaves
+from 58 ps at TT in the trim round, which routes its own nets alone: at the ECO's 50 ps it had also sized four
+leaves of 50.3 to 56.1 ps from BUFx8 to BUFx16f after its hold measurement. The round then chained 15 hold
+endpoints below 3 ps (the worst the SI pin at -4.4 ps), sized the window leaf's driver to BUFx16f and gave it a
+second driver::
+
+   eco: second driver eco_clock_clone_12 (BUFx16f_ASAP7_75t_SL) for clock net clock_pad_clkbuf_leaf_14_clk_hi_sinks_window_regs_0_0_out, 6 of 20 loads at 274.4 295.2 um, the farthest 58.1 um away
+
+Its route, the top's sign-off and the checks after it had not ended when this record was written.
+
 ec_line-eco-11
 ==============
 

@@ -6,57 +6,25 @@ hardened partition, `ec_line`, with an 8-tap time-domain head (sign-error LMS) a
 keeps those coefficients free of the head's taps, and gives a host access through a 32-bit AHB-Lite slave. Each line runs
 in the 212 or the 106 profile, on CLK_HI or CLK_LO, chosen per line.
 
-The design is not signed off. Release 1.0 is commit 8fa546a: `make signoff SIGNOFF_ARGS=--release` from a clean
-clone of it ran for about six hours (run release-2, runs/release-2.rst). The partition passes its whole sign-off
-with the release bars (SIGNOFF PASS, 29 checks passed, 137.16 x 46.98 um, 57.1% of its core in cells). The block,
-596.16 x 298.08 um, is routed, its hold ECO routed clean for the first time, and it has a GDS with the eight
-partitions, but its sign-off with the release bars ends in SIGNOFF FAIL, 23 passed (rtl, crossings, slack, clocks,
-electrical, levels, record), with the items listed below and in `signoff/pending`. After the release the top was
-placed again with its port buffers beside their pins, routed, mended by an ECO that puts its chains at the pins,
-and signed off (run lepidolite_ec-route-5, runs/lepidolite_ec-route-5.rst): SIGNOFF FAIL, 25 passed. slack fails,
-record fails on a pending row left over, clocks, electrical and levels are open under their pending rows (levels
-then passed, once the partition was signed off again on the present RTL, SIGNOFF PASS). Setup is -36.9 ps at SS
-on 13 endpoints against -237.7 ps on 368; rtl, crossings and `make check-clocks` pass. That layout
-predates the host registers' event register of commit f932486, so a build of the present commit differs from it.
-Since then the partition's line inputs carry the top's share of the line budget and the partition was built again
-(run ec_line-eco-7, SIGNOFF PASS, 29 passed), and the top was placed again at a density of 0.60 and routed with 0
-violations (runs lepidolite_ec-grt-7 and -route-7, runs/lepidolite_ec-route-6.rst). Its ECO pads each partition's
-CLK_LO pin level with its CLK_HI pin, sizes up weak drivers and takes the logic of near-critical setup paths to SLVT,
-chains hold endpoints in every mode, shift included, splits slow nets, and strengthens slow clock leaves or gives a
-long one a second driver (runs/lepidolite_ec-eco-3.rst, runs/lepidolite_ec-eco-5.rst, runs/lepidolite_ec-eco-7.rst, runs/lepidolite_ec-eco-8.rst). The partition's constraints
-now give hold between its two clock legs 60 ps for the top's spread, since the two trunks share no path, and its ECO
-delays those crossings (run ec_line-eco-8, SIGNOFF PASS, 28 passed). The latest whole sign-off of the top is of run
-lepidolite_ec-trim-2 (runs/lepidolite_ec-eco-8.rst), on the RTL before commit 16b4fc8: the partition's ECO
-again with line_sample_valid taking 20 ps more of the top's hold, so that its own short branches carry the delay
-(run ec_line-eco-9, SIGNOFF PASS, 28 passed), the top's ECO on its views with second drivers drawn round a clock
-leaf's farthest load, and the trim round. SIGNOFF OPEN, 28 passed: slack alone is open, on the FUNC_106 tool rows.
-Setup passes at SS (+17.4 ps), hold at every corner in FUNC_212 and SCAN_SHIFT (+2.8 ps at FF), clock pin slew at
-TT (55.4 ps against 60 ps), and electrical, rtl, grid, ir, drc, lvs, levels, sdc and clocks pass. `make check-clocks`,
-which judges skew and insertion at SS, TT and FF, passes every insertion limit and misses the skew limit of 100 ps in
-SCAN_SHIFT only, at TT (120.6 ps) and FF (153.5 ps). `make check-flat` fails: setup now passes in every mode (line_sample_valid +32.2 ps, where it missed by
-9.0 ps on run lepidolite_ec-trim-1), but hold misses by 0.9 ps at FF in FUNC_106 on one partition output into a top
-register, which the top's view of the partition reads 5.4 ps more optimistically, and by 11.4 ps at HRESP in shift at
-FF, an output budget that flat timing counts from a partition's register. The partition's timing views carry no
-derate inside the partition (the specification, section Timing budget), which flat timing stands in for. Each
-reroute of the whole top moves every sink of a trunk by up to 8 ps with the wires beside it.
+The design is not signed off. Release 1.0 is commit 8fa546a (run release-2, runs/release-2.rst): the partition
+passed its whole sign-off with the release bars, and the block's ended in SIGNOFF FAIL, 23 passed.
 
-The present RTL differs from every layout above in the partition alone: commit 16b4fc8 mends two faults of the lane
-after `rst_n` (design review rows G1 and G2). Run full-1 (runs/full-1.rst), a `make signoff` from a clean clone of
-that commit, built the partition again and signed it off (run ec_line-full-1, SIGNOFF PASS, 28 passed, setup
-+19.6 ps, hold +1.0 ps) and routed the top with 0 violations (run lepidolite_ec-full-1). That top's clock tree came
-out later than run lepidolite_ec-route-7's: before its ECO, `make check-clocks` reads the lane flops' mean at
-569.4 ps and CLK_HI sinks up to 643.0 ps at SS (skew 113.0 ps), because the trunk reaches the partition pins 22 to
-31 ps later for the same estimate at the tree step. Its ECO, trim round and sign-off did not run to the end, so the
-top is not signed off on the present RTL. The late trunk came from coupling between the CLK_HI and CLK_LO trunks,
-which ran 2.16 um apart, and from a trunk spacing rule that `create_ndr` had read as empty on every earlier run.
-With the twins 5.4 um apart, one M6 strap pitch, and the rule in force (commits 202bab9 and 8e88a6b), run
-lepidolite_ec-route-8 (runs/lepidolite_ec-route-8.rst) reaches the CLK_HI pins at 327.1 to 336.6 ps and every
-CLK_HI sink at 490.3 to 554.6 ps before its ECO (skew 64.3 ps), but the lane flops' mean falls to 528.7 ps, below
-540 ps, since the routed trunk now comes 40.9 ps below the tree step's estimate. The tree step's target rises to
-588 ps for the next build; that build, its ECO, trim round and sign-off have not run. The partition built again
-beside it (run ec_line-eco-10) came out as run ec_line-full-1 and signs off (SIGNOFF PASS, 29 passed).
+The present RTL is that of commit 16b4fc8, which mends two faults of the lane after `rst_n` (design review rows G1
+and G2). On it the partition signs off (run ec_line-eco-11, SIGNOFF PASS, 29 passed, setup +19.6 ps, hold +1.0 ps),
+and the top of run lepidolite_ec-route-9 (runs/lepidolite_ec-route-9.rst) is routed with 0 violations, with its twin
+clock trunks 5.4 um apart under their spacing rule and three root buffers on each. Before its ECO, `make
+check-clocks` reads the lane flops' mean at 549.0 ps in FUNC_212 and 537.1 ps in FUNC_106, where the ECO's pads on
+the CLK_LO pins are still missing, and every sink within 577.9 ps. After its ECO (run lepidolite_ec-eco-9)
+both means pass (549.6 and 556.8 ps) and every sink lies within 584.9 ps. Of sign-off's timing checks on that
+layout, setup passes (+20.3 ps), while hold misses by 4.4 ps at FF on 5 endpoints and one clock leaf reaches 86.9 ps
+at TT against 60 ps. The trim round, which is to mend both, has not run to its end, so the top is not signed off on the
+present RTL.
 
-![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-7): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
+The latest sign-off of a top after its trim round is of run lepidolite_ec-trim-2 (runs/lepidolite_ec-eco-8.rst),
+on the RTL before commit 16b4fc8: SIGNOFF OPEN, 28 passed, with slack open on the FUNC_106 tool rows alone, setup
++17.4 ps at SS and hold +2.8 ps at FF.
+
+![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-9): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
 ## Targets and results
 
@@ -78,15 +46,15 @@ beside it (run ec_line-eco-10) came out as run ec_line-full-1 and signs off (SIG
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
 | SLVT share of cells | at most 35% | 12.8% partition, 16.0% top, 13.5% over the eight partitions and the top (273,777 cells) | run lepidolite_ec-trim-2 (`make check-targets`) |
 | Top cells of its own, and cells of the block | about 17,000 for the top and about 217,000 placed instances for the block (the requirements' estimates); about 45,000 and 265,000 in the revised plan (specification, section Partitions) | top 45,487 in synthesis, 2.7 times the requirements' 17,000; block 273,777 cells placed and routed (eight partitions and the top), 1.26 times 217,000 | runs lepidolite_ec-synth-2, lepidolite_ec-trim-2 (`make check-targets`) |
-| Top router violations | 0 | 0, after the ECO routed the whole top again and the trim round its own nets | run lepidolite_ec-trim-2 (sign-off) |
-| Top setup slack routed, FUNC_212, SS | 0 ps | +17.4 ps (the phasor path unit_one[14] to partial_re[93]); run lepidolite_ec-trim-1: +15.6 ps at u_line1/line_sample_valid, behind two of the top's hold buffers that the partition now makes unneeded; run lepidolite_ec-eco-4: -10.0 ps at 7; run lepidolite_ec-route-5: -36.9 ps at 13 | run lepidolite_ec-trim-2 (sign-off) |
+| Top router violations | 0 | 0, after the ECO routed the whole top again (run lepidolite_ec-trim-2, on the RTL before commit 16b4fc8: 0 after its trim round too) | run lepidolite_ec-eco-9 (flow report) |
+| Top setup slack routed, every mode, SS | 0 ps | +20.3 ps after the ECO (run lepidolite_ec-trim-2: +17.4 ps) | run lepidolite_ec-eco-9 (sign-off's slack check) |
 | Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
 | Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | +2.8 ps after the ECO's 758 chains and the trim round's 23; run lepidolite_ec-trim-1: +3.0 ps; run lepidolite_ec-eco-7 before its trim: -1.1 ps at 5; run lepidolite_ec-route-5: -33.2 ps at 16 | run lepidolite_ec-trim-2 (sign-off) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | +2.8 ps, output hold +3.5 ps at HRESP; run lepidolite_ec-trim-1: +2.5 ps and +10.1 ps; run lepidolite_ec-eco-3: -7.2 ps at 19 and -26.6 ps at scan_out[16]; run lepidolite_ec-route-5: -75.1 ps at 147 | run lepidolite_ec-trim-2 (sign-off) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, at SS, TT and FF (SS is the latest) | 590 ps | CLK_HI 509.1 to 583.5 ps, the host's lockup latch at 548.5 ps; CLK_LO 535.5 to 587.9 ps (run lepidolite_ec-trim-1: CLK_HI 500.3 to 575.5 ps; run lepidolite_ec-eco-5: up to 590.2 ps at that latch); run lepidolite_ec-full-1 before its ECO, on the present RTL: CLK_HI up to 643.0 ps, **missed**; run lepidolite_ec-route-8 before its ECO: CLK_HI 490.3 to 554.6 ps, CLK_LO up to 541.8 ps | run lepidolite_ec-trim-2 (`make check-clocks`) |
-| Skew per domain across top and partitions, every mode at SS, TT and FF | 100 ps | **missed** by SCAN_CLK at TT (120.6 ps) and FF (153.5 ps); SCAN_CLK 74.5 ps at SS; CLK_HI at most 74.4 ps, CLK_LO 56.1 ps, HCLK 5.4 ps at any corner; run lepidolite_ec-full-1 before its ECO: CLK_HI 113.0 ps at SS, SCAN_CLK 130.9, 155.0 and 175.6 ps at SS, TT and FF; run lepidolite_ec-route-8 before its ECO: CLK_HI at most 64.3 ps, SCAN_CLK 73.0, 87.8 and 125.8 ps | run lepidolite_ec-trim-2 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 554.7 ps (FUNC_212), 552.6 ps (FUNC_106); run lepidolite_ec-trim-1: 546.8 and 554.9 ps; before the ECO's CLK_LO pads 546.3 and 535.0 ps (run lepidolite_ec-route-7); run lepidolite_ec-route-8 before its ECO: 528.7 and 516.5 ps, **missed** | run lepidolite_ec-trim-2 (`make check-clocks`) |
+| Top hold slack routed, FUNC_212, FF | 0 ps | **missed**: -4.4 ps on 5 endpoints after the ECO, before its trim round (run lepidolite_ec-trim-2, after its trim round: +2.8 ps) | run lepidolite_ec-eco-9 (sign-off's slack check) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | **missed**: -4.4 ps on the same 5 endpoints (run lepidolite_ec-trim-2: +2.8 ps, output hold +3.5 ps at HRESP) | run lepidolite_ec-eco-9 (sign-off's slack check) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, at SS, TT and FF (SS is the latest) | 590 ps | CLK_HI 511.6 to 572.3 ps, CLK_LO 532.2 to 584.9 ps; before the ECO 511.4 to 577.9 ps and 521.1 to 562.3 ps (run lepidolite_ec-route-9) | run lepidolite_ec-eco-9 (`make check-clocks`) |
+| Skew per domain across top and partitions, every mode at SS, TT and FF | 100 ps | **missed** by SCAN_CLK at FF (125.3 ps; 85.0 ps at TT, 60.7 ps at SS); CLK_HI at most 62.1 ps, CLK_LO 52.7 ps, HCLK 7.1 ps at any corner | run lepidolite_ec-eco-9 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 549.6 ps (FUNC_212), 556.8 ps (FUNC_106); before the ECO's CLK_LO pads 549.0 and 537.1 ps (run lepidolite_ec-route-9) | run lepidolite_ec-eco-9 (`make check-clocks`) |
 | Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup +17.4 ps (line_sample_valid +32.2 ps); hold -0.9 ps at FF in FUNC_106 (a link output of line 0 into the store), +2.6 ps in FUNC_212, -11.4 ps at HRESP in SCAN_SHIFT at FF (an output budget read against a partition's register); no crossing inside a partition misses; run lepidolite_ec-trim-1: setup -9.0 ps at line1_sample_valid | run lepidolite_ec-trim-2 (`make check-flat`) |
 | Static IR drop summed over the levels | 2.5% | 1.53% (0.45% partition, 1.08% top on VSS, 1.01% on VDD, the top carrying each partition's power) | runs ec_line-eco-9, lepidolite_ec-trim-2 (`make check-targets`) |
 
@@ -94,12 +62,15 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
 
 ## What is open
 
-- The top on the present RTL (commit 16b4fc8 and after). Run lepidolite_ec-route-8 is routed with the twin trunks
-  apart, and before its ECO `make check-clocks` misses only the lane flops' mean (528.7 ps in FUNC_212, 516.5 ps in
-  FUNC_106, against 540 ps) and SCAN_CLK's skew at FF (125.8 ps). The next build takes a third root buffer on each
-  trunk (`LANE_MEAN_PS` 588), which has been tried at the tree step alone: 590.2 ps estimated, near 549 ps routed
-  with this run's gap. The ECO, trim round, sign-off and checks
-  of the top have not run on the present RTL.
+- The top on the present RTL (commit 16b4fc8 and after). Run lepidolite_ec-eco-9, the ECO on run
+  lepidolite_ec-route-9 (runs/lepidolite_ec-route-9.rst), passes the scan flush of all 18 chains and `make
+  check-clocks` but for SCAN_CLK's skew at FF (125.3 ps). `signoff run --only slack,clocks,electrical,ir` on it leaves hold -4.4 ps at FF on 5 endpoints
+  (FUNC_212 and SCAN_SHIFT), which the ECO's whole reroute moved (review row F2), and six clock pins of one window
+  leaf at 86.9 ps at TT, whose farthest register lay 58 um from its driver, inside the 60 um that gives a second
+  driver. The trim round now measures clock pins at TT as well (from 58 ps), and a leaf measured above 80 ps gets a
+  second driver at any distance (`ECO_CLOCK_CLONE_SLEW_PS`). On this layout its edit step gave that leaf a second
+  driver for its six far registers and chained 15 hold endpoints, but its route has not run to its end, and the
+  top's whole sign-off, check-targets and the hand-off views on the present RTL follow it.
 - The top of run lepidolite_ec-trim-2 (runs/lepidolite_ec-eco-8.rst). Its whole sign-off leaves the FUNC_106 tool
   rows open and nothing else. The ECO's route of the whole top moves endpoints that passed its measurement within
   10 ps (review row F2), and the trim round measures the ECO's own database and chains what misses, routing only its
@@ -119,19 +90,17 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   output budget flat timing reads against a partition's lane register where sign-off reads a top register (sign-off:
   +3.5 ps). Setup passes in every mode (+17.4 ps; line_sample_valid +32.2 ps, -9.0 ps on run lepidolite_ec-trim-1),
   and no crossing inside a partition misses: the partition's hold between its legs keeps 60 ps for the top's spread.
-- SCAN_SHIFT at TT and FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and
-  falls short at TT and FF, where the trunk's wire delay scales less than the chain's cells. SCAN_CLK's skew misses
-  the limit of 100 ps there (120.6 ps at TT, 153.5 ps at FF, 74.5 ps at SS; `make check-clocks` on run
-  lepidolite_ec-trim-2). The ECO's chains on the host's D and SI pins keep shift hold (-92.2 ps on 212 endpoints
-  before the ECO; after it no host pin misses). A leg that tracks the
-  CLK_HI trunk across corners is a change of the clock plan and has not been reviewed or built.
+- SCAN_CLK's skew at FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and
+  falls short at faster corners, where the trunk's wire delay scales less than the chain's cells. SCAN_CLK's skew
+  misses the limit of 100 ps at FF (125.3 ps; 85.0 ps at TT, 60.7 ps at SS; `make check-clocks` on run
+  lepidolite_ec-eco-9). The ECO's chains on the host's D and SI pins keep shift hold. A leg that tracks the CLK_HI
+  trunk across corners is a change of the clock plan and has not been reviewed or built.
 - FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
   register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
-  line input misses hold by about 430 ps at SS. This is a tool limit, tried again with signoff 1.6d on run
-  lepidolite_ec-route-5's database (`--only slack`, -430.05 ps on 856 endpoints, as before) and read in the whole
-  sign-offs of runs lepidolite_ec-eco-4 (-427.1 ps on 856), lepidolite_ec-eco-5 (-427.2 ps on 856),
-  lepidolite_ec-eco-7 and -trim-1 (-427.0 ps on 856) and lepidolite_ec-trim-2 (-406.2 ps on 856); `make check-flat`
-  stands in for it.
+  line input misses hold by the clock's arrival at the partition pin. This is a tool limit, tried again with
+  signoff 1.6d on run lepidolite_ec-eco-9 (`--only slack`: -427.4 ps on 856 endpoints at SS106, -344.1 ps on 861 at
+  FF106, -369.6 ps on 856 at TT106) and in every whole sign-off of the top since run lepidolite_ec-eco-4;
+  `make check-flat` stands in for it.
 - The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3, -eco-4, -eco-5, -eco-7, -trim-1 and -trim-2: the window
   multiplier takes the constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
   the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
@@ -147,24 +116,14 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in rehearsals with an empty HOME on clean clones of commit 49aa6fe (29 min 0 s, beside the partition's
-  sign-off and the top's ECO), commit 6a0d751 (23 min 57 s, beside an ECO run), commit ce8b608 (34 min 5 s,
-  beside a sign-off run), commit 70b330c (23 min 15 s), commit c7aebf9 (40 min 3 s, beside the top's ECO route
-  and the partition's sign-off) and commit f3599f5 (30 min 16 s, beside the top's ECO route); the commits after
-  f3599f5 change records and the README alone.
-- A `make signoff` from a clean clone ran as run full-1 on commit 16b4fc8 and was stopped during the top's ECO
-  route (runs/full-1.rst). Its partition ECO stopped on a pin without access, which commit c7aebf9's retry now
-  handles, and was run again by hand in the same build folder. Between the release and run full-1 the runs ran
-  their stages one by one in build folders of their own.
-- The top of run full-1 before its ECO: the trunk reaches the partition pins at 361.1 to 391.4 ps at SS, 22 to 31
-  ps later than on run lepidolite_ec-route-7, for the same estimate at the tree step (568.7 ps against 568.9 ps
-  for the lane flops' mean, the target 570 ps). The routed mean came out at the estimate, where the target assumes
-  about 24 ps below it, so lines 0 and 1 reach 603.1 and 607.3 ps and the host's leaf 643.0 ps. Stage by stage the
-  routed trunk follows the estimate within 10 ps but in the north-west quadrant, where the leg to lines 0 and 1
-  arrives 18 to 28 ps late: there the CLK_HI and CLK_LO trunks run beside each other, and the CLK_HI north net
-  carries 11.4 fF of coupling to CLK_LO's north net and 7.8 fF to its north-west net (52.8 fF in all against the
-  south net's 40.0 fF). Keeping the twins apart on that leg is the next change to try; until it is measured, the
-  lane-mean target stays and this layout is not taken further.
+- CI passed in its latest rehearsal with an empty HOME on a clean clone of commit 8403f1b (24 min 34 s, beside the
+  builds of both levels).
+- A `make signoff` from a clean clone has not run to its end since the release. Run full-1 (runs/full-1.rst, commit
+  16b4fc8) was stopped during the top's ECO route. Run lepidolite_ec-route-9 took 3 hours to the routed top (the
+  partition's whole flow and sign-off beside it) and its ECO another 94 minutes; the trim round took 68 to 80
+  minutes and the top's sign-off about an hour on earlier layouts.
+- `make lepidolite_ec-tie` ties the trunk buffers' supply pins on an ECO database written before the ECO did so
+  itself. No present layout needs it; it runs at commit 7393320, on run lepidolite_ec-eco-1's database.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
   need a reason from a report, a review or a failing test: commit f9e4159 (the window multiplier's constant bit, from
   the rtl check of run release-2), commit f932486 (the host's event register, from the routed top's worst path) and
