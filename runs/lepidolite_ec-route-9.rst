@@ -124,6 +124,18 @@ setup passes (+20.3 ps at SS), electrical and ir pass, and three items fail outs
    fail hold/SCAN_SHIFT/FF: -0.004432 ns (at least 0), u_store/sample_drop[4]$_SDFF_PN0_/QN to u_store/head_shift_stage[17]$_SDFF_PN0_/SI; 5 of 20351 endpoints miss, by 0.009527 ns in all
    fail slew/FUNC_212/TT: 86.91 ps (at most 60), u_store/host_word_near[12]$_DFF_P_/CLK; 6 of 9067 pins over
 
+``make check-flat TOP_FINAL_VARIANT=eco`` (both netlists, every partition copy with its own parasitics) reads the
+same five endpoints and nothing else::
+
+   FUNC_212   SS           19.5          0.0         0        9.0         0        0.00%             0
+   FUNC_212   FF          230.2          0.0         0       -4.4         5        0.00%             0
+   FUNC_106   FF          309.2          0.0         0       -4.4         5        0.00%             0
+   FUNC_106   FF     hold       5.8 ps  u_line3/u_link.coef_inc_im[1]$_DFF_P_/QN -> u_store/g_line[3].u_line/increment_delta[17]$_DFF_P_/D
+
+Every path through a partition pin passes, and HRESP and HREADYOUT, which missed flat hold in shift by 11.4 and
+4.9 ps on run lepidolite_ec-trim-2, pass. ``make check-detours`` passes (every line port within 50 um of its
+straight distance).
+
 The hold misses are the few endpoints that the ECO's whole reroute moves, which the trim round chains (review row
 F2). The clock slew is one window leaf, ``clock_pad_clkbuf_leaf_14_clk_hi_sinks_window_regs_0_0_out``: 14 registers
 within 19 um of its driver and six 55 to 58 um north of it. The ECO measured it at 102.3 ps and
