@@ -64,26 +64,27 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
 
 - The top on the present RTL (commit 16b4fc8 and after). Run lepidolite_ec-eco-9, the ECO on run
   lepidolite_ec-route-9 (runs/lepidolite_ec-route-9.rst), passes the scan flush of all 18 chains and `make
-  check-clocks` but for SCAN_CLK's skew at FF (125.3 ps). `signoff run --only slack,clocks,electrical,ir` on it leaves hold -4.4 ps at FF on 5 endpoints
-  (FUNC_212 and SCAN_SHIFT), which the ECO's whole reroute moved (review row F2), and six clock pins of one window
-  leaf at 86.9 ps at TT, whose farthest register lay 58 um from its driver, inside the 60 um that gives a second
+  check-clocks` but for SCAN_CLK's skew at FF (125.3 ps). `signoff run --only slack,clocks,electrical,ir` on it
+  leaves hold -4.4 ps at FF on 5 endpoints (FUNC_212 and SCAN_SHIFT), which the ECO's whole reroute moved (review
+  row F2), and six clock pins of one window leaf at 86.9 ps at TT, whose farthest register lay 58 um from its driver, inside the 60 um that gives a second
   driver. The trim round now measures clock pins at TT as well (from 58 ps), and a leaf measured above 80 ps gets a
   second driver at any distance (`ECO_CLOCK_CLONE_SLEW_PS`). On this layout its edit step gave that leaf a second
   driver for its six far registers and chained 15 hold endpoints, but its route has not run to its end, and the
   top's whole sign-off, check-targets and the hand-off views on the present RTL follow it.
-- The top of run lepidolite_ec-trim-2 (runs/lepidolite_ec-eco-8.rst). Its whole sign-off leaves the FUNC_106 tool
-  rows open and nothing else. The ECO's route of the whole top moves endpoints that passed its measurement within
-  10 ps (review row F2), and the trim round measures the ECO's own database and chains what misses, routing only its
-  own nets: 23 endpoints on run lepidolite_ec-eco-8, among them a shift SI at -17.5 ps. The round took 68 minutes
-  there and about 80 minutes on run lepidolite_ec-eco-7, since the router passes over the whole die. Before the
-  ECO, setup was -12.6 ps on 12 and hold -8.8 ps on 56 in FUNC_212 and -92.2 ps on 212 in SCAN_SHIFT.
+- The ECO's route of the whole top moves endpoints that passed its measurement by a few ps (review row F2), so the
+  trim round measures the ECO's own database and chains what misses, routing only its own nets. It chained 23
+  endpoints on run lepidolite_ec-eco-8 and took 68 minutes there, since the router passes over the whole die. Its
+  layout, run lepidolite_ec-trim-2 on the RTL before commit 16b4fc8, left only the FUNC_106 tool rows open in its
+  whole sign-off.
 - The partition's timing views carry no derate inside the partition, since the STA's model writer sets
   set_timing_derate aside (review row F5), so the top reads checks at partition pins without the partition's share
   of the 5%. Flat timing stands in. On line_sample_valid this was 24 ps at SS, now covered by the partition taking
-  the pin's hold; one partition output in FUNC_106 is read 5.4 ps more optimistically at the top than flat (below).
+  the pin's hold; one partition output in FUNC_106 was read 5.4 ps more optimistically at the top than flat on run
+  lepidolite_ec-trim-2.
 - Each reroute of the whole top by the ECO moves every sink of a trunk by up to 8 ps, with the wires that it puts
-  beside the trunk's first wire (review row F3). On run lepidolite_ec-trim-2 the latest sink is at 583.5 ps and the host's lockup latch, which sits ahead of its leaf buffer, at 548.5 ps (review row
-  F4).
+  beside the trunk's first wire (review row F3). On run lepidolite_ec-eco-9 the latest sink is at 584.9 ps (CLK_LO in
+  FUNC_106). The ECO hangs the host's lockup latch on the net ahead of its leaf buffer when it comes later than
+  575 ps (615.8 ps on run lepidolite_ec-route-9, review row F4).
 - Flat timing (`make check-flat`) on run lepidolite_ec-eco-9 misses only on the 5 hold endpoints of the top that
   sign-off reads too (-4.4 ps at FF). Every path through a partition pin passes, the closest line 3's link output
   coef_inc_im[1] into the store at +5.8 ps (FF, FUNC_106), and HRESP and HREADYOUT, which missed by 11.4 and 4.9 ps
