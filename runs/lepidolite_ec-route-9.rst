@@ -161,7 +161,14 @@ second driver::
 
    eco: second driver eco_clock_clone_12 (BUFx16f_ASAP7_75t_SL) for clock net clock_pad_clkbuf_leaf_14_clk_hi_sinks_window_regs_0_0_out, 6 of 20 loads at 274.4 295.2 um, the farthest 58.1 um away
 
-Its route, the top's sign-off and the checks after it had not ended when this record was written.
+Its route was stopped in its second pass (626 violations after the first), so the trim round, the top's whole
+sign-off, check-targets and the hand-off views have not run to their end on this layout.
+
+What did not run
+================
+
+- The trim round's route, the top's whole sign-off (drc, lvs, grid, routing, power, crossings, rtl and the rest;
+  only slack, clocks, electrical and ir ran), check-targets and ``make handoff`` on run lepidolite_ec-eco-9.
 
 ec_line-eco-11
 ==============

@@ -115,8 +115,8 @@ The records behind each figure are in [runs/](runs/index.rst). Every open item i
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in its latest rehearsal with an empty HOME on a clean clone of commit 8403f1b (24 min 34 s, beside the
-  builds of both levels).
+- CI passed in its latest rehearsal with an empty HOME on a clean clone of commit ef0ada4 (27 min 21 s, beside the
+  top's measurements); the commits after it change the README, the run records and the pending rows alone.
 - A `make signoff` from a clean clone has not run to its end since the release. Run full-1 (runs/full-1.rst, commit
   16b4fc8) was stopped during the top's ECO route. Run lepidolite_ec-route-9 took 3 hours to the routed top (the
   partition's whole flow and sign-off beside it) and its ECO another 94 minutes; the trim round took 68 to 80
