@@ -163,49 +163,82 @@ lepidolite_ec-eco: $(TOP_ECO_MEASURED)
 	$(call top_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 	test -f $(TOP_ECO_RESULTS)/6_final.gds
 
-# Trim round on the ECO's database
+# Trim rounds on the ECO's database
 # The ECO measures the routed top and then routes the whole top again, so endpoints that passed its measurement by a
 # few ps move and miss: -0.8 ps at FF on 5 endpoints after run lepidolite_ec-eco-4, -0.2 ps on 3 after run
 # lepidolite_ec-eco-5, which had passed its measurement by 6.0 to 7.5 ps, and -1.1 ps on 5 after run
-# lepidolite_ec-eco-7 (review row F2). The trim round measures hold on the ECO's own database at SS and FF in every
-# mode, chains each endpoint below 3 ps, routes only the nets that its buffers touched, and writes the trim variant,
-# which sign-off, the checks and the hand-off read. On run lepidolite_ec-eco-7 it chained 28 endpoints, and the
-# router took seven passes over the whole die (683 violations after the first, 0 after the last), about 80 minutes
-# on 8 threads with the database's reading and writing.
+# lepidolite_ec-eco-7 (review row F2). A trim round measures hold on its start database at SS and FF in every mode,
+# chains each endpoint below 3 ps and routes only the nets that its buffers touched. On run lepidolite_ec-eco-7 it
+# chained 28 endpoints, and the router took seven passes over the whole die (683 violations after the first, 0 after
+# the last), about 80 minutes on 8 threads with the database's reading and writing.
+# The first round (variant trim_1) also mends clock leaves. A stronger or second driver moves its registers' clock
+# after the round's own hold measurement, so the second round (variant trim, which sign-off, the checks and the
+# hand-off read) measures the first round's database and chains hold alone. On run lepidolite_ec-trim-3 the window
+# leaf's six far registers took their clock 42 ps earlier at FF from their new driver, and the scan path from
+# host_word_far[12] to window_delta_half[32] missed hold by 14.6 ps at FF. Where the second round finds nothing below
+# 3 ps, the first round's layout is taken as it is.
+TOP_TRIM_1_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/trim_1
 TOP_TRIM_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/trim
 # The top's final variant: the trim round's, else the ECO's, else the routed top before them
 TOP_FINAL_VARIANT := $(firstword $(foreach variant,trim eco,$(if $(wildcard build/lepidolite_ec/results/asap7/lepidolite_ec/$(variant)/6_final.odb),$(variant))) base)
-TOP_TRIM_SETTINGS := FLOW_VARIANT=trim NUM_CORES=$(TOP_ECO_CORES) ECO_START=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final \
-	ECO_OUT=$(CURDIR)/$(TOP_TRIM_RESULTS)/measure ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=3 ECO_HOLD_STEP_PS=8 \
+TOP_TRIM_HOLD_SETTINGS := NUM_CORES=$(TOP_ECO_CORES) ECO_HOLD_MARGIN_PS=5 ECO_HOLD_FIX_PS=3 ECO_HOLD_STEP_PS=8 \
 	ECO_SETUP_KEEP_PS=40 ECO_MAX_SLEW_PS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SPLIT_BUFFER=BUFx12f_ASAP7_75t_SL \
-	ECO_SPLIT_NETS=0 ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20 \
+	ECO_SPLIT_NETS=0 ECO_HOLD_SKIP_MODE_MASTERS='FUNC_106 ec_line' ECO_HOLD_STEP_SLOW_PS=20
+TOP_TRIM_1_SETTINGS := FLOW_VARIANT=trim_1 ECO_START=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final \
+	ECO_OUT=$(CURDIR)/$(TOP_TRIM_1_RESULTS)/measure $(TOP_TRIM_HOLD_SETTINGS) \
 	ECO_CLOCK_CLONE_UM=60 ECO_CLOCK_CLONE_ROUNDS=3 ECO_CLOCK_CLONE_SLEW_PS=80
-# Clock pins are measured at TT too: the ECO's whole reroute can leave a leaf over sign-off's 60 ps (86.9 ps on six
-# pins of one window leaf after run lepidolite_ec-eco-9). The round lists only leaves near that limit, since it
-# routes its own nets alone and a stronger driver moves its leaf's arrival after the hold measurement: at 50 ps it
-# would have taken four more leaves of 50.3 to 56.1 ps from BUFx8 to BUFx16f on that run.
+TOP_TRIM_SETTINGS := FLOW_VARIANT=trim ECO_START=$(CURDIR)/$(TOP_TRIM_1_RESULTS)/6_final \
+	ECO_OUT=$(CURDIR)/$(TOP_TRIM_RESULTS)/measure $(TOP_TRIM_HOLD_SETTINGS)
+# Clock pins are measured at TT in the first round: the ECO's whole reroute can leave a leaf over sign-off's 60 ps
+# (86.9 ps on six pins of one window leaf after run lepidolite_ec-eco-9). The round lists only leaves near that
+# limit, since at 50 ps it would have taken four more leaves of 50.3 to 56.1 ps from BUFx8 to BUFx16f on that run.
 TOP_TRIM_CLOCK_SLEW_PS := 58
-TOP_TRIM_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_TRIM_RESULTS)/measure/slew_$(mode)_$(corner).txt)) \
-	$(TOP_TRIM_RESULTS)/measure/slew_FUNC_212_TT.txt
+TOP_TRIM_1_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_TRIM_1_RESULTS)/measure/slew_$(mode)_$(corner).txt)) \
+	$(TOP_TRIM_1_RESULTS)/measure/slew_FUNC_212_TT.txt
+TOP_TRIM_MEASURED := $(foreach mode,FUNC_212 FUNC_106 SCAN_SHIFT,$(foreach corner,SS FF,$(TOP_TRIM_RESULTS)/measure/slew_$(mode)_$(corner).txt))
 
-$(TOP_TRIM_RESULTS)/start: $(TOP_ECO_RESULTS)/6_final.gds
+$(TOP_TRIM_1_RESULTS)/start: $(TOP_ECO_RESULTS)/6_final.gds
+	rm -rf $(TOP_TRIM_1_RESULTS) $(TOP_TRIM_RESULTS)
+	mkdir -p $(TOP_TRIM_1_RESULTS)/measure
+	touch $@
+
+$(TOP_TRIM_1_RESULTS)/measure/slew_%.txt: $(TOP_TRIM_1_RESULTS)/start
+	$(call top_measure,$(TOP_TRIM_1_SETTINGS),$*,$(TOP_TRIM_CLOCK_SLEW_PS))
+	test -f $@
+
+# The route of the touched nets alone can stop with DRT-1231 on a pin of a net that the round did not touch (on run
+# lepidolite_ec-eco-7's database, a scan enable pin 80 um from the nearest new buffer), so the round runs again with
+# that pin's net routed too. The list stays with the round's start database, since a new one empties the round's folder.
+TOP_TRIM_1_LOG := build/lepidolite_ec/logs/asap7/lepidolite_ec/trim_1/6_trim.log
+TOP_TRIM_1_RUN = $(call top_orfs,run $(TOP_TRIM_1_SETTINGS) ECO_REROUTE_PINS_FILE=$(CURDIR)/$(TOP_TRIM_1_RESULTS)/reroute_pins.txt \
+	RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_trim)
+$(TOP_TRIM_1_RESULTS)/6_final.odb: $(TOP_TRIM_1_MEASURED)
+	$(call eco_attempts,TOP_TRIM_1_RUN,$(TOP_TRIM_1_LOG),$(TOP_TRIM_1_RESULTS)/reroute_pins.txt,trim_1)
+	test -f $(TOP_TRIM_1_RESULTS)/6_1_fill.odb
+	$(call top_orfs,FLOW_VARIANT=trim_1 do-6_report)
+	test -f $@
+
+$(TOP_TRIM_RESULTS)/start: $(TOP_TRIM_1_RESULTS)/6_final.odb
 	rm -rf $(TOP_TRIM_RESULTS)
 	mkdir -p $(TOP_TRIM_RESULTS)/measure
 	touch $@
 
 $(TOP_TRIM_RESULTS)/measure/slew_%.txt: $(TOP_TRIM_RESULTS)/start
-	$(call top_measure,$(TOP_TRIM_SETTINGS),$*,$(TOP_TRIM_CLOCK_SLEW_PS))
+	$(call top_measure,$(TOP_TRIM_SETTINGS),$*)
 	test -f $@
 
-# The route of the touched nets alone can stop with DRT-1231 on a pin of a net that the round did not touch (on run
-# lepidolite_ec-eco-7's database, a scan enable pin 80 um from the nearest new buffer), so the round runs again with
-# that pin's net routed too. The list stays with the ECO's database, since a new one empties the trim folder.
+# Second round, or the first round's layout where nothing lies below the fix level
 TOP_TRIM_LOG := build/lepidolite_ec/logs/asap7/lepidolite_ec/trim/6_trim.log
 TOP_TRIM_RUN = $(call top_orfs,run $(TOP_TRIM_SETTINGS) ECO_REROUTE_PINS_FILE=$(CURDIR)/$(TOP_TRIM_RESULTS)/reroute_pins.txt \
 	RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_trim)
 .PHONY: lepidolite_ec-trim
 lepidolite_ec-trim: $(TOP_TRIM_MEASURED)
-	$(call eco_attempts,TOP_TRIM_RUN,$(TOP_TRIM_LOG),$(TOP_TRIM_RESULTS)/reroute_pins.txt,trim)
+	if cat $(TOP_TRIM_RESULTS)/measure/hold_*.txt | awk 'NF == 3 && $$2 < 3 { found = 1 } END { exit !found }'; then \
+	  $(call eco_attempts,TOP_TRIM_RUN,$(TOP_TRIM_LOG),$(TOP_TRIM_RESULTS)/reroute_pins.txt,trim); \
+	else \
+	  echo "trim: nothing below 3 ps on the first round's layout, which is taken as it is"; \
+	  cp $(TOP_TRIM_1_RESULTS)/6_1_fill.odb $(TOP_TRIM_1_RESULTS)/6_1_fill.sdc $(TOP_TRIM_RESULTS)/; \
+	fi
 	test -f $(TOP_TRIM_RESULTS)/6_1_fill.odb
 	$(call top_orfs,FLOW_VARIANT=trim do-6_report do-gds)
 	test -f $(TOP_TRIM_RESULTS)/6_final.gds
