@@ -174,9 +174,9 @@ lepidolite_ec-eco: $(TOP_ECO_MEASURED)
 # The first round (variant trim_1) also mends clock leaves. A stronger or second driver moves its registers' clock
 # after the round's own hold measurement, so the second round (variant trim, which sign-off, the checks and the
 # hand-off read) measures the first round's database and chains hold alone. On run lepidolite_ec-trim-3 the window
-# leaf's six far registers took their clock 42 ps earlier at FF from their new driver, and the scan path from
-# host_word_far[12] to window_delta_half[32] missed hold by 14.6 ps at FF. Where the second round finds nothing below
-# 3 ps, the first round's layout is taken as it is.
+# leaf's six far registers took their clock 19.1 ps earlier at FF from their new driver, with a sharper edge that
+# shortens their clock-to-output by 7.4 ps, and the scan path from host_word_far[12] to window_delta_half[32] went
+# from +12.0 to -14.6 ps of hold at FF. Where the second round finds nothing below 3 ps, the first round's layout is taken as it is.
 TOP_TRIM_1_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/trim_1
 TOP_TRIM_RESULTS := build/lepidolite_ec/results/asap7/lepidolite_ec/trim
 # The top's final variant: the trim round's, else the ECO's, else the routed top before them
