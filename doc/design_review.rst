@@ -379,7 +379,10 @@ IR analysis or the netlist runs.
        4b2544a); it takes the logic of paths within 20 ps of setup to SLVT
        (commit 49aa6fe). A trim round after it measures the ECO's own
        database, chains what misses below 3 ps and routes only its own
-       nets (commit ce8b608).
+       nets (commit ce8b608). A clock leaf that the round strengthens moves
+       its registers' clock after the round's measurement, so a second
+       round measures the first one's layout and chains hold alone (commit
+       e922293).
      - Sign-off hold at FF in FUNC_212: -3.0 ps on 18 endpoints with a
        5 ps measurement (run lepidolite_ec-eco-3), -0.8 ps on 5 with 10 ps
        (run lepidolite_ec-eco-4), -0.2 ps on 3 (run lepidolite_ec-eco-5),
@@ -387,7 +390,10 @@ IR analysis or the netlist runs.
        buffers +3.0 ps in FUNC_212 and +2.5 ps in SCAN_SHIFT, setup at SS
        +15.6 ps (run lepidolite_ec-trim-1, sign-off). The round's route
        stopped once on DRT-1231 and then took seven passes over the whole
-       die, about 80 minutes. Met.
+       die, about 80 minutes. On the present RTL: -4.4 ps on 5 after the
+       ECO (run lepidolite_ec-eco-9), -14.6 ps on 1 after the first trim
+       round's second clock driver (run lepidolite_ec-trim-3), +2.9 ps
+       after the second round (run lepidolite_ec-trim-4, sign-off). Met.
    * - F3
      - The ECO's reroute of the whole top puts other wires beside the clock
        trunks, whose routed wires stay the same, and their coupling moves

@@ -814,3 +814,25 @@ overflow and DRC are left blank until the stage that produces them has run.
      - 0 router markers
      - not read
      - :doc:`lepidolite_ec-route-9`
+   * - lepidolite_ec-trim-3
+     - lepidolite_ec
+     - the first trim round on run lepidolite_ec-eco-9 (15 hold endpoints, one window leaf sized and given a second driver), own nets routed in 69 min on 12 threads, 0 violations; whole sign-off with --record: SIGNOFF FAIL, 26 passed (hold -14.6 ps at FF on the path that the second driver moved, a stale pending row, the partition's report older than a comment change); make check-clocks: SCAN_CLK skew 124.9 ps at FF (FAIL); make check-scan-lepidolite_ec PASS
+     - +20.5
+     - 0.0
+     - +20.5 (SS106)
+     - -14.6 (FF)
+     - 0
+     - 0
+     - 8702.9
+     - :doc:`lepidolite_ec-trim-3`
+   * - lepidolite_ec-trim-4
+     - lepidolite_ec
+     - the second trim round of commit e922293 on run lepidolite_ec-trim-3 (1 endpoint, 3 BUFx2), own nets routed in 68 min on 12 threads, 0 violations; whole sign-off with --record: SIGNOFF OPEN, 28 passed (slack open under the FUNC_106 tool rows alone); make check-clocks FAIL on SCAN_CLK skew at FF alone (125.0 ps); make check-flat, check-scan-lepidolite_ec, check-detours and check-targets PASS
+     - +20.6
+     - 0.0
+     - +20.6 (SS106)
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 8703.1
+     - :doc:`lepidolite_ec-trim-3`

@@ -26,16 +26,16 @@ lepidolite_ec,bench_tone_latency_cycles,11
 lepidolite_ec,bench_traffic_end_ns,13153.5
 lepidolite_ec,bench_traffic_start_ns,9177.5
 lepidolite_ec,bench_window_visit_cycles,67658
-lepidolite_ec,cell_area_um2,8733.64
+lepidolite_ec,cell_area_um2,8703.12
 lepidolite_ec,core_area_um2,176739
 lepidolite_ec,die_area_um2,177703
 lepidolite_ec,excepted_endpoints,600
 lepidolite_ec,exceptions,19
-lepidolite_ec,hold_slack_ns,-0.406193
+lepidolite_ec,hold_slack_ns,-0.427408
 lepidolite_ec,max_delays_ns,15.7383
 lepidolite_ec,period_ns,0.884567
-lepidolite_ec,power_mw,156.887
-lepidolite_ec,setup_slack_ns,0.017384
+lepidolite_ec,power_mw,157.493
+lepidolite_ec,setup_slack_ns,0.020588
 lepidolite_ec,synth_cells,45510
 lepidolite_ec,timed_endpoints,62469
-lepidolite_ec,wire_length_um,861312
+lepidolite_ec,wire_length_um,879427

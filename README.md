@@ -10,19 +10,12 @@ The design is not signed off. Release 1.0 is commit 8fa546a (run release-2, runs
 passed its whole sign-off with the release bars, and the block's ended in SIGNOFF FAIL, 23 passed.
 
 The present RTL is that of commit 16b4fc8, which mends two faults of the lane after `rst_n` (design review rows G1
-and G2). On it the partition signs off (run ec_line-eco-11, SIGNOFF PASS, 29 passed, setup +19.6 ps, hold +1.0 ps),
-and the top of run lepidolite_ec-route-9 (runs/lepidolite_ec-route-9.rst) is routed with 0 violations, with its twin
-clock trunks 5.4 um apart under their spacing rule and three root buffers on each. Before its ECO, `make
-check-clocks` reads the lane flops' mean at 549.0 ps in FUNC_212 and 537.1 ps in FUNC_106, where the ECO's pads on
-the CLK_LO pins are still missing, and every sink within 577.9 ps. After its ECO (run lepidolite_ec-eco-9)
-both means pass (549.6 and 556.8 ps) and every sink lies within 584.9 ps. Of sign-off's timing checks on that
-layout, setup passes (+20.3 ps), while hold misses by 4.4 ps at FF on 5 endpoints and one clock leaf reaches 86.9 ps
-at TT against 60 ps. The trim round, which is to mend both, has not run to its end, so the top is not signed off on the
-present RTL.
-
-The latest sign-off of a top after its trim round is of run lepidolite_ec-trim-2 (runs/lepidolite_ec-eco-8.rst),
-on the RTL before commit 16b4fc8: SIGNOFF OPEN, 28 passed, with slack open on the FUNC_106 tool rows alone, setup
-+17.4 ps at SS and hold +2.8 ps at FF.
+and G2). On it the partition signs off (run ec_line-eco-11, SIGNOFF PASS, 29 passed, setup +19.6 ps, hold +1.0 ps).
+The top of run lepidolite_ec-trim-4 (runs/lepidolite_ec-trim-3.rst), the second trim round after the ECO on run
+lepidolite_ec-route-9, ends its whole sign-off in SIGNOFF OPEN, 28 passed, with slack open under the FUNC_106 tool rows alone
+(setup +20.6 ps at SS, hold +2.9 ps at FF outside FUNC_106). `make check-flat`, which stands in for those rows, passes in
+every mode (setup +19.5 ps, hold +2.9 ps). `make check-clocks` passes every insertion limit and both lane means, and
+misses only SCAN_CLK's skew at FF (125.0 ps against 100 ps). The scan flush of all 18 chains passes.
 
 ![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-9): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
@@ -37,90 +30,65 @@ on the RTL before commit 16b4fc8: SIGNOFF OPEN, 28 passed, with slack open on th
 | Host wait states | 16 HCLK cycles | at most 9 measured, 14 by the specification's count | bench runs host and host_wait |
 | `ec_line` cells | about 25,000 planned (ceiling 50,000) | 25,083 after synthesis at HEAD_TAPS = 8 (25,209 on run ec_line-eco-5, before commit 16b4fc8) | run ec_line-full-1 |
 | `ec_line` sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run release-2 (and ec_line-release-2) |
-| `ec_line` sign-off, with the top's share of the line budget and the legs' hold spread | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, on the present RTL, and 29 on the same layout built again (run ec_line-eco-10), where record passes too (run ec_line-eco-9: 28; run ec_line-eco-7: 29) | run ec_line-full-1 |
+| `ec_line` sign-off, with the top's share of the line budget and the legs' hold spread | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on the present RTL (run again on the same layout after a comment change in the line store) | run ec_line-eco-11 |
 | `ec_line` setup slack, SS, every mode | 0 ps | +19.6 ps routed, after the ECO (run ec_line-eco-9: +20.9 ps; run ec_line-eco-7: +14.8 ps; release-2: +18.3 ps) | run ec_line-full-1 (sign-off) |
 | `ec_line` hold slack, every mode and corner | 0 ps | +1.0 ps after the ECO (line_sample_valid to a head pending flag in SCAN_SHIFT at FF; output hold +1.6 ps at coef_inc_im[7] in FUNC_106 at FF), with 68 ps of hold uncertainty between the two clock legs and line_sample_valid's input -min at -50 ps (run ec_line-eco-9: +2.4 ps) | run ec_line-full-1 (sign-off) |
 | `ec_line` utilization | 58% of the routed core | 57.3% routed (sign-off's cell area over the core); 52.9% placed on run ec_line-eco-5; run ec_line-eco-9: 57.6% routed (`make check-targets`) | runs ec_line-eco-5, ec_line-full-1 |
 | `ec_line` lane tree, pin to latest lane flop | 250 ps share | 223.4 ps (FUNC_212), 224.9 ps (FUNC_106) at SS, mean 205.5 ps; skew within 37.6 ps at SS, TT and FF | run ec_line-full-1 (`make check-clocks-ec_line`) |
 | `ec_line` die | at most 6,450 um2 | 6,443.8 um2 | run ec_line-eco-5 |
 | Block die | at most 179,000 um2 | 177,703 um2 (596.16 x 298.08 um) | run release-2 (sign-off) |
-| SLVT share of cells | at most 35% | 12.8% partition, 16.0% top, 13.5% over the eight partitions and the top (273,777 cells) | run lepidolite_ec-trim-2 (`make check-targets`) |
-| Top cells of its own, and cells of the block | about 17,000 for the top and about 217,000 placed instances for the block (the requirements' estimates); about 45,000 and 265,000 in the revised plan (specification, section Partitions) | top 45,487 in synthesis, 2.7 times the requirements' 17,000; block 273,777 cells placed and routed (eight partitions and the top), 1.26 times 217,000 | runs lepidolite_ec-synth-2, lepidolite_ec-trim-2 (`make check-targets`) |
-| Top router violations | 0 | 0, after the ECO routed the whole top again (run lepidolite_ec-trim-2, on the RTL before commit 16b4fc8: 0 after its trim round too) | run lepidolite_ec-eco-9 (flow report) |
-| Top setup slack routed, every mode, SS | 0 ps | +20.3 ps after the ECO (run lepidolite_ec-trim-2: +17.4 ps) | run lepidolite_ec-eco-9 (sign-off's slack check) |
+| SLVT share of cells | at most 35% | 13.0% partition, 16.1% top, 13.7% over the eight partitions and the top (272,005 cells) | run lepidolite_ec-trim-4 (`make check-targets`) |
+| Top cells of its own, and cells of the block | about 17,000 for the top and about 217,000 placed instances for the block (the requirements' estimates); about 45,000 and 265,000 in the revised plan (specification, section Partitions) | top 45,487 in synthesis, 2.7 times the requirements' 17,000; block 272,005 cells placed and routed (eight partitions and the top), 1.25 times 217,000 | runs lepidolite_ec-synth-2, lepidolite_ec-trim-4 (`make check-targets`) |
+| Block sign-off | SIGNOFF PASS | **open**: SIGNOFF OPEN, 28 checks passed, slack open under the FUNC_106 tool rows alone | run lepidolite_ec-trim-4 (sign-off) |
+| Top router violations | 0 | 0, after the ECO routed the whole top again and after each trim round | run lepidolite_ec-trim-4 (flow report) |
+| Top setup slack routed, every mode, SS | 0 ps | +20.6 ps (run lepidolite_ec-eco-9, after the ECO: +20.3 ps) | run lepidolite_ec-trim-4 (sign-off) |
 | Top setup and hold at global route (flow estimate) | 0 ps | setup +0.5 ps, hold +6.0 ps; run lepidolite_ec-route-6: -43.3 ps and -18.5 ps | run lepidolite_ec-grt-7 |
 | Top setup (SS) and hold (FF), FUNC_212, routed before the ECO | 0 ps | -12.6 ps on 12 endpoints, -8.8 ps on 56 (run lepidolite_ec-route-5 before its ECO: -51.5 ps and -33.7 ps) | run lepidolite_ec-route-7 (sign-off's slack check alone) |
-| Top hold slack routed, FUNC_212, FF | 0 ps | **missed**: -4.4 ps on 5 endpoints after the ECO, before its trim round (run lepidolite_ec-trim-2, after its trim round: +2.8 ps) | run lepidolite_ec-eco-9 (sign-off's slack check) |
-| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | **missed**: -4.4 ps on the same 5 endpoints (run lepidolite_ec-trim-2: +2.8 ps, output hold +3.5 ps at HRESP) | run lepidolite_ec-eco-9 (sign-off's slack check) |
-| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, at SS, TT and FF (SS is the latest) | 590 ps | CLK_HI 511.6 to 572.3 ps, CLK_LO 532.2 to 584.9 ps; before the ECO 511.4 to 577.9 ps and 521.1 to 562.3 ps (run lepidolite_ec-route-9) | run lepidolite_ec-eco-9 (`make check-clocks`) |
-| Skew per domain across top and partitions, every mode at SS, TT and FF | 100 ps | **missed** by SCAN_CLK at FF (125.3 ps; 85.0 ps at TT, 60.7 ps at SS); CLK_HI at most 62.1 ps, CLK_LO 52.7 ps, HCLK 7.1 ps at any corner | run lepidolite_ec-eco-9 (`make check-clocks`) |
-| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 549.6 ps (FUNC_212), 556.8 ps (FUNC_106); before the ECO's CLK_LO pads 549.0 and 537.1 ps (run lepidolite_ec-route-9) | run lepidolite_ec-eco-9 (`make check-clocks`) |
-| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | **missed**: hold -4.4 ps at FF on the 5 top endpoints that sign-off reads too, before the trim round; setup +19.5 ps; every path through a partition pin passes (hold +5.8 ps at FF in FUNC_106 on line 3's coef_inc_im[1], -0.9 ps on run lepidolite_ec-trim-2) and no output misses (HRESP -11.4 ps in shift on run lepidolite_ec-trim-2) | run lepidolite_ec-eco-9 (`make check-flat`) |
-| Static IR drop summed over the levels | 2.5% | 1.53% (0.45% partition, 1.08% top on VSS, 1.01% on VDD, the top carrying each partition's power) | runs ec_line-eco-9, lepidolite_ec-trim-2 (`make check-targets`) |
+| Top hold slack routed, FUNC_212, FF | 0 ps | +2.9 ps (a host register into window_run); -4.4 ps on 5 endpoints after the ECO alone (run lepidolite_ec-eco-9), -14.6 ps on 1 after the first trim round (run lepidolite_ec-trim-3) | run lepidolite_ec-trim-4 (sign-off) |
+| Top hold slack routed, SCAN_SHIFT, FF | 0 ps | +2.9 ps, the same path | run lepidolite_ec-trim-4 (sign-off) |
+| Insertion delay, pin to every sink, FUNC_212 and FUNC_106, at SS, TT and FF (SS is the latest) | 590 ps | CLK_HI 511.9 to 572.3 ps, CLK_LO 532.2 to 584.9 ps; before the ECO 511.4 to 577.9 ps and 521.1 to 562.3 ps (run lepidolite_ec-route-9) | run lepidolite_ec-trim-4 (`make check-clocks`) |
+| Skew per domain across top and partitions, every mode at SS, TT and FF | 100 ps | **missed** by SCAN_CLK at FF (125.0 ps; 84.8 ps at TT, 60.4 ps at SS); CLK_HI at most 61.9 ps, CLK_LO 52.7 ps, HCLK 6.9 ps at any corner | run lepidolite_ec-trim-4 (`make check-clocks`) |
+| Lane flops' mean, SS (PHY balanced to 590 ps) | at least 540 ps | 549.6 ps (FUNC_212), 556.8 ps (FUNC_106); before the ECO's CLK_LO pads 549.0 and 537.1 ps (run lepidolite_ec-route-9) | run lepidolite_ec-trim-4 (`make check-clocks`) |
+| Flat timing across both levels, every mode at SS and FF (stands in for FUNC_106 budgets) | 0 ps | setup +19.5 ps, hold +2.9 ps; through a partition pin, hold +5.9 ps at FF in FUNC_106 on line 3's coef_inc_im[1] | run lepidolite_ec-trim-4 (`make check-flat`) |
+| Static IR drop summed over the levels | 2.5% | 1.28% (0.34% partition, 0.94% top, the top carrying each partition's power) | runs ec_line-eco-11, lepidolite_ec-trim-4 (`make check-targets`) |
 
 The records behind each figure are in [runs/](runs/index.rst). Every open item is listed in `signoff/pending`.
 
 ## What is open
 
-- The top on the present RTL (commit 16b4fc8 and after). Run lepidolite_ec-eco-9, the ECO on run
-  lepidolite_ec-route-9 (runs/lepidolite_ec-route-9.rst), passes the scan flush of all 18 chains and `make
-  check-clocks` but for SCAN_CLK's skew at FF (125.3 ps). `signoff run --only slack,clocks,electrical,ir` on it
-  leaves hold -4.4 ps at FF on 5 endpoints (FUNC_212 and SCAN_SHIFT), which the ECO's whole reroute moved (review
-  row F2), and six clock pins of one window leaf at 86.9 ps at TT, whose farthest register lay 58 um from its driver, inside the 60 um that gives a second
-  driver. The trim round now measures clock pins at TT as well (from 58 ps), and a leaf measured above 80 ps gets a
-  second driver at any distance (`ECO_CLOCK_CLONE_SLEW_PS`). On this layout its edit step gave that leaf a second
-  driver for its six far registers and chained 15 hold endpoints, but its route has not run to its end, and the
-  top's whole sign-off, check-targets and the hand-off views on the present RTL follow it.
-- The ECO's route of the whole top moves endpoints that passed its measurement by a few ps (review row F2), so the
-  trim round measures the ECO's own database and chains what misses, routing only its own nets. It chained 23
-  endpoints on run lepidolite_ec-eco-8 and took 68 minutes there, since the router passes over the whole die. Its
-  layout, run lepidolite_ec-trim-2 on the RTL before commit 16b4fc8, left only the FUNC_106 tool rows open in its
-  whole sign-off.
+Every open item has a row in `signoff/pending`, and the runs behind each figure are in [runs/](runs/index.rst).
+
+- SCAN_CLK's skew at FF. The HCLK registers take SCAN_CLK through the HCLK root mux and a buffer chain matched to
+  the CLK_HI trunk at SS, and the chain's cells speed up more than the trunk's wires at faster corners. On run
+  lepidolite_ec-trim-4 the skew is 60.4 ps at SS, 84.8 ps at TT and 125.0 ps at FF, against 100 ps. A leg that
+  tracks the trunk across corners is a change of the clock plan and has been neither reviewed nor built.
+- FUNC_106 at the top (rows starting with `tool:`). The command's at_mean_arrival leaves out the pins of hardened
+  blocks, and every CLK_LO register of the top is inside a partition, so the FUNC_106 line budgets count from the
+  ideal CLK_LO edge and every line input misses hold by the clock's arrival at the partition pin (-427.4 ps at SS106,
+  -344.1 ps at FF106 and -369.6 ps at TT106 on 856 endpoints each, run lepidolite_ec-trim-4, signoff 1.6d). `make check-flat` stands in for these rows and passes.
+- The block's SCAN_SHIFT timing models miss flat timing by more than 8 ps on 1,449 of 27,312 arcs, up to 15.6 ps
+  (hand-off views of run lepidolite_ec-trim-2; the views of run lepidolite_ec-trim-4 are being compared). The partition's shift model relates each line arc to both of
+  its clock pins, which carry SCAN_CLK at different arrivals at the top. Every view is built, its pins follow the
+  PHY's order, and it reads back into OpenROAD.
 - The partition's timing views carry no derate inside the partition, since the STA's model writer sets
-  set_timing_derate aside (review row F5), so the top reads checks at partition pins without the partition's share
-  of the 5%. Flat timing stands in. On line_sample_valid this was 24 ps at SS, now covered by the partition taking
-  the pin's hold; one partition output in FUNC_106 was read 5.4 ps more optimistically at the top than flat on run
-  lepidolite_ec-trim-2.
-- Each reroute of the whole top by the ECO moves every sink of a trunk by up to 8 ps, with the wires that it puts
-  beside the trunk's first wire (review row F3). On run lepidolite_ec-eco-9 the latest sink is at 584.9 ps (CLK_LO in
-  FUNC_106). The ECO hangs the host's lockup latch on the net ahead of its leaf buffer when it comes later than
-  575 ps (615.8 ps on run lepidolite_ec-route-9, review row F4).
-- Flat timing (`make check-flat`) on run lepidolite_ec-eco-9 misses only on the 5 hold endpoints of the top that
-  sign-off reads too (-4.4 ps at FF). Every path through a partition pin passes, the closest line 3's link output
-  coef_inc_im[1] into the store at +5.8 ps (FF, FUNC_106), and HRESP and HREADYOUT, which missed by 11.4 and 4.9 ps
-  on run lepidolite_ec-trim-2, pass.
-- SCAN_CLK's skew at FF behind the HCLK scan leg: the leg's buffer chain is matched to the CLK_HI tree at SS and
-  falls short at faster corners, where the trunk's wire delay scales less than the chain's cells. SCAN_CLK's skew
-  misses the limit of 100 ps at FF (125.3 ps; 85.0 ps at TT, 60.7 ps at SS; `make check-clocks` on run
-  lepidolite_ec-eco-9). The ECO's chains on the host's D and SI pins keep shift hold. A leg that tracks the CLK_HI
-  trunk across corners is a change of the clock plan and has not been reviewed or built.
-- FUNC_106 at the top: the command's at_mean_arrival leaves out the pins of hardened blocks, and every CLK_LO
-  register of the top is inside a partition, so the FUNC_106 line budgets count from the ideal CLK_LO edge and every
-  line input misses hold by the clock's arrival at the partition pin. This is a tool limit, tried again with
-  signoff 1.6d on run lepidolite_ec-eco-9 (`--only slack`: -427.4 ps on 856 endpoints at SS106, -344.1 ps on 861 at
-  FF106, -369.6 ps on 856 at TT106) and in every whole sign-off of the top since run lepidolite_ec-eco-4;
-  `make check-flat` stands in for it.
-- The RTL comparison and the crossings check pass on runs lepidolite_ec-route-5, -eco-3, -eco-4, -eco-5, -eco-7, -trim-1 and -trim-2: the window
-  multiplier takes the constant bit of its third compressor group as a constant (it had been a register that synthesis ties off), and
-  the crossing entry for the end of scan chain 16 names any host register, since which one ends the chain follows
-  the placement.
-- The block's timing models miss flat timing beyond 8 ps on 1,449 of 27,312 arcs on run lepidolite_ec-trim-2's hand-off
-  views (364 up to 10.0 ps on run lepidolite_ec-trim-1's, 864 on run lepidolite_ec-eco-5's), all of them in
-  SCAN_SHIFT, up to 15.6 ps: the partition's shift model
-  relates each line arc to both of its clock pins, and which arcs pass the limit follows those pins' skew at the top
-  (11,889 arcs in run release-2, when port buffers detoured; HRDATA's clock-to-output is now within 8 ps). Every view
-  is built, its pins follow the PHY's order, and it reads back into OpenROAD; the partition's models agree within
-  8 ps on all 4,256 arcs.
+  set_timing_derate aside (review row F5), so the top reads checks at partition pins without the partition's share of
+  the 5%. Flat timing covers it: the closest path through a partition pin is line 3's coef_inc_im[1] into the store
+  at +5.9 ps of hold (FF, FUNC_106).
+- The ECO routes the whole top again, which moves endpoints that passed its measurement by a few ps (review row F2)
+  and every sink of a trunk by up to 8 ps (review row F3). Two trim rounds follow it: the first mends hold and clock
+  leaves and the second measures its layout and chains hold alone, since a new clock driver moves its registers'
+  clock after the first round's measurement (runs/lepidolite_ec-trim-3.rst). The ECO hangs the host's lockup latch on
+  the net ahead of its leaf buffer when its clock comes later than 575 ps (review row F4).
 - The top's mutants are caught 29 of 30 in the whole draw and 20 of 20 in control logic, the partition's 30 of 30
   and 20 of 20 (run bench-mutants-2). Survivor 3 of the top is equivalent at every legal reset length. The
   pulse-width monitor of the profile-switch runs watches the bench's own copy of the lane clock mux, so the
   netlist's lane clock is judged only by the sample and tone counts (runs/profile-switch.rst).
-- CI passed in its latest rehearsal with an empty HOME on a clean clone of commit ef0ada4 (27 min 21 s, beside the
-  top's measurements); the commits after it change the README, the run records and the pending rows alone.
-- A `make signoff` from a clean clone has not run to its end since the release. Run full-1 (runs/full-1.rst, commit
-  16b4fc8) was stopped during the top's ECO route. Run lepidolite_ec-route-9 took 3 hours to the routed top (the
-  partition's whole flow and sign-off beside it) and its ECO another 94 minutes; the trim round took 68 to 80
-  minutes and the top's sign-off about an hour on earlier layouts.
+- A `make signoff` from a clean clone has not run to its end since the release, and takes longer than 8 hours now.
+  On the present RTL, run lepidolite_ec-route-9 took 3 hours to the routed top (the partition's whole flow and
+  sign-off beside it), its ECO 94 minutes, the two trim rounds about 90 and 80 minutes on 12 threads, and the top's
+  sign-off 36 minutes on 12 cores.
+- CI passed in its latest rehearsal with an empty HOME on a clean clone of commit ef0ada4 (27 min 21 s); the
+  commits after it change the trim rounds, the README, the run records and the pending rows.
 - `make lepidolite_ec-tie` ties the trunk buffers' supply pins on an ECO database written before the ECO did so
   itself. No present layout needs it; it runs at commit 7393320, on run lepidolite_ec-eco-1's database.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
@@ -150,7 +118,7 @@ the keep-out halos in place of the placed cells; `make lepidolite_ec-check` judg
 CI runs it through `.ci/run`.
 
 Outside CI, `make signoff` runs `flow/signoff.sh`: it builds both levels from a clean checkout to GDS with the
-top's ECO and the trim round after it (`make build-levels`), runs the sign-off command on the partition as soon as its flow has ended, beside
+top's ECO and the two trim rounds after it (`make build-levels`), runs the sign-off command on the partition as soon as its flow has ended, beside
 the top's build, and on the top once both have ended, with the project's own checks
 (`make check-reset check-scan check-clocks check-flat check-detours check-targets`) and `make handoff`: the
 four-state reset run in Icarus, the scan flush of every chain (18 at the top, through the eight partition copies),
@@ -187,7 +155,7 @@ and the top's own stages before detailed routing 63 minutes (runs ec_line-eco-2 
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff/ec_line/` and `build/handoff/lepidolite_ec/`
-from each level's final database, the ECO's (at the top, the trim round's) where it exists, as sign-off reads it. `make signoff` ends with it. The
+from each level's final database, the ECO's (at the top, the second trim round's) where it exists, as sign-off reads it. `make signoff` ends with it. The
 top's views of each mode are written with the partition's hand-off views of the same mode and corner.
 
 | File | Contents |
