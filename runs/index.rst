@@ -827,7 +827,7 @@ overflow and DRC are left blank until the stage that produces them has run.
      - :doc:`lepidolite_ec-trim-3`
    * - lepidolite_ec-trim-4
      - lepidolite_ec
-     - the second trim round of commit e922293 on run lepidolite_ec-trim-3 (1 endpoint, 3 BUFx2), own nets routed in 68 min on 12 threads, 0 violations; whole sign-off with --record: SIGNOFF OPEN, 28 passed (slack open under the FUNC_106 tool rows alone); make check-clocks FAIL on SCAN_CLK skew at FF alone (125.0 ps); make check-flat, check-scan-lepidolite_ec, check-detours and check-targets PASS
+     - the second trim round of commit e922293 on run lepidolite_ec-trim-3 (1 endpoint, 3 BUFx2), own nets routed in 68 min on 12 threads, 0 violations; whole sign-off with --record: SIGNOFF OPEN, 28 passed (slack open under the FUNC_106 tool rows alone); make check-clocks FAIL on SCAN_CLK skew at FF alone (125.0 ps); make check-flat, check-scan-lepidolite_ec, check-detours, check-reset and check-targets PASS; make handoff: every view written and read back, SCAN_SHIFT block models beyond 8 ps on 1,398 of 27,312 arcs (up to 16.2 ps)
      - +20.6
      - 0.0
      - +20.6 (SS106)

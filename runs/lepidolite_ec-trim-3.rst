@@ -139,6 +139,12 @@ The project's checks on this layout:
 - ``make check-targets``: PASS, SLVT 13.0% in the partition, 16.1% in the top and 13.7% over all 272,005 cells,
   static IR drop 1.28% over both levels (0.34 + 0.94).
 
+``make handoff`` wrote every view of both levels from the trim variant and read them back into OpenROAD (PASS).
+Its comparison of the block's models with flat timing fails in SCAN_SHIFT alone, on 1,398 of 27,312 arcs beyond
+8 ps (1,176 at SS, 222 at FF), up to 16.2 ps (pending row model_scan_shift); the partition's models agree within
+8 ps on all 4,256 arcs. The make stopped at that comparison, so ``make handoff-bad`` was run on its own and passed.
+``make check-reset`` (the four-state reset run, three orders) passes on the present RTL.
+
 What did not run
 ================
 

@@ -65,11 +65,13 @@ Every open item has a row in `signoff/pending`, and the runs behind each figure 
 - FUNC_106 at the top (rows starting with `tool:`). The command's at_mean_arrival leaves out the pins of hardened
   blocks, and every CLK_LO register of the top is inside a partition, so the FUNC_106 line budgets count from the
   ideal CLK_LO edge and every line input misses hold by the clock's arrival at the partition pin (-427.4 ps at SS106,
-  -344.1 ps at FF106 and -369.6 ps at TT106 on 856 endpoints each, run lepidolite_ec-trim-4, signoff 1.6d). `make check-flat` stands in for these rows and passes.
-- The block's SCAN_SHIFT timing models miss flat timing by more than 8 ps on 1,449 of 27,312 arcs, up to 15.6 ps
-  (hand-off views of run lepidolite_ec-trim-2; the views of run lepidolite_ec-trim-4 are being compared). The partition's shift model relates each line arc to both of
-  its clock pins, which carry SCAN_CLK at different arrivals at the top. Every view is built, its pins follow the
-  PHY's order, and it reads back into OpenROAD.
+  -344.1 ps at FF106 and -369.6 ps at TT106 on 856 endpoints each, run lepidolite_ec-trim-4, signoff 1.6d).
+  `make check-flat` stands in for these rows and passes.
+- The block's SCAN_SHIFT timing models miss flat timing by more than 8 ps on 1,398 of 27,312 arcs, up to 16.2 ps
+  (`make handoff` on run lepidolite_ec-trim-4). The partition's shift model relates each line arc to both of its
+  clock pins, which carry SCAN_CLK at different arrivals at the top. Every view is built, its pins follow the PHY's
+  order, and it reads back into OpenROAD. The partition's models agree with flat timing within 8 ps on all 4,256
+  arcs.
 - The partition's timing views carry no derate inside the partition, since the STA's model writer sets
   set_timing_derate aside (review row F5), so the top reads checks at partition pins without the partition's share of
   the 5%. Flat timing covers it: the closest path through a partition pin is line 3's coef_inc_im[1] into the store
