@@ -12,12 +12,12 @@ passed its whole sign-off with the release bars, and the block's ended in SIGNOF
 The present RTL is that of commit 16b4fc8, which mends two faults of the lane after `rst_n` (design review rows G1
 and G2). On it the partition signs off (run ec_line-eco-11, SIGNOFF PASS, 29 passed, setup +19.6 ps, hold +1.0 ps).
 The top of run lepidolite_ec-trim-4 (runs/lepidolite_ec-trim-3.rst), the second trim round after the ECO on run
-lepidolite_ec-route-9, ends its whole sign-off in SIGNOFF OPEN, 28 passed, with slack open under the FUNC_106 tool rows alone
-(setup +20.6 ps at SS, hold +2.9 ps at FF outside FUNC_106). `make check-flat`, which stands in for those rows, passes in
-every mode (setup +19.5 ps, hold +2.9 ps). `make check-clocks` passes every insertion limit and both lane means, and
-misses only SCAN_CLK's skew at FF (125.0 ps against 100 ps). The scan flush of all 18 chains passes.
+lepidolite_ec-route-9, ends its whole sign-off in SIGNOFF OPEN, 28 passed, with slack open under the FUNC_106 tool
+rows alone (setup +20.6 ps at SS, hold +2.9 ps at FF outside FUNC_106). `make check-flat`, which stands in for those
+rows, passes in every mode (setup +19.5 ps, hold +2.9 ps). `make check-clocks` passes every insertion limit and both
+lane means, and misses only SCAN_CLK's skew at FF (125.0 ps against 100 ps). The scan flush of all 18 chains passes.
 
-![lepidolite_ec routed, before its ECO (run lepidolite_ec-route-9): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
+![lepidolite_ec routed, after its ECO and trim rounds (run lepidolite_ec-trim-4): eight partitions in two rows (blue), the sixteen coefficient SRAMs and the twiddle SRAM in the band between them (orange), the CLK_HI and CLK_LO trunks' routed wires (red)](runs/pictures/lepidolite_ec_floorplan.png)
 
 ## Targets and results
 
