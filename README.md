@@ -89,8 +89,8 @@ Every open item has a row in `signoff/pending`, and the runs behind each figure 
   On the present RTL, run lepidolite_ec-route-9 took 3 hours to the routed top (the partition's whole flow and
   sign-off beside it), its ECO 94 minutes, the two trim rounds about 90 and 80 minutes on 12 threads, and the top's
   sign-off 36 minutes on 12 cores.
-- CI passed in its latest rehearsal with an empty HOME on a clean clone of commit ef0ada4 (27 min 21 s); the
-  commits after it change the trim rounds, the README, the run records and the pending rows.
+- CI passed in its latest rehearsal with an empty HOME on a clean clone of commit 76fb227 (16 min 29 s on 13
+  cores).
 - `make lepidolite_ec-tie` ties the trunk buffers' supply pins on an ECO database written before the ECO did so
   itself. No present layout needs it; it runs at commit 7393320, on run lepidolite_ec-eco-1's database.
 - RTL freeze is declared at commit ca0cf16, with the outline (the specification, section Floorplan). Later RTL changes
